@@ -1,0 +1,235 @@
+Interface
+=========
+
+Squaresail-CCA is seen from outside through the ports of ``cca_top``: a sample
+input on its own clock, a 64-bit packet link in each direction to the MAC, the
+busy bitmap, an IEEE 1149.1 TAP and the scan ports. Each partition
+(``cca_segment``) is seen by the top through its own ports, which are specified
+here too because the partition is hardened and tested alone.
+
+All data buses are unsigned unless marked signed, in which case they are two's
+complement. Bit 0 is the least significant bit. A cycle is a ``core_clk``
+cycle unless another clock is named.
+
+Top ports
+---------
+
+========================  =====  =========  ==================================================
+port                      dir    clock      function
+========================  =====  =========  ==================================================
+``sample_clk``            in     \-         sample clock, 320 MHz
+``sample_rst_n``          in     async      sample-domain reset, active low
+``sample_valid``          in     sample     one complex sample on ``sample_i``, ``sample_q``
+``sample_i[11:0]``        in     sample     in-phase sample, signed
+``sample_q[11:0]``        in     sample     quadrature sample, signed
+``core_clk``              in     \-         core clock, up to 1.06 GHz
+``core_rst_n``            in     async      core-domain reset, active low
+``mac_in_valid``          in     core       request packet valid
+``mac_in_data[63:0]``     in     core       request packet
+``mac_in_ready``          out    core       request accepted in a cycle with ``mac_in_valid``
+``mac_out_valid``         out    core       report packet valid
+``mac_out_data[63:0]``    out    core       report packet
+``mac_out_ready``         in     core       report taken in a cycle with ``mac_out_valid``
+``mac_busy[15:0]``        out    core       busy bitmap, bit *g* for subchannel *g*
+``tck``                   in     \-         test clock, up to 50 MHz
+``tms``                   in     tck        test mode select
+``tdi``                   in     tck        test data in
+``tdo``                   out    tck fall   test data out, changes on the falling edge
+``tdo_en``                out    tck fall   high while ``tdo`` is driven (Shift-IR, Shift-DR)
+``trst_n``                in     async      TAP reset, active low
+``test_mode``             in     static     high in scan shift and capture
+``scan_en``               in     static     high in scan shift
+``scan_in[31:0]``         in     core       scan chain inputs
+``scan_out[31:0]``        out    core       scan chain outputs
+========================  =====  =========  ==================================================
+
+Subchannel *g* (0 to 15) is the *g*-th 20 MHz subchannel of the 320 MHz
+channel, counted from the lowest frequency. Partition *p* owns subchannels
+4\ *p* to 4\ *p* + 3; within a partition they are numbered *k* = 0 to 3, so
+*g* = 4\ *p* + *k*.
+
+Partition ports
+---------------
+
+===========================  =====  ============================================
+port                         dir    function
+===========================  =====  ============================================
+``core_clk``                 in     core clock
+``rst_n``                    in     synchronous reset, active low
+``in_valid``                 in     one input sample; at most one every 3 cycles
+``in_i[11:0]``               in     in-phase sample, signed
+``in_q[11:0]``               in     quadrature sample, signed
+``cfg_valid``                in     register access, one cycle
+``cfg_write``                in     1 write, 0 read
+``cfg_addr[7:0]``            in     register word address
+``cfg_wdata[31:0]``          in     write data
+``cfg_rdata[31:0]``          out    read data, valid with ``cfg_rvalid``
+``cfg_rvalid``               out    read data valid, one cycle
+``evt_valid``                out    event valid, one cycle
+``evt_data[47:0]``           out    event (format below)
+``floor_hold[3:0]``          in     top's busy bit for subchannel *k*
+``sub_valid``                out    one 20 Msps subchannel sample
+``sub_index[1:0]``           out    subchannel *k* of that sample
+``sub_i[11:0]``              out    subchannel sample, in-phase, signed
+``sub_q[11:0]``              out    subchannel sample, quadrature, signed
+``bist_mode``                in     BIST select from the top
+``bist_start``               in     starts March C- on all four macros, one cycle
+``bist_done``                out    all four macros finished; held until ``bist_mode`` falls
+``bist_fail[3:0]``           out    per macro, valid with ``bist_done``
+``test_mode``                in     scan test mode
+``scan_en``                  in     scan shift enable
+``scan_in[7:0]``             in     scan segment inputs
+``scan_out[7:0]``            out    scan segment outputs
+===========================  =====  ============================================
+
+The top registers every signal that it sends to or takes from a partition,
+on both sides of the channel, so each partition port has a full cycle less the
+channel wire.
+
+Partition macro index for ``bist_fail``: 0 is HB4 bank 0 (64x28), 1 is HB4
+bank 1 (64x28), 2 is the sample history (128x64), 3 is the metric store
+(256x64).
+
+Partition register bus
+----------------------
+
+A request is a single cycle with ``cfg_valid`` high. A write takes effect at
+the end of the following cycle. A read returns ``cfg_rvalid`` high exactly two
+cycles after the request, with ``cfg_rdata``; in every other cycle
+``cfg_rdata`` is zero. The top issues at most one request every four cycles,
+so requests never overlap. Requests while ``rst_n`` is low or while
+``bist_mode`` is high are ignored and return no ``cfg_rvalid``. A read of an
+address that holds no register returns zero. Writes to read-only registers
+are ignored.
+
+The partition's registers are listed in `Partition registers`_.
+
+Events
+------
+
+``evt_data`` on the partition and the event packet on ``mac_out`` carry the
+same fields.
+
+=========  ============  ====================================================
+bits       field         meaning
+=========  ============  ====================================================
+47:44      kind          see the table of kinds
+43:42      subchannel    *k* within the partition
+41:40      reserved      zero
+39:24      timestamp     subchannel sample index (below)
+23:0       metric        depends on the kind
+=========  ============  ====================================================
+
+The subchannel sample index counts HB4 outputs of one subchannel, modulo
+65,536, from 0 for the first output after reset. All subchannels of all
+partitions produce outputs in step, so indices from different partitions
+compare directly. One index step is 50 ns at the line rate.
+
+======  =================  ======================================================
+kind    name               meaning
+======  =================  ======================================================
+1       ``STF_DETECT``     short training field detected; metric is block power
+2       ``LTF_TIMING``     index of the first sample of the first long symbol;
+                           metric is the LTF correlation magnitude
+3       ``ENERGY_START``   block power rose above the ED threshold
+4       ``ENERGY_END``     block power fell below the ED threshold
+5       ``DETECT_END``     after an ``STF_DETECT``, block power fell below the
+                           level that the detection's own power sets
+======  =================  ======================================================
+
+The partition's event output is a single cycle with ``evt_valid`` high; there
+is no back-pressure, and the top accepts one event every cycle.
+
+Subchannel samples
+------------------
+
+Each HB4 output appears once on ``sub_valid`` with its ``sub_index``, 12 bits
+I and Q at the full scale of the 20 Msps signal. The four subchannels appear in
+order 0, 1, 2, 3 and then repeat, one every 12 cycles at the full input rate.
+
+MAC request packets
+-------------------
+
+A packet is transferred in a cycle with ``mac_in_valid`` and ``mac_in_ready``
+both high. ``mac_in_ready`` does not depend on ``mac_in_valid`` or on the
+packet.
+
+=========  =========  ====================================================
+bits       field      meaning
+=========  =========  ====================================================
+63:60      opcode     1 write, 2 read; others are ignored
+59:56      target     0 to 3 partition *p*, 15 the top; others: see below
+55:48      tag        returned in the read response
+47:40      reserved   zero
+39:32      address    register word address at the target
+31:0       data       write data; zero for a read
+=========  =========  ====================================================
+
+``mac_in_ready`` is low while ``core_rst_n`` or its synchronized copy is
+asserted, while the BIST select is high and for the release delay after it,
+while a partition access is in progress, and while the one read response slot
+of the output FIFO is in use. Writes are posted and give no response. A read
+gives exactly one read-response packet. A read of an unknown target returns a
+response with the error bit set and data zero; a write to it is ignored.
+Requests are carried out in the order accepted.
+
+MAC report packets
+------------------
+
+A packet is transferred in a cycle with ``mac_out_valid`` and
+``mac_out_ready`` both high. Once ``mac_out_valid`` is high, it and
+``mac_out_data`` hold until the transfer.
+
+=========  ===============================================================
+type       fields
+=========  ===============================================================
+1          read response: [59:56] target, [55:48] tag, [47] error,
+           [39:32] address, [31:0] data
+2          event: [59:56] subchannel *g*, [55:52] kind, [51:36] timestamp,
+           [23:0] metric
+3          L-SIG report: [59:56] subchannel *g*, [55:52] status,
+           [51:48] RATE field, [47:36] LENGTH field, [35:23] duration in
+           microseconds, [15:0] LTF timestamp
+4          bitmap change: [31:16] subchannel sample index, [15:0] busy bitmap
+5          loss report: [47:32] events dropped, [31:16] L-SIG reports
+           dropped, [0] bitmap change was held back
+=========  ===============================================================
+
+Bits 63:60 hold the type. Bits not listed are zero. L-SIG status is 0 for a
+valid L-SIG, 1 for a parity failure, 2 for a RATE field outside the table and
+3 for a nonzero tail or a reserved bit set.
+
+Busy bitmap
+-----------
+
+``mac_busy`` is registered. While the BIST select is high and for the release
+delay after it, and while the core domain is in reset, it is all ones.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 (IEEE Standard for Test Access Port and
+Boundary-Scan Architecture, clause 6 for the controller). ``tdo`` and
+``tdo_en`` change on the falling edge of ``tck``. The instruction register is
+4 bits and captures ``0001``. ``trst_n`` and five ``tms`` ones both reset the
+controller, which then selects IDCODE.
+
+============  ===========  =====  ==============================================
+instruction   code         DR     function
+============  ===========  =====  ==============================================
+IDCODE        ``0001``     32     device identification
+BIST_CTRL     ``1000``     1      bit 0 is the BIST enable; Update-DR sets it
+BIST_STATUS   ``1001``     20     bit 0 done, bits 19:1 fail per macro
+BYPASS        ``1111``     1      bypass; every other code selects it too
+============  ===========  =====  ==============================================
+
+BIST status bit 1 + *i* is macro *i*: 0 the top's channel-estimate buffer
+(64x28), 1 the top's symbol buffer (64x28), 2 the top's survivor memory
+(64x64 1R1W), and 3 + 4\ *p* + *m* macro *m* of partition *p*.
+
+Top registers
+-------------
+
+Partition registers
+-------------------
+
