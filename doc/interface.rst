@@ -167,8 +167,9 @@ bits       field      meaning
 
 ``mac_in_ready`` is low while ``core_rst_n`` or its synchronized copy is
 asserted, while the BIST select is high and for the release delay after it,
-while a partition access is in progress, and while the one read response slot
-of the output FIFO is in use. Writes are posted and give no response. A read
+while a partition access is in progress, while the one read response slot
+of the output FIFO is in use, and for the two cycles after each accepted
+request, so at most one request is accepted every three cycles. Writes are posted and give no response. A read
 gives exactly one read-response packet. A read of an unknown target returns a
 response with the error bit set and data zero; a write to it is ignored.
 Requests are carried out in the order accepted.
@@ -230,6 +231,110 @@ BIST status bit 1 + *i* is macro *i*: 0 the top's channel-estimate buffer
 Top registers
 -------------
 
+Target 15 of a request packet addresses these 32-bit registers. A write takes
+effect at the end of its decode cycle; a read returns the value in its decode
+cycle (*Top datapath*, MAC link). Addresses not listed read as zero and ignore
+writes. Writes to read-only (RO) registers are ignored. A write of any value
+to a counter (RC) clears it; an increment in the same cycle is counted after
+the clear. Counters saturate at their largest value. Bits not listed read as
+zero. Except for ``SAMPLES_DROPPED``, the registers take their reset values at
+a core reset and during every BIST run; registers marked live show the
+current state of the logic, which is cleared at the same times.
+
+=======  =====================  ======  ============  ====================================================
+address  name                   access  reset         bits
+=======  =====================  ======  ============  ====================================================
+0x00     ``ID``                 RO      0x53434341    [31:0] design identifier
+0x01     ``CONTROL``            RW      0x00000003    [0] L-SIG reports on ``mac_out``;
+                                                      [1] bitmap change reports on ``mac_out``
+0x02     ``EVENT_MASK``         RW      0x0000003E    [*k*] report event kind *k* on ``mac_out``,
+                                                      *k* = 1 to 5
+0x03     ``STATUS``             RO      live          [0] decoder engaged; [7:4] engaged subchannel;
+                                                      [11:8] report FIFO words (0 to 8);
+                                                      [12] sample FIFO read side running
+0x04     ``BUSY``               RO      live          [15:0] busy bitmap as on ``mac_busy``;
+                                                      [31:16] ``sample_index``
+0x05     ``HOLD``               RO      live          [15:0] detect hold per subchannel;
+                                                      [31:16] energy per subchannel
+0x06     ``EVENTS_DROPPED``     RC      0             [15:0] events not sent on ``mac_out`` because
+                                                      the report queue was full
+0x07     ``LSIG_DROPPED``       RC      0             [15:0] L-SIG reports not sent for the same
+                                                      reason
+0x08     ``BITMAP_HELD``        RC      0             [15:0] bitmap changes replaced before they were
+                                                      sent
+0x09     ``COLLECTOR_DROPPED``  RC      0             [15:0] partition events lost in the event
+                                                      collector (seen by no timer, decoder or MAC)
+0x0A     ``SAMPLES_DROPPED``    RO      0             [7:0] input samples not written into the
+                                                      sample FIFO, modulo 256, since the last sample
+                                                      reset (not cleared by a core reset)
+0x0B     ``DECODES``            RC      0             [15:0] decoder results with status 0;
+                                                      [31:16] results with any other status
+0x0C     ``LAST_LSIG``          RO      0x00000000    [3:0] subchannel; [7:4] status; [11:8] RATE;
+                                                      [23:12] LENGTH of the latest decoder result
+0x0D     ``TIMER_SELECT``       RW      0x00000000    [3:0] subchannel shown in ``TIMER_VALUE``
+0x0E     ``TIMER_VALUE``        RO      live          [12:0] busy timer, microseconds;
+                                                      [28:16] detect-hold cap left, microseconds
+0x0F     ``SCRATCH``            RW      0x00000000    [31:0] no function; for link tests
+=======  =====================  ======  ============  ====================================================
+
+``SAMPLES_DROPPED`` counts in the ``sample_clk`` domain and crosses to the
+core as a Gray code, so a read sees the count of three to four core cycles
+earlier. It counts every captured sample that is not written: while the FIFO
+is full, while the sample side waits for the core side after a reset, and
+while the core reset holds the write side clear.
+
 Partition registers
 -------------------
 
+Registers are 32 bits at 8-bit word addresses. Bits not listed read as zero
+and are ignored on a write. Levels, offsets and norms are in units of 1/16
+octave of the measured quantity (0.188 dB for a power), as defined in
+*Partition back end*. RO registers ignore writes, and the WO register reads as
+zero.
+
+=======  ================  ======  ============  ==========================================
+address  name              access  reset         fields
+=======  ================  ======  ============  ==========================================
+0x00     ``ID``            RO      0x53470100    partition identification
+0x01     ``NCO_STEP``      RW      0x00000000    [23:0] NCO phase step, to the front end
+0x02     ``CONTROL``       RW      0x0000003F    [3:0] ``SUB_ENABLE``, bit *k* lets
+                                                 subchannel *k* start detections and energy
+                                                 states; [4] ``PD_ENABLE``; [5]
+                                                 ``ED_ENABLE``
+0x03     ``ED_LEVEL``      RW      0x0010006A    [8:0] ``ED_OFFSET`` (106), ED level above
+                                                 the floor; [23:16] ``ED_HYST`` (16)
+0x04     ``PD_LEVEL``      RW      0x02009108    [7:0] ``PD_OFFSET`` (8), least block power
+                                                 above the floor for a preamble; [16:8]
+                                                 ``STF_NORM`` (145); [26:24] ``STF_RUN`` (2),
+                                                 STF periods in a row
+0x05     ``LTF_LEVEL``     RW      0x0140008C    [8:0] ``LTF_NORM`` (140); [24:16]
+                                                 ``LTF_WINDOW`` (320), samples after
+                                                 STF_DETECT in which an LTF peak may start
+0x06     ``END_LEVEL``     RW      0x000C0040    [7:0] ``END_DROP`` (64), DETECT_END level
+                                                 below the detection's power; [23:16]
+                                                 ``END_MARGIN`` (12), least DETECT_END level
+                                                 above the floor
+0x07     ``FLOOR_CONFIG``  RW      0x00001002    [3:0] ``FLOOR_RISE`` (2), floor rise per
+                                                 evaluation; [15:8] ``SETTLE`` (16),
+                                                 evaluations before reports start
+0x08     ``HOLD_LIMIT``    RW      0x00001D4C    [12:0] held evaluations after which the
+                                                 floor rises regardless (7,500, 6.0 ms)
+0x09     ``SAMPLE_INDEX``  RO      0x00000000    [15:0] sample index of the next round
+0x0A     ``STATUS``        RO      0x00000000    [3:0] detecting, [7:4] energy, [11:8]
+                                                 searching for the LTF, bit *k* for
+                                                 subchannel *k*; [12] settled; [13]
+                                                 history full
+0x0B     ``COUNT_CLEAR``   WO      \-            a write of any value clears the five event
+                                                 counters
+0x0C+k   ``FLOOR``\ *k*    RO      0x000B01FF    [8:0] floor of subchannel *k*; [19:16] its
+                                                 quantizer shift
+0x10+j   ``EVENT_COUNT``   RO      0x00000000    [15:0] events of kind *j* + 1 (0x10
+                                                 STF_DETECT to 0x14 DETECT_END), saturating
+                                                 at 0xFFFF
+=======  ================  ======  ============  ==========================================
+
+A read of ``STATUS``, ``SAMPLE_INDEX``, a floor or a counter returns its value
+in the cycle after the request. An event that comes in the same cycle as the
+write to ``COUNT_CLEAR`` takes effect is not counted. A sample whose
+``sub_valid`` comes after a write has taken effect uses the new value; a
+sample already in the back end at that time may use either.

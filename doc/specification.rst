@@ -1,0 +1,216 @@
+Squaresail-CCA specification
+============================
+
+Squaresail-CCA is the clear-channel-assessment engine of a 320 MHz Wi-Fi 7
+receiver. It takes the 320 Msps complex channel from the digital front end,
+splits it into sixteen 20 MHz subchannels, detects legacy preambles and energy
+on each of them, decodes the legacy signal field of a detected PPDU and keeps a
+busy bitmap that the MAC uses for NAV and preamble puncturing. It is built in
+ASAP7 for a 1.06 GHz core clock and is taken through production test: full
+scan, memory BIST on all 19 SRAM macros and an IEEE 1149.1 TAP.
+
+The design has two levels. The top, ``cca_top``, holds the sample input, the
+shared legacy-signal decoder, the busy timers, the MAC link and the test
+logic. Four copies of one hardened partition, ``cca_segment``
+(``u_segment0`` to ``u_segment3``), each own an 80 MHz segment. The ports,
+packet formats and registers are in *Interface*. The partition's datapath is
+in *Partition front end* and *Partition back end*, the decoder in *Legacy
+signal decoder*, the rest of the top in *Top datapath* and the test structure
+in *Test structure*.
+
+Levels
+------
+
+=========  ===============  =========  ==============  =====================================================
+level      module           copies     planned cells   macros
+=========  ===============  =========  ==============  =====================================================
+top        ``cca_top``      1          17,000 own      2 x fakeram7_64x28, 1 x fakeregfile_64x64 (1R1W)
+partition  ``cca_segment``  4          24,000 each     2 x fakeram7_64x28, 1 x fakeram7_128x64, 1 x fakeram_256x64
+=========  ===============  =========  ==============  =====================================================
+
+The whole design is about 113,000 placed cells and 19 macros. The number of
+correlator taps evaluated per cycle, ``CORR_TAPS``, moves the partition's size
+most and may lie between 8 and 16; the throughput holds over that range. The
+value set and the cell counts it gives are recorded in the runs.
+
+Clocks
+------
+
+=============  ============  ===========================  ====================================
+clock          port          period                        relation
+=============  ============  ===========================  ====================================
+``core_clk``   ``core_clk``  943 ps (1.06 GHz); 10 ns       asynchronous to the others, except
+                             in scan shift                 in shift
+``sample_clk`` ``sample_clk`` 3.125 ns (320 MHz); 10 ns    timed with ``core_clk`` in shift,
+                             in scan shift                 where the tester drives both
+``tck``        ``tck``       20 ns (50 MHz)                asynchronous in every mode
+=============  ============  ===========================  ====================================
+
+Setup is signed off at the SS corner (0.63 V, 100 C) and hold at SS and FF,
+with 5% on-chip variation, 30 ps of setup and 8 ps of hold uncertainty on
+every clock. The fakeram and fakeregfile views are typical-only, so their
+instances carry a 10% derate.
+
+Each partition builds its own ``core_clk`` tree. The top's core tree balances
+the partitions' clock pins against the insertion delay that the partition
+timing views give, and clocks the top's SRAMs on the register tree rather than
+on a separate macro tree. The ``sample_clk`` and ``tck`` trees stay inside the
+top's region at the elbow.
+
+Modes
+-----
+
+==========  =============  ===========  ============  ==========================================
+mode        ``test_mode``  ``scan_en``  BIST select   purpose
+==========  =============  ===========  ============  ==========================================
+func        0              0            0             mission operation
+shift       1              1            0             scan load and unload at 100 MHz
+capture     1              0            0             at-speed capture at the functional periods
+bist        0              0            1             March C- on every macro at 1.06 GHz
+==========  =============  ===========  ============  ==========================================
+
+The BIST select is the registered output of the synchronizer that carries the
+TAP's BIST enable into the core domain, gated with the inverse of
+``test_mode``. In the partition it is ``bist_mode`` gated the same way. The
+gate makes the select 0 in shift and capture even though its register is on a
+scan chain, so that a capture pattern can never raise it on an edge that no
+mode times. While the select is high the functional logic of both levels is
+held in synchronous reset, ``mac_in_ready`` and ``mac_out_valid`` are low and
+``mac_busy`` is all ones. Function resumes 16 cycles after the select falls.
+
+Throughput
+----------
+
+A partition accepts one input sample every three core cycles, which is
+353 Msps at 1.06 GHz and 10.4% above the 320 Msps line rate (3.31 cycles a
+sample). Decimation by 16 gives each subchannel one sample every 48 cycles at
+that rate, so the four subchannels of a partition share the time-shared units
+in 12-cycle turns:
+
+=====================  ===========================================  ==========
+unit                   work per subchannel sample                   cycles
+=====================  ===========================================  ==========
+HB4 engine             10 symmetric pair reads, 1 write of both banks  11 of 12
+correlator, 8 taps     16 STF + 64 LTF complex taps at 8 a cycle    10 of 12
+correlator, 16 taps    bound by 9 history reads                     9 of 12
+=====================  ===========================================  ==========
+
+Latency
+-------
+
+From ``in_valid`` to the ``evt_valid`` that the sample causes is at most 48
+core cycles, not counting the wait for a subchannel's turn in the HB4 engine or
+the correlator, because the busy bitmap's timing to the MAC is fixed by the
+chip specification. It is allocated as 22 cycles from ``in_valid`` to
+``sub_valid`` (*Partition front end*, Latency) and 26 from ``sub_valid`` to
+``evt_valid`` (*Partition back end*, Latency). The partition testbench
+measures it and prints ``FIGURE latency_cycles``.
+
+Resets
+------
+
+``core_rst_n``, ``sample_rst_n`` and ``trst_n`` each reset one domain alone.
+Each is asynchronous at the port and reaches its domain through a reset
+synchronizer. All other flops use synchronous reset, because ASAP7 scan flops
+have no asynchronous reset. A port refuses transfers while the logic behind it
+is in reset. What each reset does alone and its minimum length are given in
+*Top datapath*, Resets; the lengths cover the sample FIFO's reset round trip.
+A partition's ``rst_n`` is the top's synchronized core reset, registered.
+
+Memory BIST
+-----------
+
+One March C- controller per macro runs all 19 macros in parallel: four in each
+partition and three at the top. March C- takes 10 N operations, so the
+256-word metric store bounds the run at about 2,600 cycles, well inside the
+40,000 that the specification allows. Done and a fail bit per macro are read
+through the TAP (*Interface*, TAP). The top testbench prints
+``FIGURE bist_cycles`` from a run that starts BIST and reads every result
+through the TAP.
+
+Floorplan
+---------
+
+The top's outline is an L. The northeast quarter of the bounding box belongs to
+the receiver's FFT memory array, so no cell, pin, wire, via or grid shape of
+this block lies there, and the floorplan blocks it on every layer.
+
+::
+
+  +-----------+------+
+  |  P0 (FS)  | top  |          northeast quarter: not ours
+  +-----------+------+---------------------------------+
+  |  horizontal channel, 12 um: all partition pins     |
+  +-----------+-+-----------+-+-----------+
+  |  P1 (N)   | |  P2 (N)   | |  P3 (N)   |
+  +-----------+-+-----------+-+-----------+
+  west: sample pins in the channel      south: MAC, TAP, scan, core_clk
+
+Three partitions sit in a row along the south arm and the fourth above the
+first, flipped so that its pin edge faces the channel. A hardened partition
+cannot turn by 90 degrees, so all four keep the N, FN, S, FS family. The top's
+logic takes the rest of the northwest quarter, east of P0 and above P2, with
+no channel between P0 and the top's region. The sample bus enters on the west
+edge inside the channel. MAC, TAP, scan and clock pins on the south edge reach
+the elbow on M7 over P2, which is free above the partitions' M6.
+
+With a partition of *w* by *h*, the bounding box is 3\ *w* + 24 by
+2\ *h* + 24 um and the top's region about *w*/2 + 12 by *h* + 12 um. Inside
+the partition the pins are on the north edge and the macros sit along the
+south and east edges, flush with the core edge and with their pins towards the
+logic: the two 64x28 beside the HB4 engine, the 128x64 and 256x64 beside the
+correlator and metric logic. Starting utilization is 52% in each partition and
+in the top's region; the plain channels are left out of the top's figure.
+
+Power
+-----
+
+Partitions route signals on M1 to M6 with their grid on M1, M2, M5 and M6 and
+power pins on M6. The top routes signals on M1 to M7, joins the partitions'
+M6 pins with M7 straps and carries an M8 and M9 mesh over the L, fed from
+bumps on a 50 um pitch.
+
+The static drop allowed is 3% at 1.25 times the power of all subchannels
+detecting back-to-back preambles. Static drop is linear in current, so that is
+2.4% at the workload's own power. The two levels' drops add, and the path from
+the bumps through M9, M8 and M7 also carries the partitions' SRAM power, so
+2.4% is split as 0.4% inside a partition and 2.0% at the top. For the
+workload's power each 256x64 counts 3 mW and each smaller SRAM 1.5 mW: 7.5 mW
+a partition and 4.5 mW at the top, 34.5 mW in all. Each bump is given to
+sign-off as a pad-sized set of source points on the M9 straps under it, not
+as one point, because M9's sheet resistance makes the bump's width count.
+
+Test
+----
+
+There are 32 scan chains at the boundary. Chain *i* passes through a balanced
+share of the top's flops and then through segment *i* mod 8 of partition
+*i* div 8, each partition having eight balanced segments. The longest chain is
+within 2% of the shortest, chains are stitched by placement, and scan-only
+nets stay within 4% of the routed wire length. Wherever a chain passes from
+one clock tree to another (top to partition, partition to top, core to sample,
+sample to core) the last flop before the crossing is followed by a lockup
+latch that is transparent while the launching clock is low. The TAP and the
+reset synchronizers are not scanned. Details are in *Test structure*.
+
+Targets
+-------
+
+=======================================  ==========================================
+target                                    value
+=======================================  ==========================================
+core clock                                1.06 GHz at SS, 0.63 V, 100 C; hold at SS and FF
+uncertainty                               30 ps setup, 8 ps hold
+sample bus input delay                    1,250 ps on ``sample_clk``
+MAC link                                  470 ps in and out on ``core_clk``
+TAP                                       10 ns on ``tck``
+SLVT share                                at most 28% of cells
+starting utilization                      52% in partitions and the top's region
+plain channels                            at most 12 um
+layers                                    partition M1 to M6, top M1 to M7, grid M8 and M9
+static IR drop                            0.4% partition, 2.0% top, at the workload's power
+scan                                      32 chains, longest within 2% of shortest, scan nets within 4% of wire length
+BIST                                      March C- on every macro within 40,000 core cycles
+throughput                                one sample every 3 core cycles per partition
+latency                                   48 core cycles, port to port
+=======================================  ==========================================

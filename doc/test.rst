@@ -1,0 +1,200 @@
+Test structure
+==============
+
+Production test uses three structures: full scan with 32 chains, a March C-
+controller on each of the 19 SRAM macros, and an IEEE 1149.1 TAP that starts
+BIST and reads its results. The modes (``func``, ``shift``, ``capture``,
+``bist``) and their clocks are listed in *Squaresail-CCA specification*,
+Modes. The TAP's instructions and the BIST status bit order are in
+*Interface*, TAP.
+
+TAP
+---
+
+The controller follows IEEE Std 1149.1 (IEEE Standard for Test Access Port
+and Boundary-Scan Architecture, clause 6) on the rising edge of ``tck``.
+``trst_n`` resets it asynchronously through its reset synchronizer, which
+releases on the second rising edge of ``tck``; five ``tms`` ones also reach
+Test-Logic-Reset. In Test-Logic-Reset the instruction is IDCODE and the BIST
+enable is cleared. ``tdo`` and ``tdo_en`` are flops on the falling edge of
+``tck``. At each falling edge in Shift-IR or Shift-DR, ``tdo_en`` is set and
+``tdo`` takes bit 0 of the shifting register. At a falling edge in any other
+state ``tdo_en`` is cleared and ``tdo`` keeps its value.
+
+=============  ===========  =====================================  ===============================
+instruction    DR length    Capture-DR loads                       Update-DR
+=============  ===========  =====================================  ===============================
+IDCODE         32           0x1CCA0001                             none
+BIST_CTRL      1            the BIST enable                        BIST enable = shifted bit
+BIST_STATUS    20           {fail[18:0], done} (status register)   none
+BYPASS         1            0                                      none
+=============  ===========  =====================================  ===============================
+
+The IDCODE holds version 1 in bits 31:28, part number 0xCCA0 in bits 27:12,
+a manufacturer field of zero in bits 11:1 and the mandatory 1 in bit 0. The
+instruction register captures ``0001`` in Capture-IR. Registers shift
+towards bit 0, with ``tdi`` entering the top bit of the selected register.
+
+BIST control
+------------
+
+The BIST enable is a ``tck`` register. It crosses to ``core_clk`` through a
+two-flop synchronizer and is registered again; that register, gated with the
+inverse of ``test_mode``, is the BIST select. The register is on a scan chain,
+and the gate keeps the select at 0 in shift and capture whatever a pattern
+loads. On the cycle after the select rises, a one-cycle start pulse goes to
+the top's three controllers and, through the partition boundary registers, to
+the partitions, which see ``bist_mode`` one cycle after the select and
+``bist_start`` one cycle after that.
+
+The select falls when the enable is cleared through the TAP (Update-DR of
+BIST_CTRL with 0, Test-Logic-Reset or ``trst_n``) or when the core reset is
+asserted. The top's controllers are held in reset whenever the select is low
+(outside test mode), so, as in the partitions, done and fail are held only
+until the select falls.
+
+While the select is high, and for 16 cycles after it falls, the top's
+functional logic is held in synchronous reset:
+
+- ``mac_in_ready`` and ``mac_out_valid`` are low and ``mac_busy`` is all
+  ones, from the cycle in which the select rises;
+- a request being decoded, a read response not yet transferred and every
+  report in the queue or on ``mac_out`` are discarded, and the timers,
+  decoder, collector and top registers return to their reset values;
+- the sample FIFO keeps running, but no ``in_valid`` reaches the partitions.
+
+If the select first reads low in cycle *F*, the functional reset is released
+in cycle *F* + 16 and ``mac_in_ready`` can rise in cycle *F* + 17. Each
+partition sees ``bist_mode`` fall in cycle *F* + 1 and then applies its own
+16-cycle release.
+
+March C-
+--------
+
+Each controller runs March C- with solid backgrounds, one memory operation a
+cycle:
+
+==========  ==========  ===========================
+element     order       operations at each address
+==========  ==========  ===========================
+M0          up          write 0
+M1          up          read 0, write 1
+M2          up          read 1, write 0
+M3          down        read 0, write 1
+M4          down        read 1, write 0
+M5          up          read 0
+==========  ==========  ===========================
+
+That is 10 *N* operations for *N* words. Read data arrives one cycle after the
+read; it is compared with the expected word and the comparison is registered
+before it can set the fail flag, so done rises three cycles after the last
+operation reaches the macro, together with a valid fail. A controller takes
+10 *N* + 4 cycles from its start pulse: 644 for 64 words, 1,284 for 128 and
+2,564 for 256. Done and
+fail stay set until the controller's reset or a new start.
+
+The register file has one write and one read port. The top maps the
+controller's single port onto them: a write operation drives the write port
+and a read operation the read port, both at the same address.
+
+=====  =======================================  ==========  =====  =============
+bit    macro                                    type        words  cycles
+=====  =======================================  ==========  =====  =============
+1      ``u_ce_ram`` (channel estimate)          64x28       64     644
+2      ``u_sym_ram`` (symbol)                   64x28       64     644
+3      ``u_survivor`` (Viterbi survivors)       64x64 1R1W  64     644
+4+4p   ``u_segment``\ *p* ``u_hb4_bank0``       64x28       64     644
+5+4p   ``u_segment``\ *p* ``u_hb4_bank1``       64x28       64     644
+6+4p   ``u_segment``\ *p* ``u_history``         128x64      128    1,284
+7+4p   ``u_segment``\ *p* ``u_metric``          256x64      256    2,564
+=====  =======================================  ==========  =====  =============
+
+The core-side done is the AND of the four partitions' ``bist_done`` and the
+top's three done flags, registered; the 19 fail flags are registered beside
+it. All controllers run in parallel, so BIST ends about 2,570 cycles after the
+select rises, set by the 256-word metric stores, well inside the 40,000 cycles
+allowed.
+
+BIST status
+^^^^^^^^^^^
+
+Done crosses into ``tck`` through a two-flop synchronizer. When the
+synchronized done rises, the status done bit is set and the 19 fail flags are
+copied into ``tck`` registers; they are stable then because the core-side
+fail flags are set no later than done. When the synchronized done falls, the
+status done bit is cleared and the fail bits are kept until the next rise.
+
+A copy of ``core_rst_n`` passes through its own reset synchronizer into
+``tck``. While it is asserted the status done and fail bits are cleared and
+the synchronized done is treated as already seen, so a done that is still in
+the synchronizer from before the reset is not taken as a new rise. A core
+reset therefore can never be read through BIST_STATUS as a pass; done reads 1
+again only after a BIST run that starts after the reset has completed. A TAP
+reset clears the status as well.
+
+Fault injection in the macro models
+-----------------------------------
+
+The macro models in ``rtl/macros`` (one per macro type, with the LEF pin
+names) are simulation models: writes on ``ce_in`` and ``we_in`` high, reads
+on ``ce_in`` high and ``we_in`` low with the data on ``rd_out`` after the
+clock edge, ``rd_out`` held otherwise. The register file writes on
+``wen_in`` under ``wmask_in`` and reads on ``ren_in``; a read and a write of
+the same word at the same edge return the old word. The models are read by
+simulators only, not by synthesis, which takes the macros from their LEF and
+Liberty views.
+
+A testbench cannot reach inside the design, so a model can be told to fail by
+plusargs. Every model whose hierarchical name contains the text given with
+``+mem_fault`` gets one stuck-at cell, and prints a line saying so at time 0.
+
+=========================  =======  ==============================================
+plusarg                    default  meaning
+=========================  =======  ==============================================
+``+mem_fault=TEXT``        none     models whose instance path contains TEXT fail
+``+mem_fault_addr=N``      0        word of the stuck cell
+``+mem_fault_bit=N``       0        bit of the stuck cell
+``+mem_fault_value=V``     1        the cell reads as V (0 or 1)
+=========================  =======  ==============================================
+
+For example, ``+mem_fault=u_segment2.u_metric`` makes the metric store of
+partition 2 fail, which sets BIST status bit 15.
+
+Scan
+----
+
+Scan is inserted by the flow after synthesis. In the RTL, ``scan_out`` of the
+top and of every partition is tied to 0 and the partitions' ``scan_in`` to 0;
+insertion replaces the flops and stitches the chains. Every flop of the top is
+scanned except the TAP (the ``tck`` domain, including the BIST status
+register and its done synchronizer) and the six reset synchronizers. These
+have asynchronous resets; during scan the tester holds ``core_rst_n`` and
+``sample_rst_n`` high and ``trst_n`` low.
+
+There are 32 chains at the boundary. Chain *i* runs from ``scan_in[i]``
+through a balanced share of the top's scanned flops, then into segment
+*i* mod 8 of partition *i* div 8, whose last flop drives ``scan_out[i]``.
+The first synthesis of the top without the decoder gives about 3,900 scanned
+flops, to which the decoder's are added; each partition has eight balanced
+segments. Chains are ordered by
+placement, and the longest must be within 2% of the shortest.
+
+Wherever a chain passes from one clock tree to another, the last flop before
+the crossing is followed by a lockup latch that is transparent while the
+launching clock is low:
+
+- top core flops to a partition segment, on every chain;
+- sample-domain flops to core flops. The sample-domain flops (input
+  register, FIFO storage and write side, about 250) are placed at the start
+  of the chains that hold them, so each such chain crosses once;
+- core to sample, if placement puts a sample flop after a core flop on a
+  chain;
+- partition to top, if placement lets a chain return to top flops after a
+  partition segment.
+
+In shift, ``core_clk`` and ``sample_clk`` both run at 10 ns and are timed
+together; ``tck`` is not used. The decoder's clock gate has its test enable
+on ``scan_en``, so its flops shift with the others and capture under the
+functional enable. The BIST select is 0 in shift and capture, so the SRAM
+multiplexers stay on their functional inputs; the March controllers are not
+held in reset in test mode and capture like other logic.
