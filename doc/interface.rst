@@ -196,7 +196,8 @@ type       fields
            dropped, [0] bitmap change was held back
 =========  ===============================================================
 
-Bits 63:60 hold the type. Bits not listed are zero. L-SIG status is 0 for a
+Bits 63:60 hold the type. Bits not listed are zero. The RATE field is given
+as transmitted, R1 in bit 51 and R4 in bit 48, so 6 Mb/s reads ``1101``. L-SIG status is 0 for a
 valid L-SIG, 1 for a parity failure, 2 for a RATE field outside the table and
 3 for a nonzero tail or a reserved bit set.
 
@@ -303,11 +304,11 @@ address  name              access  reset         fields
                                                  ``ED_ENABLE``
 0x03     ``ED_LEVEL``      RW      0x0010006A    [8:0] ``ED_OFFSET`` (106), ED level above
                                                  the floor; [23:16] ``ED_HYST`` (16)
-0x04     ``PD_LEVEL``      RW      0x02009108    [7:0] ``PD_OFFSET`` (8), least block power
+0x04     ``PD_LEVEL``      RW      0x02006B08    [7:0] ``PD_OFFSET`` (8), least block power
                                                  above the floor for a preamble; [16:8]
-                                                 ``STF_NORM`` (145); [26:24] ``STF_RUN`` (2),
+                                                 ``STF_NORM`` (107); [26:24] ``STF_RUN`` (2),
                                                  STF periods in a row
-0x05     ``LTF_LEVEL``     RW      0x0140008C    [8:0] ``LTF_NORM`` (140); [24:16]
+0x05     ``LTF_LEVEL``     RW      0x01400066    [8:0] ``LTF_NORM`` (102); [24:16]
                                                  ``LTF_WINDOW`` (320), samples after
                                                  STF_DETECT in which an LTF peak may start
 0x06     ``END_LEVEL``     RW      0x000C0040    [7:0] ``END_DROP`` (64), DETECT_END level

@@ -1,0 +1,112 @@
+module decoder_capture (
+  input clk,
+  input rst_n,
+  input enable,
+  input [3:0] subchannel,
+  input [15:0] sample_index,
+  input [3:0] sub_valid,
+  input [7:0] sub_index,
+  input [47:0] sub_i,
+  input [47:0] sub_q,
+  output beat,
+  output [15:0] beat_index,
+  output exit_valid,
+  output [15:0] exit_index,
+  output [11:0] exit_i,
+  output [11:0] exit_q
+);
+
+  localparam DEPTH = 12;
+
+  // index of the current round, taken at partition 0's subchannel 0 beat, when sample_index is settled
+  reg [15:0] round_index;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      round_index <= 16'd0;
+    else if (sub_valid[0] && (sub_index[1:0] == 2'd0))
+      round_index <= sample_index;
+  end
+
+  wire [1:0] partition = subchannel[3:2];
+  wire [1:0] position = subchannel[1:0];
+  reg selected_valid;
+  reg [1:0] selected_index;
+  reg [11:0] selected_i;
+  reg [11:0] selected_q;
+
+  // sample stream of the claimed subchannel
+  always @(*) begin
+    case (partition)
+      2'd0: begin
+        selected_valid = sub_valid[0];
+        selected_index = sub_index[1:0];
+        selected_i = sub_i[11:0];
+        selected_q = sub_q[11:0];
+      end
+      2'd1: begin
+        selected_valid = sub_valid[1];
+        selected_index = sub_index[3:2];
+        selected_i = sub_i[23:12];
+        selected_q = sub_q[23:12];
+      end
+      2'd2: begin
+        selected_valid = sub_valid[2];
+        selected_index = sub_index[5:4];
+        selected_i = sub_i[35:24];
+        selected_q = sub_q[35:24];
+      end
+      default: begin
+        selected_valid = sub_valid[3];
+        selected_index = sub_index[7:6];
+        selected_i = sub_i[47:36];
+        selected_q = sub_q[47:36];
+      end
+    endcase
+  end
+
+  wire take = enable && selected_valid && (selected_index == position);
+  wire [15:0] take_index = (position == 2'd0) ? sample_index : round_index;
+
+  // delay line of DEPTH samples, so that a late LTF_TIMING still finds the long symbols
+  reg [23:0] line [0:DEPTH-1];
+  reg [3:0] fill;
+  reg beat_reg;
+  reg [15:0] beat_index_reg;
+  reg exit_reg;
+  reg [15:0] exit_index_reg;
+  reg [23:0] exit_sample;
+  integer stage;
+
+  always @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      fill <= 4'd0;
+      beat_reg <= 1'b0;
+      exit_reg <= 1'b0;
+    end else begin
+      beat_reg <= take;
+      exit_reg <= take && (fill == DEPTH);
+      if (take && (fill != DEPTH))
+        fill <= fill + 4'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take) begin
+      line[0] <= {selected_i, selected_q};
+      for (stage = 1; stage < DEPTH; stage = stage + 1)
+        line[stage] <= line[stage-1];
+      exit_sample <= line[DEPTH-1];
+      beat_index_reg <= take_index;
+      exit_index_reg <= take_index - 16'd12;
+    end
+  end
+
+  assign beat = beat_reg;
+  assign beat_index = beat_index_reg;
+  assign exit_valid = exit_reg;
+  assign exit_index = exit_index_reg;
+  assign exit_i = exit_sample[23:12];
+  assign exit_q = exit_sample[11:0];
+
+endmodule
