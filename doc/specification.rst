@@ -87,13 +87,19 @@ sample). Decimation by 16 gives each subchannel one sample every 48 cycles at
 that rate, so the four subchannels of a partition share the time-shared units
 in 12-cycle turns:
 
-=====================  ===========================================  ==========
-unit                   work per subchannel sample                   cycles
-=====================  ===========================================  ==========
-HB4 engine             10 symmetric pair reads, 1 write of both banks  11 of 12
-correlator, 8 taps     16 STF + 64 LTF complex taps at 8 a cycle    10 of 12
-correlator, 16 taps    bound by 9 history reads                     9 of 12
-=====================  ===========================================  ==========
+=====================  ============================================  ==========
+unit                   work per subchannel sample                    cycles
+=====================  ============================================  ==========
+HB4 engine             10 symmetric pair reads, 1 write              11 of 12
+correlator             five 16-tap groups, two tap cycles each       10 of 12
+history                8 reads and a write every 8th sample,         9 or 10 of 12
+                       else 10 reads
+metric store           4 reads and 1 write                           5 of 12
+=====================  ============================================  ==========
+
+The correlator takes each 16-tap group in two cycles whatever ``CORR_TAPS``
+is, so the taps per cycle change the size and not the schedule, and the
+throughput holds over the whole range.
 
 Latency
 -------
