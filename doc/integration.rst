@@ -1,0 +1,93 @@
+Integration notes
+=================
+
+Squaresail-CCA is delivered as one L-shaped hard block, ``cca_top``, with four
+hardened ``cca_segment`` partitions inside it. Chip integration places the
+block, feeds its grid from bumps, connects its ports and runs its production
+test. This page lists what integration must provide and what it receives.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into
+``build/handoff``:
+
+==================  ==========================================================
+view                content
+==================  ==========================================================
+GDS                 ``cca_top`` with the four partitions, and ``cca_segment``
+LEF                 abstracts of both levels, pins and obstructions
+Liberty             one file per corner (slow, typical, fast) for each level,
+                    each written in a session with only that corner loaded
+netlist             scan-inserted netlists of both levels
+chain order         the scan chain order of each level, flop by flop
+SPEF                extracted parasitics of both levels at each corner
+SDC                 the constraints of each mode (func, shift, capture, bist)
+==================  ==========================================================
+
+The status of each view, and which runs have produced it, is kept in the
+README.
+
+Placement
+---------
+
+The block's outline is an L. The northeast quarter of its bounding box is left
+for the receiver's FFT memory array: the block has no cell, pin, wire, via or
+grid shape there, and its LEF covers that quarter with no obstruction so that
+the array can be placed in it. The sample input pins are on the west edge; the
+MAC link, busy bitmap, TAP, scan, reset and clock pins are on the south edge.
+Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh.
+
+Power
+-----
+
+The grid is fed from bumps on a 50 um pitch over the outline. The block's
+static drop is 2.0% at the top level and 0.4% inside a partition, at the power
+of all subchannels detecting back-to-back preambles, so 2.4% in all, which is
+3% at 1.25 times that power. The drop outside the block is integration's.
+
+Clocks and resets
+-----------------
+
+``core_clk``, ``sample_clk`` and ``tck`` are independent. ``core_clk`` may run
+at any frequency up to 1.06 GHz, but must stay at least 3.31 times the rate of
+``sample_valid`` samples, because a partition takes one sample every three
+cycles and the sample FIFO is eight words deep. Time in the busy timers is
+counted from the sample stream (20 subchannel samples a microsecond), so the
+busy bitmap is right only while ``sample_clk`` delivers the 320 Msps line rate.
+
+Each reset is asynchronous at the pin and synchronized inside. Both
+``core_clk`` and ``sample_clk`` must run during a core or sample reset, which
+must last at least 4 sample periods plus 4 core periods (16.3 ns at nominal
+rates). ``trst_n`` must last one ``tck`` period. The effect of each reset
+alone is in *Top datapath*, Resets.
+
+Configuration after reset
+-------------------------
+
+A partition's registers, including ``NCO_STEP``, return to their reset values
+after a core reset and after every BIST run. The MAC must then write each
+partition's ``NCO_STEP`` before its detections mean anything. For partition
+*p*, whose segment is centred at (-120 + 80\ *p*) MHz from the channel centre,
+the value is round(-(-120 + 80\ *p*) / 320 x 2\ :sup:`24`) modulo 2\ :sup:`24`:
+
+==========  ==========
+partition   NCO_STEP
+==========  ==========
+0           0x600000
+1           0x200000
+2           0xE00000
+3           0xA00000
+==========  ==========
+
+Detection reports are held off for a settling time after each reset and after
+BIST while the noise floors settle (*Partition back end*, Noise floor).
+
+Production test
+---------------
+
+The tester drives ``test_mode``, ``scan_en``, ``scan_in[31:0]`` and reads
+``scan_out[31:0]``, with ``core_clk`` and ``sample_clk`` both at 100 MHz in
+shift. Memory BIST is started and read through the TAP (*Interface*, TAP, and
+*Test structure*). The IDCODE manufacturer field is zero and must be replaced
+with the chip's JEDEC code before tape-out of the chip.
