@@ -12,15 +12,23 @@
     "rtl/segment/nco_sine_table.v",
     "rtl/segment/nco_mixer.v",
     "rtl/segment/halfband_hb1.v",
-    "rtl/segment/fs8_partial.v",
-    "rtl/segment/fs8_edge.v",
-    "rtl/segment/halfband_hb2.v",
-    "rtl/segment/halfband_hb3.v",
     "rtl/segment/hb4_engine.v",
+    "rtl/segment/halfband_fs8.v",
+    "rtl/segment/sliced_multiplier.v",
+    "rtl/segment/tap_multiplier.v",
     "rtl/segment/segment_frontend.v",
     "rtl/segment/segment_reference.v",
     "rtl/segment/segment_tap.v",
     "rtl/segment/segment_magnitude.v",
+    "rtl/segment/segment_backend.v",
+    "rtl/segment/segment_bist.v",
+    "rtl/segment/segment_correlator.v",
+    "rtl/segment/segment_detector.v",
+    "rtl/segment/segment_events.v",
+    "rtl/segment/segment_history.v",
+    "rtl/segment/segment_metric.v",
+    "rtl/segment/segment_quantizer.v",
+    "rtl/segment/segment_registers.v",
     "rtl/segment/cca_segment.v"
   ],
   "inc": [],
