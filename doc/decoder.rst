@@ -83,7 +83,10 @@ before it is processed. The partition reports ``LTF_TIMING`` only after its
 peak has stood for 8 samples, 135 samples after the first long-symbol sample
 *T* (*Partition back end*, LTF timing). The buffers hold exactly the 128
 samples of the two long symbols, so without the delay the first of them would
-already be overwritten when the event arrives.
+already be overwritten when the event arrives. The delay line is kept in
+words 0 to 15 of the survivor memory, written and read at every sample, until
+the L-SIG transform starts; the Viterbi decoder needs the memory only after
+that.
 
 An ``LTF_TIMING`` of the claimed subchannel is accepted when no other has
 been, at least one sample has left the delay line, and both of these hold,
@@ -222,9 +225,11 @@ a step, metrics of a K = 7 code stay within 72 of each other, so the
 comparison is exact. State 0 starts at 0 and the others at 64. On a tie the
 even predecessor survives.
 
-Eight add-compare-select units (four butterflies) process one metric word of
-eight states a cycle, nine cycles a step. The path metrics live in the
-survivor memory beside the survivors: a step reads one area of eight words
+The demapper writes the soft values into the survivor memory as they come,
+two to a word. Eight add-compare-select units (four butterflies) then process
+one metric word of eight states a cycle, nine cycles a step, and the word of
+soft values for the next step is read in the ninth. The path metrics live in
+the survivor memory beside the survivors: a step reads one area of eight words
 and writes the other. Its decisions, one bit per state, are written as one
 word per step.
 
@@ -232,6 +237,8 @@ word per step.
 words             contents
 ================  ==============================================
 0 to 23           decisions of steps 0 to 23, bit *s* for state *s*
+24 to 47          soft values of step *w* - 24, the first in bits 2:0,
+                  the second in bits 5:3
 48 to 55          path metrics, area A (steps read from it when odd)
 56 to 63          path metrics, area B
 ================  ==============================================
@@ -277,8 +284,9 @@ the guard interval of the L-LTF 1.6 us (32 samples). With ``sample_index``
    R = \max\left(D - \lfloor e / 20 \rfloor,\ 0\right)
 
 and ``result_remaining_us`` is *R*. One index step is 50 ns, twenty make a
-microsecond. Rounding *e* down makes *R* at most 1 us long. Both divisions
-(by *N*\ :sub:`DBPS` and by 20) are restoring dividers of 16 steps.
+microsecond. Rounding *e* down makes *R* at most 1 us long. One restoring
+divider of 16 steps divides *e* by 20 and then the symbol count's numerator by
+*N*\ :sub:`DBPS`.
 
 ``result_valid`` is high for one cycle, and ``engaged`` falls in the next. A
 status of 1 to 4 reports zero duration and remaining time; status 4 also
@@ -324,9 +332,10 @@ cycle   step
 1088    48th soft value; Viterbi starts at 1090
 1310    24 trellis steps done (9 cycles each, plus 4)
 1324    best final state known
-1397    traceback done; dividers start
-1414    divisions done
-1417    ``result_valid``
+1397    traceback done; division of the elapsed time starts
+1414    elapsed time known; division of the symbol count starts
+1431    symbol count known
+1434    ``result_valid``
 ======  =========================================================
 
 Sample *S* + 207 = *T* + 204 leaves the delay line when sample *T* + 216
@@ -367,11 +376,15 @@ path metric                        8                      modulo 256
 The transform halves at every stage, so its outputs never exceed the largest
 input magnitude and no stage overflows for inputs from the derotator. One
 complex multiplier serves the autocorrelation, the pair pass, the twiddles
-and the demapping, which never overlap. It has two real 14 x 14 multipliers,
-each split into four partial products, and forms the real part's products in
-one cycle and the imaginary part's in the next. It therefore takes a new
-product at most every second cycle, and both parts are valid five cycles
-after the operands.
+and the demapping, which never overlap. It has two real 14 x 14 multipliers.
+Each sums the radix-4 Booth partial products of the low byte of its second
+operand and those of the rest separately, and adds the two halves in the next
+cycle. The real part's products are formed in one cycle and the imaginary
+part's in the next, so the multiplier takes a new product at most every
+second cycle, and both parts are valid five cycles after the operands. In the
+same way one 34-bit register pair holds *C*\ :sub:`16`, then
+*C*\ :sub:`64` and then the pilot sum, and normalizes the first two in place
+for the CORDIC.
 
 Memory use
 ----------
@@ -385,6 +398,12 @@ LTF transform       read, then stages 1, 3, 5 write    stage 0 in place, stages 
 L-SIG               estimate, bin *k* at bitrev(*k*)   samples, then the in-place transform
 demapping           read                               read
 ==================  =================================  ==================================
+
+Several steps take read data straight from a memory's output a few cycles
+after the read, because every memory holds its read data until its next read
+and nothing else reads that memory in between. The demapper's *Y* and *H*,
+the pair pass's *y*\ :sub:`2`, the lag-16 sample of the L-STF, the sample
+leaving the delay line and the traceback word are taken this way.
 
 Test cases
 ----------

@@ -8,6 +8,13 @@ module decoder_capture (
   input [7:0] sub_index,
   input [47:0] sub_i,
   input [47:0] sub_q,
+  input store_enable,
+  output line_we,
+  output [5:0] line_waddr,
+  output [63:0] line_wdata,
+  output line_re,
+  output [5:0] line_raddr,
+  input [63:0] line_rdata,
   output beat,
   output [15:0] beat_index,
   output exit_valid,
@@ -68,24 +75,28 @@ module decoder_capture (
   wire take = enable && selected_valid && (selected_index == position);
   wire [15:0] take_index = (position == 2'd0) ? sample_index : round_index;
 
-  // delay line of DEPTH samples, so that a late LTF_TIMING still finds the long symbols
-  reg [23:0] line [0:DEPTH-1];
+  // delay line of DEPTH samples in words 0 to 15 of the survivor memory, so that a late
+  // LTF_TIMING still finds the long symbols; the memory holds the sample on its read port
+  // until the next take
+  reg [3:0] slot;
   reg [3:0] fill;
   reg beat_reg;
   reg [15:0] beat_index_reg;
   reg exit_reg;
   reg [15:0] exit_index_reg;
-  reg [23:0] exit_sample;
-  integer stage;
+  wire [3:0] exit_slot = slot - 4'd12;
 
   always @(posedge clk) begin
     if (!rst_n || !enable) begin
+      slot <= 4'd0;
       fill <= 4'd0;
       beat_reg <= 1'b0;
       exit_reg <= 1'b0;
     end else begin
       beat_reg <= take;
       exit_reg <= take && (fill == DEPTH);
+      if (take)
+        slot <= slot + 4'd1;
       if (take && (fill != DEPTH))
         fill <= fill + 4'd1;
     end
@@ -93,20 +104,22 @@ module decoder_capture (
 
   always @(posedge clk) begin
     if (take) begin
-      line[0] <= {selected_i, selected_q};
-      for (stage = 1; stage < DEPTH; stage = stage + 1)
-        line[stage] <= line[stage-1];
-      exit_sample <= line[DEPTH-1];
       beat_index_reg <= take_index;
       exit_index_reg <= take_index - 16'd12;
     end
   end
 
+  assign line_we = take && store_enable;
+  assign line_waddr = {2'b00, slot};
+  assign line_wdata = {40'd0, selected_i, selected_q};
+  assign line_re = take && store_enable;
+  assign line_raddr = {2'b00, exit_slot};
+
   assign beat = beat_reg;
   assign beat_index = beat_index_reg;
   assign exit_valid = exit_reg;
   assign exit_index = exit_index_reg;
-  assign exit_i = exit_sample[23:12];
-  assign exit_q = exit_sample[11:0];
+  assign exit_i = line_rdata[23:12];
+  assign exit_q = line_rdata[11:0];
 
 endmodule

@@ -15,9 +15,6 @@ module decoder_cordic (
   reg signed [17:0] x;
   reg signed [17:0] y;
   reg signed [15:0] z;
-  reg signed [17:0] x_shifted;
-  reg signed [17:0] y_shifted;
-  reg [15:0] step_angle;
   reg [3:0] iteration;
   reg second_half;
   reg running;
@@ -54,8 +51,12 @@ module decoder_cordic (
     endcase
   end
 
-  // vectoring drives y to zero, rotation drives z to zero
+  // vectoring drives y to zero, rotation drives z to zero; an iteration takes two
+  // cycles and updates in its second
   wire clockwise = vector_mode ? !y[17] : z[15];
+  wire signed [17:0] x_shifted = x >>> iteration;
+  wire signed [17:0] y_shifted = y >>> iteration;
+  wire [15:0] step_angle = table_angle;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -116,11 +117,7 @@ module decoder_cordic (
           end
         endcase
       end
-    end else if (running && !second_half) begin
-      x_shifted <= x >>> iteration;
-      y_shifted <= y >>> iteration;
-      step_angle <= table_angle;
-    end else if (running) begin
+    end else if (running && second_half) begin
       if (clockwise) begin
         x <= x + y_shifted;
         y <= y - x_shifted;

@@ -13,6 +13,12 @@ module decoder_demap (
   output mul_issue,
   input [28:0] mul_re,
   input [28:0] mul_im,
+  output pilot_clear,
+  output pilot_add,
+  output pilot_subtract,
+  output pilot_halve,
+  input [33:0] pilot_re,
+  input [33:0] pilot_im,
   output read,
   output [5:0] read_address,
   input [27:0] ce_rdata,
@@ -45,14 +51,11 @@ module decoder_demap (
   wire data_read = (state == DATA) && (item < 6'd48) && (phase == 2'd0);
   wire issue = pilot_read || data_read;
 
-  // read data is taken the cycle after the read
+  // the buffers hold their read data until the next read, two or four cycles on,
+  // so the multiplier takes Y and H straight from them
   reg tag_read;
   reg tag_negative;
   reg tag_pilot;
-  reg [13:0] y_re;
-  reg [13:0] y_im;
-  reg [13:0] h_re;
-  reg [13:0] h_im;
   reg z_issue;
   reg z_negative;
   reg z_pilot;
@@ -71,25 +74,20 @@ module decoder_demap (
     tag_negative <= map_negative;
     tag_pilot <= pilot_read;
     if (tag_read) begin
-      y_re <= sym_rdata[27:14];
-      y_im <= sym_rdata[13:0];
-      h_re <= ce_rdata[27:14];
-      h_im <= ce_rdata[13:0];
       z_negative <= tag_negative;
       z_pilot <= tag_pilot;
     end
   end
 
-  // pilot sum, normalized to 14 bits with at least two places of shift
-  reg signed [29:0] pilot_re;
-  reg signed [29:0] pilot_im;
+  // pilot sum, in the shared sum register, normalized to 14 bits with at least two places of shift
   reg [4:0] shift;
   reg [4:0] z_back;
   reg [4:0] z_back_negative;
   reg [4:0] z_back_pilot;
-  wire fits_re = (pilot_re[29:13] == {17{pilot_re[29]}});
-  wire fits_im = (pilot_im[29:13] == {17{pilot_im[29]}});
+  wire fits_re = (pilot_re[33:13] == {21{pilot_re[33]}});
+  wire fits_im = (pilot_im[33:13] == {21{pilot_im[33]}});
   wire scale_more = (shift < 5'd2) || !fits_re || !fits_im;
+  wire pilot_back = z_back[4] && z_back_pilot[4];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -104,24 +102,16 @@ module decoder_demap (
     z_back_pilot <= {z_back_pilot[3:0], z_pilot};
   end
 
+  assign pilot_clear = start;
+  assign pilot_add = !start && pilot_back && !z_back_negative[4];
+  assign pilot_subtract = !start && pilot_back && z_back_negative[4];
+  assign pilot_halve = !start && !pilot_back && (state == SCALE) && scale_more;
+
   always @(posedge clk) begin
-    if (start) begin
-      pilot_re <= 30'sd0;
-      pilot_im <= 30'sd0;
+    if (start)
       shift <= 5'd0;
-    end else if (z_back[4] && z_back_pilot[4]) begin
-      if (z_back_negative[4]) begin
-        pilot_re <= pilot_re - {mul_re[28], mul_re};
-        pilot_im <= pilot_im - {mul_im[28], mul_im};
-      end else begin
-        pilot_re <= pilot_re + {mul_re[28], mul_re};
-        pilot_im <= pilot_im + {mul_im[28], mul_im};
-      end
-    end else if ((state == SCALE) && scale_more) begin
-      pilot_re <= pilot_re >>> 1;
-      pilot_im <= pilot_im >>> 1;
+    else if (pilot_halve)
       shift <= shift + 5'd1;
-    end
   end
 
   // data: sign, shift by (shift - 2) and limit, then the soft product
@@ -162,23 +152,20 @@ module decoder_demap (
 
   wire energy_issue = (state == ENERGY) && (wait_count == 4'd0);
 
-  assign mul_a_re = z_issue ? y_re : (soft_issue ? z_re : (energy_issue ? pilot_re[13:0] : 14'd0));
-  assign mul_a_im = z_issue ? y_im : (soft_issue ? z_im : (energy_issue ? pilot_im[13:0] : 14'd0));
-  assign mul_b_re = z_issue ? h_re : ((soft_issue || energy_issue) ? pilot_re[13:0] : 14'd0);
-  assign mul_b_im = z_issue ? h_im : ((soft_issue || energy_issue) ? pilot_im[13:0] : 14'd0);
+  assign mul_a_re = z_issue ? sym_rdata[27:14] : (soft_issue ? z_re : (energy_issue ? pilot_re[13:0] : 14'd0));
+  assign mul_a_im = z_issue ? sym_rdata[13:0] : (soft_issue ? z_im : (energy_issue ? pilot_im[13:0] : 14'd0));
+  assign mul_b_re = z_issue ? ce_rdata[27:14] : ((soft_issue || energy_issue) ? pilot_re[13:0] : 14'd0);
+  assign mul_b_im = z_issue ? ce_rdata[13:0] : ((soft_issue || energy_issue) ? pilot_im[13:0] : 14'd0);
   assign mul_conj = z_issue || soft_issue || energy_issue;
   assign mul_issue = z_issue || soft_issue || energy_issue;
 
-  // thresholds of the soft levels: 6 |soft| against E, 3E and 5E
+  // thresholds of the soft levels: 6 |u| against E and 5E, and 2 |u| against E,
+  // which is the same test as 6 |u| against 3E
   reg [4:0] soft_back;
   reg [27:0] energy;
-  reg [29:0] energy3;
-  reg [29:0] energy5;
   reg [27:0] magnitude;
   reg magnitude_negative;
   reg magnitude_ready;
-  reg [30:0] scaled;
-  reg soft_negative;
   reg level_ready;
   reg [2:0] level_value;
   wire [28:0] soft_magnitude = mul_re[28] ? -mul_re : mul_re;
@@ -198,25 +185,23 @@ module decoder_demap (
   always @(posedge clk) begin
     if ((state == ENERGY) && (wait_count == 4'd5)) begin
       energy <= mul_re[27:0];
-      energy3 <= {2'd0, mul_re[27:0]} + {1'b0, mul_re[27:0], 1'b0};
-      energy5 <= {2'd0, mul_re[27:0]} + {mul_re[27:0], 2'd0};
     end
     if (soft_back[4]) begin
       magnitude <= soft_magnitude[27:0];
       magnitude_negative <= mul_re[28];
     end
-    if (magnitude_ready) begin
-      scaled <= {1'b0, magnitude, 2'd0} + {2'd0, magnitude, 1'b0};
-      soft_negative <= magnitude_negative;
-    end
   end
 
-  wire [1:0] level = (scaled >= {1'b0, energy5}) ? 2'd3 : (scaled >= {1'b0, energy3}) ? 2'd2 : (scaled >= {3'd0, energy}) ? 2'd1 : 2'd0;
+  // 6 |u| and 5E are formed where they are compared, since the magnitude holds for
+  // four cycles; magnitude_ready only holds the push at its place in the timeline
+  wire [30:0] scaled = {1'b0, magnitude, 2'd0} + {2'd0, magnitude, 1'b0};
+  wire [29:0] energy5 = {2'd0, energy} + {energy, 2'd0};
+  wire [1:0] level = (scaled >= {1'b0, energy5}) ? 2'd3 : ({magnitude, 1'b0} >= {1'b0, energy}) ? 2'd2 : (scaled >= {3'd0, energy}) ? 2'd1 : 2'd0;
   wire [2:0] positive_level = {1'b0, level};
 
   always @(posedge clk) begin
     if (level_ready)
-      level_value <= soft_negative ? -positive_level : positive_level;
+      level_value <= magnitude_negative ? -positive_level : positive_level;
   end
 
   reg push_reg;

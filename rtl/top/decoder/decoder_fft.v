@@ -4,8 +4,7 @@ module decoder_fft (
   input start_ltf,
   input start_lsig,
   output c64_valid,
-  output [33:0] c64_re,
-  output [33:0] c64_im,
+  output pair_add,
   output done,
   output [13:0] mul_a_re,
   output [13:0] mul_a_im,
@@ -91,7 +90,6 @@ module decoder_fft (
   reg [4:0] tag_butterfly_2;
   reg [1:0] tag_pair;
   reg [27:0] read_data;
-  reg [27:0] pair_second;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -108,7 +106,6 @@ module decoder_fft (
     tag_butterfly_1 <= read_butterfly;
     tag_butterfly_2 <= tag_butterfly_1;
     read_data <= source_sym ? sym_rdata : ce_rdata;
-    pair_second <= ce_rdata;
   end
 
   // butterfly: halved sum and difference, then the twiddle
@@ -117,15 +114,15 @@ module decoder_fft (
   reg [13:0] top_im;
   reg [13:0] difference_re;
   reg [13:0] difference_im;
-  reg [13:0] twiddle_re;
-  reg [13:0] twiddle_im;
+  reg [4:0] twiddle_k;
   reg butterfly_ready;
   wire [13:0] table_re;
   wire [13:0] table_im;
   wire [4:0] twiddle_index = tag_butterfly_2 << stage;
 
+  // the table is read from a registered index in the cycle of the product
   decoder_twiddle u_twiddle (
-    .k(twiddle_index),
+    .k(twiddle_k),
     .w_re(table_re),
     .w_im(table_im)
   );
@@ -151,21 +148,21 @@ module decoder_fft (
   always @(posedge clk) begin
     if (tag_valid[1] && !tag_b[1])
       first_value <= read_data;
+    if (tag_pair[1]) begin
+      difference_re <= ce_rdata[27:14];
+      difference_im <= ce_rdata[13:0];
+    end
     if (tag_valid[1] && tag_b[1]) begin
       top_re <= sum_re[14:1];
       top_im <= sum_im[14:1];
       difference_re <= half_diff_re;
       difference_im <= half_diff_im;
-      twiddle_re <= table_re;
-      twiddle_im <= table_im;
+      twiddle_k <= twiddle_index;
     end
   end
 
-  // pair pass: y1 = pair sum - y2, product y2 * conj(y1)
-  reg [13:0] second_re;
-  reg [13:0] second_im;
-  reg [13:0] first_re;
-  reg [13:0] first_im;
+  // pair pass: y1 = pair sum - y2, product y2 * conj(y1); y2 waits in the
+  // difference register, and the pair sum is still in read_data a cycle later
   reg pair_ready;
 
   always @(posedge clk) begin
@@ -175,19 +172,13 @@ module decoder_fft (
       pair_ready <= tag_pair[1];
   end
 
-  always @(posedge clk) begin
-    if (tag_pair[1]) begin
-      second_re <= pair_second[27:14];
-      second_im <= pair_second[13:0];
-      first_re <= read_data[27:14] - pair_second[27:14];
-      first_im <= read_data[13:0] - pair_second[13:0];
-    end
-  end
+  wire [13:0] first_re = read_data[27:14] - difference_re;
+  wire [13:0] first_im = read_data[13:0] - difference_im;
 
-  assign mul_a_re = butterfly_ready ? difference_re : (pair_ready ? second_re : 14'd0);
-  assign mul_a_im = butterfly_ready ? difference_im : (pair_ready ? second_im : 14'd0);
-  assign mul_b_re = butterfly_ready ? twiddle_re : (pair_ready ? first_re : 14'd0);
-  assign mul_b_im = butterfly_ready ? twiddle_im : (pair_ready ? first_im : 14'd0);
+  assign mul_a_re = (butterfly_ready || pair_ready) ? difference_re : 14'd0;
+  assign mul_a_im = (butterfly_ready || pair_ready) ? difference_im : 14'd0;
+  assign mul_b_re = butterfly_ready ? table_re : (pair_ready ? first_re : 14'd0);
+  assign mul_b_im = butterfly_ready ? table_im : (pair_ready ? first_im : 14'd0);
   assign mul_conj = pair_ready;
   assign mul_issue = butterfly_ready || pair_ready;
 
@@ -205,20 +196,16 @@ module decoder_fft (
     end
   end
 
-  reg signed [33:0] pair_re;
-  reg signed [33:0] pair_im;
+  // C64 itself is summed in the shared register
   reg pair_done;
 
+  assign pair_add = product_pair[4];
+
   always @(posedge clk) begin
-    if (!rst_n || start_ltf) begin
-      pair_re <= 34'sd0;
-      pair_im <= 34'sd0;
+    if (!rst_n || start_ltf)
       pair_summed <= 7'd0;
-    end else if (product_pair[4]) begin
-      pair_re <= pair_re + {{5{mul_re[28]}}, mul_re};
-      pair_im <= pair_im + {{5{mul_im[28]}}, mul_im};
+    else if (product_pair[4])
       pair_summed <= pair_summed + 7'd1;
-    end
   end
 
   wire [28:0] round_re = mul_re + 29'd2048;
@@ -342,8 +329,6 @@ module decoder_fft (
   assign ce_wdata = (write_now && !target_sym) ? write_data : 28'd0;
 
   assign c64_valid = pair_done;
-  assign c64_re = pair_re;
-  assign c64_im = pair_im;
   assign done = finished;
 
 endmodule

@@ -9,8 +9,13 @@ module decoder_front (
   input ltf_accepted,
   input [15:0] ltf_start,
   input c64_valid,
-  input [33:0] c64_re,
-  input [33:0] c64_im,
+  output accumulate,
+  output estimate_start,
+  input [33:0] sum_re,
+  input [33:0] sum_im,
+  input normalized,
+  input [15:0] normal_re,
+  input [15:0] normal_im,
   output frozen,
   output lsig_done,
   output [13:0] mul_a_re,
@@ -19,8 +24,6 @@ module decoder_front (
   output [13:0] mul_b_im,
   output mul_conj,
   output mul_issue,
-  input [28:0] mul_re,
-  input [28:0] mul_im,
   output ce_ce,
   output ce_we,
   output [5:0] ce_addr,
@@ -38,16 +41,12 @@ module decoder_front (
 
   reg [5:0] count;
   reg derotating;
-  reg [11:0] sample_i;
-  reg [11:0] sample_q;
-  reg [15:0] index;
 
   // offset of the leaving sample from the start of the first long symbol
   wire [15:0] offset = exit_index - ltf_start;
   wire signed [15:0] signed_offset = offset;
   wire ring_sample = !ltf_accepted || (signed_offset <= 16'sd127);
   wire window_sample = ltf_accepted && (signed_offset >= 16'sd144) && (signed_offset <= 16'sd207);
-  wire fine_load = ltf_accepted && (offset == 16'd144);
   wire fine_run = ltf_accepted && (signed_offset >= 16'sd144);
 
   wire stf_job = exit_valid && !derotating && (count <= STF_LAST);
@@ -78,54 +77,32 @@ module decoder_front (
   end
 
   always @(posedge clk) begin
-    if (exit_valid) begin
-      sample_i <= exit_i;
-      sample_q <= exit_q;
-      index <= exit_index;
-    end
-  end
-
-  always @(posedge clk) begin
     if (stf_job) begin
       stf_product <= (count >= STF_FIRST);
       stf_final <= (count == STF_LAST);
     end
   end
 
-  reg [27:0] stored;
+  // lag-16 autocorrelation of the short training field, in the shared sum
+  wire [29:0] c16_re = sum_re[29:0];
+  wire [29:0] c16_im = sum_im[29:0];
 
-  always @(posedge clk) begin
-    if (stf_step[1])
-      stored <= ce_rdata;
-  end
+  assign accumulate = stf_step[8] && stf_product;
 
-  // lag-16 autocorrelation of the short training field
-  reg signed [29:0] c16_re;
-  reg signed [29:0] c16_im;
-
-  always @(posedge clk) begin
-    if (!rst_n || start) begin
-      c16_re <= 30'sd0;
-      c16_im <= 30'sd0;
-    end else if (stf_step[8] && stf_product) begin
-      c16_re <= c16_re + {mul_re[28], mul_re};
-      c16_im <= c16_im + {mul_im[28], mul_im};
-    end
-  end
-
-  wire [13:0] raw_i = {{2{sample_i[11]}}, sample_i};
-  wire [13:0] raw_q = {{2{sample_q[11]}}, sample_q};
+  // the leaving sample and the lag-16 sample stay on the memories' read ports, and the
+  // index in its capture register, until the next sample leaves a sample period later
+  wire [15:0] index = exit_index;
+  wire [13:0] raw_i = {{2{exit_i[11]}}, exit_i};
+  wire [13:0] raw_q = {{2{exit_q[11]}}, exit_q};
 
   assign mul_a_re = stf_step[3] ? raw_i : 14'd0;
   assign mul_a_im = stf_step[3] ? raw_q : 14'd0;
-  assign mul_b_re = stf_step[3] ? stored[27:14] : 14'd0;
-  assign mul_b_im = stf_step[3] ? stored[13:0] : 14'd0;
+  assign mul_b_re = stf_step[3] ? ce_rdata[27:14] : 14'd0;
+  assign mul_b_im = stf_step[3] ? ce_rdata[13:0] : 14'd0;
   assign mul_conj = stf_step[3];
   assign mul_issue = stf_step[3];
 
   // input gain from the level of the autocorrelation
-  reg [29:0] magnitude_re;
-  reg [29:0] magnitude_im;
   reg [29:0] largest;
   reg [3:0] gain;
   reg [4:0] length;
@@ -142,6 +119,10 @@ module decoder_front (
   wire [3:0] gain_value = (headroom[4:1] > 4'd8) ? 4'd8 : headroom[4:1];
   reg [2:0] gain_step;
 
+  // the bit length of the larger part is that of the OR of both
+  wire [29:0] magnitude_re = c16_re[29] ? -c16_re : c16_re;
+  wire [29:0] magnitude_im = c16_im[29] ? -c16_im : c16_im;
+
   always @(posedge clk) begin
     if (!rst_n || start)
       gain_step <= 3'd0;
@@ -150,12 +131,8 @@ module decoder_front (
   end
 
   always @(posedge clk) begin
-    if (gain_step[0]) begin
-      magnitude_re <= c16_re[29] ? -c16_re : c16_re;
-      magnitude_im <= c16_im[29] ? -c16_im : c16_im;
-    end
-    if (gain_step[1])
-      largest <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
+    if (gain_step[0])
+      largest <= magnitude_re | magnitude_im;
   end
 
   always @(posedge clk) begin
@@ -167,34 +144,18 @@ module decoder_front (
 
   // angle estimates: normalize, then the CORDIC in vectoring mode
   reg fine_target;
-  wire estimate_start = (stf_step[9] && stf_final) || c64_valid;
-  wire [33:0] estimate_re = c64_valid ? c64_re : {{4{c16_re[29]}}, c16_re};
-  wire [33:0] estimate_im = c64_valid ? c64_im : {{4{c16_im[29]}}, c16_im};
-  wire normalized;
-  wire [15:0] normal_re;
-  wire [15:0] normal_im;
+
+  assign estimate_start = stf_step[9] && stf_final;
 
   always @(posedge clk) begin
-    if (estimate_start)
+    if (estimate_start || c64_valid)
       fine_target <= c64_valid;
   end
-
-  decoder_normalize u_normalize (
-    .clk(clk),
-    .rst_n(rst_n),
-    .start(estimate_start),
-    .real_in(estimate_re),
-    .imag_in(estimate_im),
-    .done(normalized),
-    .real_out(normal_re),
-    .imag_out(normal_im)
-  );
 
   reg [21:0] phase;
   reg [21:0] fine_phase;
   reg [21:0] coarse_step;
   reg [21:0] fine_step;
-  reg [21:0] fine_start;
   reg rotating;
   wire cordic_done;
   wire [17:0] cordic_x;
@@ -212,9 +173,7 @@ module decoder_front (
   // the phase advances in the cycle after the sample leaves the delay line, and the
   // rotation starts three cycles after it
   reg advance;
-  reg advance_load;
   reg advance_run;
-  wire [21:0] fine_now = advance_load ? fine_start : fine_phase;
 
   always @(posedge clk) begin
     if (!rst_n || start)
@@ -225,7 +184,6 @@ module decoder_front (
 
   always @(posedge clk) begin
     if (exit_valid) begin
-      advance_load <= fine_load;
       advance_run <= fine_run;
     end
   end
@@ -250,7 +208,7 @@ module decoder_front (
       scaled_q <= limited_q;
     end
     if (advance)
-      total_phase <= phase + fine_now;
+      total_phase <= phase + fine_phase;
     if (rotate_step[1])
       rotation <= negative_phase[21:6];
   end
@@ -287,26 +245,29 @@ module decoder_front (
     if (!rst_n || start) begin
       coarse_step <= 22'd0;
       fine_step <= 22'd0;
-      fine_start <= 22'd0;
     end else if (angle_done) begin
       if (fine_target) begin
         fine_step <= angle_wide;
-        fine_start <= {angle_wide[14:0], 7'd0} - {angle_wide[17:0], 4'd0};
       end else begin
         coarse_step <= {angle_wide[19:0], 2'd0};
       end
     end
   end
 
-  // phase of the derotation: coarse from the first derotated sample, fine from the L-SIG on
+  // phase of the derotation: coarse from the first derotated sample, fine from the L-SIG on;
+  // the fine phase takes its start value, 112 increments, as soon as the increment is known,
+  // because no sample is derotated between then and the L-SIG
   always @(posedge clk) begin
     if (!rst_n || start) begin
       phase <= 22'd0;
       fine_phase <= 22'd0;
-    end else if (advance) begin
-      phase <= phase + coarse_step;
-      if (advance_run)
-        fine_phase <= fine_now + fine_step;
+    end else begin
+      if (advance)
+        phase <= phase + coarse_step;
+      if (angle_done && fine_target)
+        fine_phase <= {angle_wide[14:0], 7'd0} - {angle_wide[17:0], 4'd0};
+      else if (advance && advance_run)
+        fine_phase <= fine_phase + fine_step;
     end
   end
 

@@ -40,32 +40,32 @@ module decoder_result (
 
   wire [15:0] service_and_tail = {1'b0, length_field, 3'd0} + 16'd22;
   wire [15:0] elapsed = now_index - ltf_timestamp + 16'd192;
-  wire symbols_done;
-  wire [15:0] symbols_floor;
-  wire symbols_exact;
-  wire elapsed_done;
-  wire [15:0] elapsed_us;
+  // one divider: the elapsed time first, from the index of the traceback's end, then the
+  // symbol count, whose numerator and divisor hold until the next decode
+  reg symbols_phase;
+  wire divider_done;
+  wire [15:0] quotient;
+  wire remainder_zero;
+  wire symbols_done = divider_done && symbols_phase;
+  wire [15:0] symbols_floor = quotient;
+  wire symbols_exact = remainder_zero;
 
-  decoder_divider u_symbols (
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      symbols_phase <= 1'b0;
+    else if (divider_done)
+      symbols_phase <= 1'b1;
+  end
+
+  decoder_divider u_divider (
     .clk(clk),
     .rst_n(rst_n),
-    .start(start),
-    .numerator(service_and_tail),
-    .denominator(data_bits),
-    .done(symbols_done),
-    .quotient(symbols_floor),
-    .remainder_zero(symbols_exact)
-  );
-
-  decoder_divider u_elapsed (
-    .clk(clk),
-    .rst_n(rst_n),
-    .start(start),
-    .numerator(elapsed),
-    .denominator(8'd20),
-    .done(elapsed_done),
-    .quotient(elapsed_us),
-    .remainder_zero()
+    .start(start || (divider_done && !symbols_phase)),
+    .numerator(start ? elapsed : service_and_tail),
+    .denominator(symbols_phase ? data_bits : 8'd20),
+    .done(divider_done),
+    .quotient(quotient),
+    .remainder_zero(remainder_zero)
   );
 
   wire [10:0] symbols = symbols_floor[10:0] + {10'd0, !symbols_exact};
@@ -94,10 +94,10 @@ module decoder_result (
   always @(posedge clk) begin
     if (start)
       status_reg <= status_value;
-    if (symbols_done) begin
+    if (divider_done && !symbols_phase)
+      elapsed_reg <= quotient;
+    if (symbols_done)
       duration_reg <= (status_reg == 4'd0) ? total : 13'd0;
-      elapsed_reg <= elapsed_us;
-    end
     if (total_ready)
       remaining_reg <= over ? 13'd0 : left;
   end

@@ -28,27 +28,37 @@ module decoder_viterbi (
   reg [3:0] cycle;
   reg finished;
 
-  // soft values in decoding order, taken from the head two at a time
-  reg [2:0] soft_value [0:47];
-  wire pop = (state == RUN) && (step != 5'd24) && (cycle < 4'd2);
-  integer entry;
+  // soft values: pairs written to words 24 to 47 while the demapper runs, since the
+  // memory is idle then; the pair of a step is read in the last cycle of the step before
+  reg [4:0] soft_pair;
+  reg soft_second;
+  reg [2:0] soft_first;
+  wire soft_write = push && soft_second;
+  wire [5:0] soft_waddr = 6'd24 + {1'b0, soft_pair};
 
   always @(posedge clk) begin
-    if (push || pop) begin
-      for (entry = 0; entry < 47; entry = entry + 1)
-        soft_value[entry] <= soft_value[entry+1];
-      soft_value[47] <= push ? push_value : 3'd0;
+    if (!rst_n || start) begin
+      soft_pair <= 5'd0;
+      soft_second <= 1'b0;
+    end else if (push) begin
+      soft_second <= !soft_second;
+      if (soft_second)
+        soft_pair <= soft_pair + 5'd1;
     end
+  end
+
+  always @(posedge clk) begin
+    if (push && !soft_second)
+      soft_first <= push_value;
   end
 
   reg [2:0] soft_a;
   reg [2:0] soft_b;
-  reg [3:0] branch [0:3];
 
   always @(posedge clk) begin
     if ((state == RUN) && (cycle == 4'd0)) begin
-      soft_a <= soft_value[0];
-      soft_b <= soft_value[1];
+      soft_a <= surv_rdata[2:0];
+      soft_b <= surv_rdata[5:3];
     end
   end
 
@@ -60,25 +70,26 @@ module decoder_viterbi (
   wire [3:0] distance_b0 = 4'd3 + value_b;
   wire [3:0] distance_b1 = 4'd3 - value_b;
 
-  always @(posedge clk) begin
-    if ((state == RUN) && (cycle == 4'd1)) begin
-      branch[0] <= distance_a0 + distance_b0;
-      branch[1] <= distance_a0 + distance_b1;
-      branch[2] <= distance_a1 + distance_b0;
-      branch[3] <= distance_a1 + distance_b1;
-    end
-  end
+  wire [3:0] branch [0:3];
+
+  assign branch[0] = distance_a0 + distance_b0;
+  assign branch[1] = distance_a0 + distance_b1;
+  assign branch[2] = distance_a1 + distance_b0;
+  assign branch[3] = distance_a1 + distance_b1;
 
   // reads: eight metric words a step, then the final area, then the survivors
   reg [4:0] trace_step;
   reg [1:0] trace_phase;
   wire run_read = (state == RUN) && (step != 5'd24) && (cycle < 4'd8);
+  wire soft_read = ((state == IDLE) && start) || ((state == RUN) && (step < 5'd23) && (cycle == 4'd8));
   wire best_read = (state == BEST) && (cycle < 4'd8);
   wire trace_read = (state == TRACE) && (trace_phase == 2'd0);
   wire [2:0] source_area = step[0] ? AREA_B : AREA_A;
+  wire [4:0] soft_step = (state == RUN) ? step + 5'd1 : 5'd0;
+  wire [5:0] soft_raddr = 6'd24 + {1'b0, soft_step};
 
-  assign surv_re = run_read || best_read || trace_read;
-  assign surv_raddr = trace_read ? {1'b0, trace_step} : (best_read ? {AREA_A, cycle[2:0]} : {source_area, cycle[2:0]});
+  assign surv_re = run_read || soft_read || best_read || trace_read;
+  assign surv_raddr = trace_read ? {1'b0, trace_step} : (best_read ? {AREA_A, cycle[2:0]} : (soft_read ? soft_raddr : {source_area, cycle[2:0]}));
 
   reg tag_valid;
   reg tag_initial;
@@ -101,6 +112,7 @@ module decoder_viterbi (
     end
   end
 
+  // the first step starts from fixed metrics, the others from the memory
   always @(posedge clk) begin
     tag_initial <= (step == 5'd0);
     tag_best <= best_read;
@@ -167,10 +179,11 @@ module decoder_viterbi (
     acs_target_a <= word_target_a;
   end
 
-  // new words: block h from old blocks 2h and 2h+1, block h+4 one cycle later
+  // new words: block h from old blocks 2h and 2h+1, block h+4 one cycle later, while
+  // hold_high still has block 2h
   reg [31:0] hold_low;
   reg [31:0] hold_high;
-  reg [63:0] pending_word;
+  reg [31:0] pending_high;
   reg pending_write;
   reg [5:0] pending_address;
   reg [63:0] decisions;
@@ -187,7 +200,7 @@ module decoder_viterbi (
       hold_high <= acs_high;
     end
     if (block_write) begin
-      pending_word <= {acs_high, hold_high};
+      pending_high <= acs_high;
       pending_address <= {target_area, 1'b1, new_block};
     end
   end
@@ -214,20 +227,21 @@ module decoder_viterbi (
 
   wire survivor_write = survivor_step[1];
 
-  assign surv_we = block_write || pending_write || survivor_write;
-  assign surv_waddr = block_write ? {target_area, 1'b0, new_block} : (pending_write ? pending_address : {1'b0, survivor_count});
-  assign surv_wdata = block_write ? {acs_low, hold_low} : (pending_write ? pending_word : decisions);
+  assign surv_we = block_write || pending_write || survivor_write || soft_write;
+  assign surv_waddr = block_write ? {target_area, 1'b0, new_block} : (pending_write ? pending_address : (soft_write ? soft_waddr : {1'b0, survivor_count}));
+  assign surv_wdata = block_write ? {acs_low, hold_low} : (pending_write ? {pending_high, hold_high} : (soft_write ? {58'd0, push_value, soft_first} : decisions));
 
-  // best final state: a tree over each word, lower state wins a tie
+  // best final state: a tree over each word, lower state wins a tie; its last two
+  // levels take one cycle
   reg [7:0] level1_metric [0:3];
   reg [5:0] level1_state [0:3];
-  reg [7:0] level2_metric [0:1];
-  reg [5:0] level2_state [0:1];
+  wire [7:0] level2_metric [0:1];
+  wire [5:0] level2_state [0:1];
   reg [7:0] level3_metric;
   reg [5:0] level3_state;
   reg [7:0] best_metric;
   reg [5:0] best_state;
-  reg [2:0] best_valid;
+  reg [1:0] best_valid;
   integer pair;
 
   function less;
@@ -242,9 +256,9 @@ module decoder_viterbi (
 
   always @(posedge clk) begin
     if (!rst_n)
-      best_valid <= 3'd0;
+      best_valid <= 2'd0;
     else
-      best_valid <= {best_valid[1:0], word_valid && word_best};
+      best_valid <= {best_valid[0], word_valid && word_best};
   end
 
   always @(posedge clk) begin
@@ -257,15 +271,17 @@ module decoder_viterbi (
         level1_state[pair] <= {word_block, pair[1:0], 1'b0};
       end
     end
-    for (pair = 0; pair < 2; pair = pair + 1) begin
-      if (less(level1_metric[2*pair+1], level1_metric[2*pair])) begin
-        level2_metric[pair] <= level1_metric[2*pair+1];
-        level2_state[pair] <= level1_state[2*pair+1];
-      end else begin
-        level2_metric[pair] <= level1_metric[2*pair];
-        level2_state[pair] <= level1_state[2*pair];
-      end
-    end
+  end
+
+  wire first_pair_upper = less(level1_metric[1], level1_metric[0]);
+  wire second_pair_upper = less(level1_metric[3], level1_metric[2]);
+
+  assign level2_metric[0] = first_pair_upper ? level1_metric[1] : level1_metric[0];
+  assign level2_state[0] = first_pair_upper ? level1_state[1] : level1_state[0];
+  assign level2_metric[1] = second_pair_upper ? level1_metric[3] : level1_metric[2];
+  assign level2_state[1] = second_pair_upper ? level1_state[3] : level1_state[2];
+
+  always @(posedge clk) begin
     if (less(level2_metric[1], level2_metric[0])) begin
       level3_metric <= level2_metric[1];
       level3_state <= level2_state[1];
@@ -280,7 +296,7 @@ module decoder_viterbi (
   always @(posedge clk) begin
     if (state != BEST) begin
       first_word <= 1'b1;
-    end else if (best_valid[2]) begin
+    end else if (best_valid[1]) begin
       first_word <= 1'b0;
       if (first_word || less(level3_metric, best_metric)) begin
         best_metric <= level3_metric;
@@ -289,15 +305,10 @@ module decoder_viterbi (
     end
   end
 
-  // traceback from the best state, three cycles a step
-  reg [63:0] trace_word;
+  // traceback from the best state, three cycles a step; the read data holds
+  // until the next read, so the word is used straight from the memory
   reg [5:0] trace_state;
   reg [23:0] decoded;
-
-  always @(posedge clk) begin
-    if (trace_phase == 2'd1)
-      trace_word <= surv_rdata;
-  end
 
   // sequencing
   always @(posedge clk) begin
@@ -358,7 +369,7 @@ module decoder_viterbi (
     if ((state == BEST) && (cycle == 4'd13))
       trace_state <= best_state;
     else if ((state == TRACE) && (trace_phase == 2'd2)) begin
-      trace_state <= {trace_state[4:0], trace_word[trace_state]};
+      trace_state <= {trace_state[4:0], surv_rdata[trace_state]};
       decoded[trace_step] <= trace_state[5];
     end
   end

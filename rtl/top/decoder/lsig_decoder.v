@@ -51,7 +51,6 @@ module lsig_decoder (
   reg [8:0] beats;
   reg exited_any;
   reg accepted;
-  reg [15:0] ltf_timestamp;
   reg [15:0] ltf_start;
   reg lsig_phase;
 
@@ -59,6 +58,11 @@ module lsig_decoder (
 
   wire beat;
   wire [15:0] beat_index;
+  wire line_we;
+  wire [5:0] line_waddr;
+  wire [63:0] line_wdata;
+  wire line_re;
+  wire [5:0] line_raddr;
   wire exit_valid;
   wire [15:0] exit_index;
   wire [11:0] exit_i;
@@ -74,6 +78,13 @@ module lsig_decoder (
     .sub_index(sub_index),
     .sub_i(sub_i),
     .sub_q(sub_q),
+    .store_enable(!lsig_phase),
+    .line_we(line_we),
+    .line_waddr(line_waddr),
+    .line_wdata(line_wdata),
+    .line_re(line_re),
+    .line_raddr(line_raddr),
+    .line_rdata(surv_rdata),
     .beat(beat),
     .beat_index(beat_index),
     .exit_valid(exit_valid),
@@ -133,11 +144,11 @@ module lsig_decoder (
   end
 
   always @(posedge clk) begin
-    if (take_ltf) begin
-      ltf_timestamp <= ltf_event_timestamp;
+    if (take_ltf)
       ltf_start <= ltf_event_timestamp - BACKOFF;
-    end
   end
+
+  wire [15:0] ltf_timestamp = ltf_start + BACKOFF;
 
   // shared complex multiplier
   wire [13:0] front_a_re;
@@ -178,8 +189,18 @@ module lsig_decoder (
   wire frozen;
   wire lsig_done;
   wire c64_valid;
-  wire [33:0] c64_re;
-  wire [33:0] c64_im;
+  wire pair_add;
+  wire front_accumulate;
+  wire front_estimate;
+  wire pilot_clear;
+  wire pilot_add;
+  wire pilot_subtract;
+  wire pilot_halve;
+  wire normalized;
+  wire [33:0] sum_re;
+  wire [33:0] sum_im;
+  wire [15:0] normal_re;
+  wire [15:0] normal_im;
   wire front_ce_ce;
   wire front_ce_we;
   wire [5:0] front_ce_addr;
@@ -200,8 +221,13 @@ module lsig_decoder (
     .ltf_accepted(accepted),
     .ltf_start(ltf_start),
     .c64_valid(c64_valid),
-    .c64_re(c64_re),
-    .c64_im(c64_im),
+    .accumulate(front_accumulate),
+    .estimate_start(front_estimate),
+    .sum_re(sum_re),
+    .sum_im(sum_im),
+    .normalized(normalized),
+    .normal_re(normal_re),
+    .normal_im(normal_im),
     .frozen(frozen),
     .lsig_done(lsig_done),
     .mul_a_re(front_a_re),
@@ -210,8 +236,6 @@ module lsig_decoder (
     .mul_b_im(front_b_im),
     .mul_conj(front_conj),
     .mul_issue(front_issue),
-    .mul_re(product_re),
-    .mul_im(product_im),
     .ce_ce(front_ce_ce),
     .ce_we(front_ce_we),
     .ce_addr(front_ce_addr),
@@ -252,8 +276,7 @@ module lsig_decoder (
     .start_ltf(start_ltf),
     .start_lsig(start_lsig),
     .c64_valid(c64_valid),
-    .c64_re(c64_re),
-    .c64_im(c64_im),
+    .pair_add(pair_add),
     .done(fft_done),
     .mul_a_re(fft_a_re),
     .mul_a_im(fft_a_im),
@@ -282,6 +305,24 @@ module lsig_decoder (
       lsig_phase <= 1'b1;
   end
 
+  // C16, C64 and the pilot sum share one register pair and its normalizer
+  decoder_normalize u_normalize (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(!rst_n || claim || start_ltf || pilot_clear),
+    .add(front_accumulate || pair_add || pilot_add),
+    .subtract(pilot_subtract),
+    .product_re(product_re),
+    .product_im(product_im),
+    .halve(pilot_halve),
+    .start(front_estimate || c64_valid),
+    .done(normalized),
+    .sum_re(sum_re),
+    .sum_im(sum_im),
+    .real_out(normal_re),
+    .imag_out(normal_im)
+  );
+
   // demapping, Viterbi and the result
   wire demap_start = busy && lsig_phase && fft_done;
   wire push;
@@ -305,6 +346,12 @@ module lsig_decoder (
     .mul_issue(demap_issue),
     .mul_re(product_re),
     .mul_im(product_im),
+    .pilot_clear(pilot_clear),
+    .pilot_add(pilot_add),
+    .pilot_subtract(pilot_subtract),
+    .pilot_halve(pilot_halve),
+    .pilot_re(sum_re),
+    .pilot_im(sum_im),
     .read(demap_read),
     .read_address(demap_address),
     .ce_rdata(ce_rdata),
@@ -313,6 +360,11 @@ module lsig_decoder (
 
   wire viterbi_done;
   wire [23:0] decoded_bits;
+  wire viterbi_we;
+  wire [5:0] viterbi_waddr;
+  wire [63:0] viterbi_wdata;
+  wire viterbi_re;
+  wire [5:0] viterbi_raddr;
 
   decoder_viterbi u_viterbi (
     .clk(clk),
@@ -322,11 +374,11 @@ module lsig_decoder (
     .start(demap_done),
     .done(viterbi_done),
     .bits(decoded_bits),
-    .surv_we(surv_we),
-    .surv_waddr(surv_waddr),
-    .surv_wdata(surv_wdata),
-    .surv_re(surv_re),
-    .surv_raddr(surv_raddr),
+    .surv_we(viterbi_we),
+    .surv_waddr(viterbi_waddr),
+    .surv_wdata(viterbi_wdata),
+    .surv_re(viterbi_re),
+    .surv_raddr(viterbi_raddr),
     .surv_rdata(surv_rdata)
   );
 
@@ -408,6 +460,14 @@ module lsig_decoder (
   assign sym_we = fft_sym_ce ? fft_sym_we : (demap_read ? 1'b0 : front_sym_we);
   assign sym_addr = fft_sym_ce ? fft_sym_addr : (demap_read ? demap_address : front_sym_addr);
   assign sym_wdata = fft_sym_ce ? fft_sym_wdata : front_sym_wdata;
+
+  // survivor memory: the sample delay line until the L-SIG is transformed, then the
+  // soft values, metrics and decisions
+  assign surv_we = line_we || viterbi_we;
+  assign surv_waddr = line_we ? line_waddr : viterbi_waddr;
+  assign surv_wdata = line_we ? line_wdata : viterbi_wdata;
+  assign surv_re = line_re || viterbi_re;
+  assign surv_raddr = line_re ? line_raddr : viterbi_raddr;
 
   assign engaged = busy;
   assign engaged_subchannel = subchannel;
