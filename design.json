@@ -107,16 +107,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=decode",
+      "+test=overlap",
+      "+test=config",
+      "+test=stall",
+      "+test=resets",
+      "+test=reset_mix",
       "+test=tap",
       "+test=bist",
       "+test=bist_fault +mem_fault=u_segment2.u_metric",
-      "+test=bist_reset +mem_fault=u_survivor",
       "+test=bist_traffic",
-      "+test=config",
-      "+test=resets",
-      "+test=stall",
-      "+test=decode",
-      "+test=overlap"
+      "+test=bist_reset +mem_fault=u_survivor"
     ]
   },
   "spec": "doc/specification.rst",

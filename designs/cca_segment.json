@@ -58,7 +58,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=latency",
+      "+test=substream",
+      "+test=floor",
+      "+test=offsets",
+      "+test=leak",
+      "+test=reset",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_fault +mem_fault=u_history"
     ]
   },
   "spec": "doc/specification.rst",
