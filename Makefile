@@ -1,0 +1,119 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+# The platform assigns its own list after the design's, so the list goes on
+# the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SEGMENT_WORK = $(CURDIR)/build/segment
+SEGMENT_RESULTS = $(SEGMENT_WORK)/results/asap7/cca_segment/base
+SEGMENT_VIEWS = $(SEGMENT_WORK)/views
+TOP_WORK = $(CURDIR)/build/top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/cca_top/base
+HANDOFF = $(CURDIR)/build/handoff
+
+SEGMENT_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/segment/config.mk \
+	WORK_HOME=$(SEGMENT_WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+	SEGMENT_VIEWS=$(SEGMENT_VIEWS)
+
+.PHONY: all synth place route gds views handoff signoff ci model clean \
+	segment-synth segment-place segment-route segment-gds segment-early segment-check \
+	top-synth top-place top-route top-gds synth-sweep
+
+all: gds
+
+# partition
+segment-synth:
+	$(SEGMENT_FLOW) synth
+
+segment-place:
+	$(SEGMENT_FLOW) place
+
+segment-route:
+	$(SEGMENT_FLOW) route
+
+segment-gds:
+	$(SEGMENT_FLOW) finish
+
+# CI stops the partition at global placement and holds it to its constraints
+segment-early:
+	$(SEGMENT_FLOW) $(SEGMENT_RESULTS)/3_3_place_gp.odb
+
+segment-check:
+	$(SEGMENT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
+		CHECK_DB=$(SEGMENT_RESULTS)/3_3_place_gp.odb
+
+# Liberty for each corner in a session of its own, since a session with
+# several corners gives every view the slow clock-to-output
+views: segment-gds
+	mkdir -p $(SEGMENT_VIEWS)
+	for corner in slow typ fast; do \
+		$(SEGMENT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
+			VIEW_CORNER=$$corner VIEW_SOURCE=$(SEGMENT_RESULTS)/6_final.odb \
+			VIEW_SPEF=$(SEGMENT_RESULTS)/6_final.spef VIEW_DIR=$(SEGMENT_VIEWS) || exit 1; \
+	done
+
+# top
+top-synth: views
+	$(TOP_FLOW) synth
+
+top-place: views
+	$(TOP_FLOW) place
+
+top-route: views
+	$(TOP_FLOW) route
+
+top-gds: views
+	$(TOP_FLOW) finish
+
+synth: segment-synth top-synth
+place: segment-place top-place
+route: segment-route top-route
+gds: segment-gds top-gds
+
+# hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of every level
+handoff: gds
+	mkdir -p $(HANDOFF)/cca_segment $(HANDOFF)/cca_top
+	cp $(SEGMENT_RESULTS)/6_final.gds $(SEGMENT_VIEWS)/cca_segment.lef $(SEGMENT_VIEWS)/cca_segment_*.lib \
+		$(SEGMENT_RESULTS)/6_final.v $(SEGMENT_RESULTS)/6_final.spef constraints/segment/*.sdc $(HANDOFF)/cca_segment/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+		constraints/top/*.sdc $(HANDOFF)/cca_top/
+
+# Every level from a clean build, then the sign-off of each and the
+# project's own checks. The partition must pass before the top is judged.
+signoff:
+	rm -rf $(SEGMENT_WORK)/results $(SEGMENT_WORK)/logs $(SEGMENT_WORK)/objects $(SEGMENT_WORK)/reports \
+		$(SEGMENT_VIEWS) $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
+	$(MAKE) handoff
+	$(SIGNOFF) run signoff/cca_segment.toml
+	$(SIGNOFF) run signoff/cca_top.toml
+	bash scripts/check_floorplan.sh all
+	CHECK_DB=$(SEGMENT_RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_vt.tcl
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_vt.tcl
+	for script in scripts/sim_*.sh; do bash $$script || exit 1; done
+
+ci:
+	bash .ci/run
+
+# reference model: regenerates the test vectors
+model:
+	$(PYTHON_EXE) model/gen_segment_cases.py
+	$(PYTHON_EXE) model/gen_top_cases.py
+
+# synthesis of the correlator widths, for the cell counts in runs/
+synth-sweep:
+	for taps in 8 12 16; do \
+		$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/segment/config.mk \
+			WORK_HOME=$(CURDIR)/build/synth_sweep/taps$$taps NUM_CORES=$(NUM_CORES) \
+			'DONT_USE_CELLS=$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS="CORR_TAPS $$taps" synth || exit 1; \
+	done
+
+clean:
+	rm -rf $(SEGMENT_WORK)/results $(SEGMENT_WORK)/logs $(SEGMENT_WORK)/objects $(SEGMENT_WORK)/reports \
+		$(SEGMENT_VIEWS) $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports \
+		$(HANDOFF)

@@ -1,0 +1,82 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+set core_period 10000
+set sample_period 10000
+set tck_period 20000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name sample_clk -period $sample_period [get_ports sample_clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan shift: test mode on, which also holds the gated BIST select low
+set_case_analysis 1 [get_ports test_mode]
+# scan shift: every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM views are typical only, so their arcs get twice the cell derate
+set sram_cells [get_lib_cells {*/fakeram7_64x28 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set core_outside [at_mean_arrival core_clk]
+set sample_outside [at_mean_arrival sample_clk]
+set tck_outside [at_mean_arrival tck]
+
+# sample input, 40% of the shift period
+set sample_inputs [get_ports {sample_valid sample_i* sample_q*}]
+set_input_delay {*}$sample_outside -max [expr {0.4 * $sample_period}] $sample_inputs
+set_input_delay {*}$sample_outside -min 0 $sample_inputs
+
+# MAC links and busy bitmap, 40% of the shift period
+set mac_inputs [get_ports {mac_in_valid mac_in_data* mac_out_ready}]
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $mac_inputs
+set_input_delay {*}$core_outside -min 0 $mac_inputs
+set mac_outputs [get_ports {mac_in_ready mac_out_valid mac_out_data* mac_busy*}]
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $mac_outputs
+set_output_delay {*}$core_outside -min 0 $mac_outputs
+
+# TAP
+set_input_delay {*}$tck_outside -max 10000 [get_ports {tms tdi}]
+set_input_delay {*}$tck_outside -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tck_outside -clock_fall -max 10000 [get_ports {tdo tdo_en}]
+set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports {tdo tdo_en}]
+
+# scan, 40% of the core period
+set scan_budget [expr {0.4 * $core_period}]
+set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# The tester drives core_clk and sample_clk together in shift, so paths
+# between them are timed as synchronous ones. TCK stays asynchronous: its
+# crossings keep the bound of one core period.
+set crossing_bound $core_period
+
+# TAP: BIST enable level into the core domain
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+# TAP: no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+# TAP: BIST done, its fail bits and the core reset copy into the TCK domain
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+# TAP: no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+
+# resets: asynchronous assertion into the reset synchronizers of every domain
+set reset_inputs [get_ports {core_rst_n sample_rst_n trst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
+# resets: the synchronizers release them, so no removal check at the port
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,142 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Slack is at
+the slow corner in mission mode unless a record says otherwise. Before the
+clock tree it rests on placement parasitics and an ideal clock, and every
+figure rests on the SRAMs' typical-only Liberty, so all are estimates until a
+routed run replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 9 10 8 9 7 11 18
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - partition, 8 taps, first RTL
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,409
+     - ``corr_taps_sweep.rst``
+   * - partition, 12 taps, first RTL
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,704
+     - ``corr_taps_sweep.rst``
+   * - partition, 16 taps, first RTL
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,908
+     - ``corr_taps_sweep.rst``
+   * - partition, 8 taps, committed RTL
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,619
+     - ``corr_taps_sweep.rst``
+   * - partition, 12 taps, committed RTL
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,773
+     - ``corr_taps_sweep.rst``
+   * - partition, 16 taps, committed RTL
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,987
+     - ``corr_taps_sweep.rst``
+   * - partition, first RTL
+     - detailed placement
+     - -155.0
+     - -274,319
+     - -7.8 (fast)
+     - 0.194 (placement)
+     - not run
+     - 10,192
+     - ``segment_place.rst``
+   * - partition, first RTL
+     - clock tree
+     - -86.1
+     - -102,100
+     - 14.9
+     - \-
+     - not run
+     - 10,699
+     - ``segment_cts.rst``
+   * - partition, first RTL
+     - global route
+     - -101.4
+     - -141,840
+     - 15.0
+     - 0
+     - not run
+     - \-
+     - ``segment_cts.rst``
+   * - partition, resized
+     - detailed placement
+     - -133.0
+     - -166,880
+     - -8.9 (fast)
+     - 0.194 (placement)
+     - not run
+     - 7,911
+     - ``segment_resize.rst``
+   * - partition, resized
+     - clock tree
+     - -18.1
+     - -1,936
+     - 12.4 (fast)
+     - \-
+     - not run
+     - 8,304
+     - ``segment_resize.rst``
+   * - partition, resized
+     - global route
+     - -26.3
+     - -5,467
+     - 15.0
+     - 0
+     - not run
+     - \-
+     - ``segment_resize.rst``
+   * - partition checks
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``placed_checks.rst``
+
+Areas include the SRAMs. The placement overflow is the placer's own figure,
+the routing overflow the global router's.

@@ -1,0 +1,108 @@
+include = "signoff/cca_top.limits.toml"
+design = "design.json"
+
+[vars]
+segment_views = "build/segment/views"
+
+[files]
+synth = "build/top/results/asap7/cca_top/base/1_2_yosys.v"
+odb = "build/top/results/asap7/cca_top/base/6_final.odb"
+gds = "build/top/results/asap7/cca_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/top/bist.sdc"]
+
+# partitions, hardened from their own flow
+[[macro]]
+name = "cca_segment"
+lef = "$segment_views/cca_segment.lef"
+gds = "build/segment/results/asap7/cca_segment/base/6_final.gds"
+lib = { slow = "$segment_views/cca_segment_slow.lib", typical = "$segment_views/cca_segment_typ.lib", fast = "$segment_views/cca_segment_fast.lib" }
+
+# SRAMs of the top and, inside the partitions, of every segment
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+model = ["rtl/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo*write_gray*"]
+reason = "Gray write pointer into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo*read_gray*", "u_sample_fifo*reader_running*"]
+reason = "Gray read pointer and the reader's running flag into the sample domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo*drop_code*"]
+reason = "Gray count of dropped samples into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo*storage*"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+# BIST between TCK and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap*enable*"]
+reason = "BIST enable level from the TAP into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control*all_done*"]
+reason = "BIST done into the TCK domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_control*all_fail*"]
+reason = "fail bits, copied into TCK when the synchronized done rises and stable from before it"
+
+# asynchronous resets, each into reset synchronizers only; core_rst_n also
+# reaches the copies in the sample and TCK domains
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "sample_rst_n", "trst_n"]
+reason = "asynchronous reset inputs, asserted asynchronously and released by a synchronizer in each domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis and are stitched by placement"
