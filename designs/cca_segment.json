@@ -68,7 +68,7 @@
       "+test=reset",
       "+test=registers",
       "+test=bist",
-      "+test=bist_fault +mem_fault=u_history"
+      "+test=bist_fault +mem_fault=u_macro"
     ]
   },
   "spec": "doc/specification.rst",

@@ -393,7 +393,7 @@ correlator tap cycles        4, 5 STF; 6, 7 LTF q3; 8, 9 q2; 10, 11 q1;
                              12, 13 q0
 tree, group sums and         5 to 18
 magnitudes
-metric store                 10 to 13 reads (*n* - 64, - 48, - 32, - 16),
+metric store                 9 to 12 reads (*n* - 64, - 48, - 32, - 16),
                              20 write (*n*)
 window powers                12 to 13
 levels and thresholds        14 to 18

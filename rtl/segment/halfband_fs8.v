@@ -35,6 +35,14 @@ module halfband_fs8 #(
 
   integer n;
 
+  // every flop takes the reset a cycle late from this register, which keeps
+  // rst_n off the long paths
+  reg delayed_reset_n;
+
+  always @(posedge clk) begin
+    delayed_reset_n <= rst_n;
+  end
+
   // sample parity and output turn, shared by the streams
   reg odd;
   reg [1:0] turn;
@@ -42,7 +50,7 @@ module halfband_fs8 #(
   wire take_odd = in_valid & odd;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       odd <= 1'b0;
       turn <= 2'd0;
     end else begin
@@ -61,7 +69,7 @@ module halfband_fs8 #(
   reg [28 * STREAMS - 1:0] odd_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       even_i <= {70 * STREAMS{1'b0}};
       even_q <= {70 * STREAMS{1'b0}};
     end else if (take_even) begin
@@ -73,7 +81,7 @@ module halfband_fs8 #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       odd_i <= {28 * STREAMS{1'b0}};
       odd_q <= {28 * STREAMS{1'b0}};
     end else if (take_odd) begin
@@ -88,7 +96,7 @@ module halfband_fs8 #(
   reg newest_second;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       newest_second <= 1'b0;
     else
       newest_second <= take_even & (STREAMS > 1);
@@ -105,7 +113,7 @@ module halfband_fs8 #(
   reg [3:0] issue_index;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       issuing <= 1'b0;
       issue_index <= 4'd0;
     end else if (take_even) begin
@@ -136,7 +144,7 @@ module halfband_fs8 #(
   reg [1:0] operand_tap;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       operand_valid <= 1'b0;
     else
       operand_valid <= issuing;
@@ -189,8 +197,12 @@ module halfband_fs8 #(
     endcase
   end
 
-  wire signed [14:0] multiply_i = newest ? newest_i : operand_i;
-  wire signed [14:0] multiply_q = newest ? newest_q : operand_q;
+  // At one input sample in three cycles a run's operands never share a cycle
+  // with a newest sample, so the operand register's own valid picks between
+  // them. That keeps the input valid and the parity, both on wide enables,
+  // off the multiplier.
+  wire signed [14:0] multiply_i = operand_valid ? operand_i : newest_i;
+  wire signed [14:0] multiply_q = operand_valid ? operand_q : newest_q;
   wire signed [32:0] product_i;
   wire signed [32:0] product_q;
 
@@ -253,7 +265,7 @@ module halfband_fs8 #(
   reg [1:0] multiply_turn;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       multiply_valid <= 1'b0;
     else
       multiply_valid <= newest | operand_valid;
@@ -275,7 +287,7 @@ module halfband_fs8 #(
   reg [7:0] sum_codes;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       sum_valid <= 1'b0;
       sum_newest <= 1'b0;
     end else begin
@@ -289,6 +301,33 @@ module halfband_fs8 #(
     sum_codes <= {plus_codes, minus_codes};
   end
 
+  // Copies of the stream and the codes select the adders' operands, which
+  // halves the load on each. They load only with a valid product, which keeps
+  // synthesis from merging them with the first, and only valid sums are used.
+  // The product selects are split again between a copy and its complement.
+  reg pick_stream;
+  reg [7:0] pick_codes;
+  reg [7:0] pick_codes_n;
+
+  always @(posedge clk) begin
+    if (multiply_valid) begin
+      pick_stream <= multiply_stream;
+      pick_codes <= {plus_codes, minus_codes};
+      pick_codes_n <= ~{plus_codes, minus_codes};
+    end
+  end
+
+  function [33:0] pick;
+    input select;
+    input select_n;
+    input [32:0] value_i;
+    input [32:0] value_q;
+    begin
+      pick[16:0] = select ? value_q[16:0] : value_i[16:0];
+      pick[33:17] = select_n ? {value_i[32], value_i[32:17]} : {value_q[32], value_q[32:17]};
+    end
+  endfunction
+
   // Accumulators hold the rounding term from reset and again from the cycle
   // in which their result is taken, so a partial sum starts without a
   // select in front of the adder.
@@ -299,21 +338,21 @@ module halfband_fs8 #(
   reg result_ready;
   reg result_stream;
 
-  wire signed [33:0] base_plus_i = sum_plus_i[sum_stream];
-  wire signed [33:0] base_plus_q = sum_plus_q[sum_stream];
-  wire signed [33:0] base_minus_i = sum_minus_i[sum_stream];
-  wire signed [33:0] base_minus_q = sum_minus_q[sum_stream];
-  wire signed [33:0] pick_plus_i = sum_codes[6] ? product_q : product_i;
-  wire signed [33:0] pick_plus_q = sum_codes[4] ? product_q : product_i;
-  wire signed [33:0] pick_minus_i = sum_codes[2] ? product_q : product_i;
-  wire signed [33:0] pick_minus_q = sum_codes[0] ? product_q : product_i;
+  wire signed [33:0] base_plus_i = sum_plus_i[pick_stream];
+  wire signed [33:0] base_plus_q = sum_plus_q[pick_stream];
+  wire signed [33:0] base_minus_i = sum_minus_i[pick_stream];
+  wire signed [33:0] base_minus_q = sum_minus_q[pick_stream];
+  wire signed [33:0] pick_plus_i = pick(pick_codes[6], pick_codes_n[6], product_i, product_q);
+  wire signed [33:0] pick_plus_q = pick(pick_codes[4], pick_codes_n[4], product_i, product_q);
+  wire signed [33:0] pick_minus_i = pick(pick_codes[2], pick_codes_n[2], product_i, product_q);
+  wire signed [33:0] pick_minus_q = pick(pick_codes[0], pick_codes_n[0], product_i, product_q);
   wire signed [33:0] next_plus_i = base_plus_i + (pick_plus_i ^ {34{sum_codes[7]}}) + {33'd0, sum_codes[7]};
   wire signed [33:0] next_plus_q = base_plus_q + (pick_plus_q ^ {34{sum_codes[5]}}) + {33'd0, sum_codes[5]};
   wire signed [33:0] next_minus_i = base_minus_i + (pick_minus_i ^ {34{sum_codes[3]}}) + {33'd0, sum_codes[3]};
   wire signed [33:0] next_minus_q = base_minus_q + (pick_minus_q ^ {34{sum_codes[1]}}) + {33'd0, sum_codes[1]};
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       for (n = 0; n < STREAMS; n = n + 1) begin
         sum_plus_i[n] <= ROUND;
         sum_plus_q[n] <= ROUND;
@@ -339,7 +378,7 @@ module halfband_fs8 #(
   // round and saturate to 14 bits
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       result_ready <= 1'b0;
     else
       result_ready <= sum_newest;
@@ -360,7 +399,7 @@ module halfband_fs8 #(
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       out_valid <= 1'b0;
       out_stream <= 1'b0;
       plus_i <= 14'sd0;

@@ -18,13 +18,21 @@ module halfband_hb1 (
 
   integer n;
 
+  // every flop takes the reset a cycle late from this register, which keeps
+  // rst_n off the long paths
+  reg delayed_reset_n;
+
+  always @(posedge clk) begin
+    delayed_reset_n <= rst_n;
+  end
+
   // sample parity
   reg odd;
   wire take_even = in_valid & ~odd;
   wire take_odd = in_valid & odd;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       odd <= 1'b0;
     else if (in_valid)
       odd <= ~odd;
@@ -37,7 +45,7 @@ module halfband_hb1 (
   reg signed [12:0] odd_q [0:3];
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       for (n = 0; n < 7; n = n + 1) begin
         even_i[n] <= 13'sd0;
         even_q[n] <= 13'sd0;
@@ -53,7 +61,7 @@ module halfband_hb1 (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       for (n = 0; n < 4; n = n + 1) begin
         odd_i[n] <= 13'sd0;
         odd_q[n] <= 13'sd0;
@@ -73,7 +81,7 @@ module halfband_hb1 (
   reg [1:0] issue_index;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       issuing <= 1'b0;
       issue_index <= 2'd0;
     end else if (take_even) begin
@@ -92,7 +100,7 @@ module halfband_hb1 (
   reg [1:0] operand_tap;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       operand_valid <= 1'b0;
     else
       operand_valid <= issuing;
@@ -130,9 +138,12 @@ module halfband_hb1 (
     endcase
   end
 
-  // newest sample or operand
-  wire signed [14:0] multiply_i = take_even ? in_i : operand_i;
-  wire signed [14:0] multiply_q = take_even ? in_q : operand_q;
+  // Newest sample or operand. At one input sample in three cycles a run's
+  // operands never share a cycle with a newest sample, so the operand
+  // register's own valid picks between them. That keeps the input valid and
+  // the parity, both on wide enables, off the multiplier.
+  wire signed [14:0] multiply_i = operand_valid ? operand_i : in_i;
+  wire signed [14:0] multiply_q = operand_valid ? operand_q : in_q;
   wire signed [32:0] product_i;
   wire signed [32:0] product_q;
 
@@ -164,7 +175,7 @@ module halfband_hb1 (
   reg [1:0] multiply_newest;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       multiply_valid <= 2'd0;
       multiply_newest <= 2'd0;
     end else begin
@@ -183,7 +194,7 @@ module halfband_hb1 (
   wire signed [32:0] centre_q = multiply_newest[1] ? $signed({odd_q[3], 16'd0}) : 33'sd0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       accumulator_i <= ROUND;
       accumulator_q <= ROUND;
       result_ready <= 1'b0;
@@ -203,7 +214,7 @@ module halfband_hb1 (
   // The mixer output never exceeds 2895, so the result stays within 7539
   // and needs no saturation.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       out_valid <= 1'b0;
       out_i <= 14'sd0;
       out_q <= 14'sd0;

@@ -7,10 +7,10 @@ module hb4_engine (
   input signed [13:0] in_plus_q,
   input signed [13:0] in_minus_i,
   input signed [13:0] in_minus_q,
-  output reg sub_valid,
-  output reg [1:0] sub_index,
-  output reg signed [11:0] sub_i,
-  output reg signed [11:0] sub_q,
+  output sub_valid,
+  output [1:0] sub_index,
+  output signed [11:0] sub_i,
+  output signed [11:0] sub_q,
   output reg bank0_ce,
   output reg bank0_we,
   output reg [5:0] bank0_addr,
@@ -39,6 +39,14 @@ module hb4_engine (
 
   integer n;
 
+  // The flops take the reset a cycle late from this register, which keeps
+  // rst_n off the long paths.
+  reg delayed_reset_n;
+
+  always @(posedge clk) begin
+    delayed_reset_n <= rst_n;
+  end
+
   // lower half (contexts 0 and 1) arrives first, upper half (2 and 3) next
   reg odd;
   wire take_even_lower = in_valid & ~in_upper & ~odd;
@@ -47,7 +55,7 @@ module hb4_engine (
   wire take_odd_upper = in_valid & in_upper & odd;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       odd <= 1'b0;
     else if (in_valid & in_upper)
       odd <= ~odd;
@@ -58,7 +66,7 @@ module hb4_engine (
   reg [4:0] filled;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       ring <= 5'd0;
       filled <= 5'd0;
     end else if (take_even_lower) begin
@@ -122,7 +130,7 @@ module hb4_engine (
   reg [3:0] next_cycle;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       start <= 1'b0;
     else
       start <= take_even_lower;
@@ -150,7 +158,7 @@ module hb4_engine (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       run <= 1'b0;
       slot <= 2'd0;
       cycle <= 4'd0;
@@ -188,21 +196,34 @@ module hb4_engine (
   wire [27:0] write_data = {pending_i[next_slot], pending_q[next_slot]};
   wire [27:0] odd_data = {pending_odd_i[next_slot], pending_odd_q[next_slot]};
 
+  // the enables take both resets, so that the banks are idle from the first
+  // cycle of a reset
   always @(posedge clk) begin
     if (!rst_n) begin
       bank0_ce <= 1'b0;
       bank0_we <= 1'b0;
-      bank0_addr <= 6'd0;
-      bank0_wdata <= 28'd0;
       bank1_ce <= 1'b0;
       bank1_we <= 1'b0;
-      bank1_addr <= 6'd0;
-      bank1_wdata <= 28'd0;
+    end else if (!delayed_reset_n) begin
+      bank0_ce <= 1'b0;
+      bank0_we <= 1'b0;
+      bank1_ce <= 1'b0;
+      bank1_we <= 1'b0;
     end else begin
       bank0_ce <= (next_write & (~write_index[0] | odd_write)) | (next_read & (~far_index[0] | near_used)) | (next_centre & ~odd_bank);
       bank0_we <= next_write & (~write_index[0] | odd_write);
       bank1_ce <= (next_write & (write_index[0] | odd_write)) | (next_read & (far_index[0] | near_used)) | (next_centre & odd_bank);
       bank1_we <= next_write & (write_index[0] | odd_write);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!delayed_reset_n) begin
+      bank0_addr <= 6'd0;
+      bank0_wdata <= 28'd0;
+      bank1_addr <= 6'd0;
+      bank1_wdata <= 28'd0;
+    end else begin
       if (next_write) begin
         bank0_addr <= write_index[0] ? {next_slot, odd_write_word} : {next_slot, write_index[4:1]};
         bank1_addr <= write_index[0] ? {next_slot, write_index[4:1]} : {next_slot, odd_write_word};
@@ -227,7 +248,7 @@ module hb4_engine (
   reg issue_mask1;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       issue_read <= 1'b0;
       issue_write <= 1'b0;
       issue_pair <= 4'd0;
@@ -258,7 +279,7 @@ module hb4_engine (
   reg [27:0] data1;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       macro_read <= 1'b0;
       data_read <= 1'b0;
     end else begin
@@ -293,7 +314,7 @@ module hb4_engine (
   reg signed [17:0] tap;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       sum_read <= 1'b0;
     else
       sum_read <= data_read;
@@ -319,6 +340,29 @@ module hb4_engine (
     endcase
   end
 
+  // The Q multiplier takes its own copy of the tap, which halves the load on
+  // each tap bit. It loads only with a read, which keeps synthesis from
+  // merging it with the first, and products without a read are not used.
+  reg signed [17:0] tap_q;
+
+  always @(posedge clk) begin
+    if (data_read) begin
+      case (data_pair)
+        4'd0: tap_q <= TAP0;
+        4'd1: tap_q <= TAP2;
+        4'd2: tap_q <= TAP4;
+        4'd3: tap_q <= TAP6;
+        4'd4: tap_q <= TAP8;
+        4'd5: tap_q <= TAP10;
+        4'd6: tap_q <= TAP12;
+        4'd7: tap_q <= TAP14;
+        4'd8: tap_q <= TAP16;
+        4'd9: tap_q <= TAP18;
+        default: tap_q <= TAP19;
+      endcase
+    end
+  end
+
   wire signed [32:0] product_i;
   wire signed [32:0] product_q;
 
@@ -332,7 +376,7 @@ module hb4_engine (
   sliced_multiplier u_multiply_q (
     .clk(clk),
     .operand(pair_sum_q),
-    .coefficient(tap),
+    .coefficient(tap_q),
     .product(product_q)
   );
 
@@ -344,7 +388,7 @@ module hb4_engine (
   reg [1:0] product_slot;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       multiply_read <= 1'b0;
       product_read <= 1'b0;
     end else begin
@@ -360,24 +404,33 @@ module hb4_engine (
     product_slot <= multiply_slot;
   end
 
+  // The accumulator returns to the rounding term with the centre product,
+  // which ends every slot, so the next slot's first pair starts without a
+  // select in front of the adder.
   reg signed [32:0] accumulator_i;
   reg signed [32:0] accumulator_q;
   reg signed [32:0] partial_i [0:3];
   reg signed [32:0] partial_q [0:3];
-  wire signed [32:0] base_i = (product_pair == 4'd0) ? ROUND : accumulator_i;
-  wire signed [32:0] base_q = (product_pair == 4'd0) ? ROUND : accumulator_q;
-  wire signed [32:0] next_accumulator_i = base_i + product_i;
-  wire signed [32:0] next_accumulator_q = base_q + product_q;
+  wire signed [32:0] next_accumulator_i = accumulator_i + product_i;
+  wire signed [32:0] next_accumulator_q = accumulator_q + product_q;
 
   always @(posedge clk) begin
-    if (product_read) begin
-      accumulator_i <= next_accumulator_i;
-      accumulator_q <= next_accumulator_q;
+    if (!delayed_reset_n) begin
+      accumulator_i <= ROUND;
+      accumulator_q <= ROUND;
+    end else if (product_read) begin
+      if (product_pair == 4'd10) begin
+        accumulator_i <= ROUND;
+        accumulator_q <= ROUND;
+      end else begin
+        accumulator_i <= next_accumulator_i;
+        accumulator_q <= next_accumulator_q;
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       for (n = 0; n < 4; n = n + 1) begin
         partial_i[n] <= ROUND;
         partial_q[n] <= ROUND;
@@ -395,7 +448,7 @@ module hb4_engine (
   reg signed [31:0] final_product_q;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       final_product_valid <= 1'b0;
     else
       final_product_valid <= issue_write;
@@ -413,7 +466,7 @@ module hb4_engine (
   reg signed [32:0] final_sum_q;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       final_sum_valid <= 1'b0;
     else
       final_sum_valid <= final_product_valid;
@@ -429,20 +482,34 @@ module hb4_engine (
   wire fits_i = (final_sum_i[32:29] == 4'b0000) | (final_sum_i[32:29] == 4'b1111);
   wire fits_q = (final_sum_q[32:29] == 4'b0000) | (final_sum_q[32:29] == 4'b1111);
 
+  reg output_valid;
+  reg [1:0] output_index;
+  reg signed [11:0] output_i;
+  reg signed [11:0] output_q;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      sub_valid <= 1'b0;
-      sub_index <= 2'd0;
-      sub_i <= 12'sd0;
-      sub_q <= 12'sd0;
+    if (!delayed_reset_n) begin
+      output_valid <= 1'b0;
+      output_index <= 2'd0;
+      output_i <= 12'sd0;
+      output_q <= 12'sd0;
     end else begin
-      sub_valid <= final_sum_valid;
+      output_valid <= final_sum_valid;
       if (final_sum_valid) begin
-        sub_index <= final_sum_slot;
-        sub_i <= fits_i ? final_sum_i[29:18] : (final_sum_i[32] ? -12'sd2048 : 12'sd2047);
-        sub_q <= fits_q ? final_sum_q[29:18] : (final_sum_q[32] ? -12'sd2048 : 12'sd2047);
+        output_index <= final_sum_slot;
+        output_i <= fits_i ? final_sum_i[29:18] : (final_sum_i[32] ? -12'sd2048 : 12'sd2047);
+        output_q <= fits_q ? final_sum_q[29:18] : (final_sum_q[32] ? -12'sd2048 : 12'sd2047);
       end
     end
   end
+
+  // The output registers take the reset a cycle late like the rest, and the
+  // reset register clears the outputs in the first cycle of a reset, as a
+  // reset of the output registers themselves would. That keeps rst_n off
+  // their inputs.
+  assign sub_valid = output_valid & delayed_reset_n;
+  assign sub_index = output_index & {2{delayed_reset_n}};
+  assign sub_i = output_i & {12{delayed_reset_n}};
+  assign sub_q = output_q & {12{delayed_reset_n}};
 
 endmodule

@@ -14,6 +14,15 @@ module nco_mixer (
   localparam [10:0] SINE_AT_ZERO = 11'd13;
   localparam [10:0] COSINE_AT_ZERO = 11'd2047;
 
+  // The phase and the input register take rst_n as it comes, because they
+  // see in_valid in the first cycle after a reset. The rest take it a cycle
+  // late from a register, which keeps rst_n off the long paths.
+  reg delayed_reset_n;
+
+  always @(posedge clk) begin
+    delayed_reset_n <= rst_n;
+  end
+
   // the step is registered first, because it comes from the register block
   reg [23:0] step;
   reg [23:0] phase;
@@ -56,7 +65,7 @@ module nco_mixer (
   reg signed [11:0] cosine;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       sine_magnitude <= SINE_AT_ZERO;
       cosine_magnitude <= COSINE_AT_ZERO;
       sine_negative <= 1'b0;
@@ -71,6 +80,19 @@ module nco_mixer (
       sine <= sine_negative ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
       cosine <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
     end
+  end
+
+  // A copy of the cosine for the Q products halves the load on each bit. It
+  // loads only with an input sample, which keeps synthesis from merging it
+  // with the first, and holds the value in the one cycle that the products
+  // are taken.
+  reg signed [11:0] cosine_copy;
+
+  always @(posedge clk) begin
+    if (!delayed_reset_n)
+      cosine_copy <= {1'b0, COSINE_AT_ZERO};
+    else if (in_valid)
+      cosine_copy <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
   end
 
   // input register
@@ -92,11 +114,24 @@ module nco_mixer (
     end
   end
 
+  // A second copy for the cosine products halves the load on each sample
+  // bit. It loads every cycle, which keeps synthesis from merging it with the
+  // first, and holds the sample in the one cycle that the products are taken.
+  reg signed [11:0] copy_i;
+  reg signed [11:0] copy_q;
+
+  always @(posedge clk) begin
+    copy_i <= in_i;
+    copy_q <= in_q;
+  end
+
   // multiply, first stage, on 6-bit halves of the table value
   wire signed [6:0] cosine_low = $signed({1'b0, cosine[5:0]});
   wire signed [5:0] cosine_high = cosine[11:6];
   wire signed [6:0] sine_low = $signed({1'b0, sine[5:0]});
   wire signed [5:0] sine_high = sine[11:6];
+  wire signed [6:0] cosine_copy_low = $signed({1'b0, cosine_copy[5:0]});
+  wire signed [5:0] cosine_copy_high = cosine_copy[11:6];
 
   reg product_valid;
   reg signed [18:0] ic_low;
@@ -109,21 +144,21 @@ module nco_mixer (
   reg signed [17:0] qc_high;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!delayed_reset_n)
       product_valid <= 1'b0;
     else
       product_valid <= sample_valid;
   end
 
   always @(posedge clk) begin
-    ic_low <= sample_i * cosine_low;
-    ic_high <= sample_i * cosine_high;
+    ic_low <= copy_i * cosine_low;
+    ic_high <= copy_i * cosine_high;
     qs_low <= sample_q * sine_low;
     qs_high <= sample_q * sine_high;
     is_low <= sample_i * sine_low;
     is_high <= sample_i * sine_high;
-    qc_low <= sample_q * cosine_low;
-    qc_high <= sample_q * cosine_high;
+    qc_low <= copy_q * cosine_copy_low;
+    qc_high <= copy_q * cosine_copy_high;
   end
 
   // multiply, second stage, and rounding
@@ -131,7 +166,7 @@ module nco_mixer (
   wire signed [24:0] mixed_q = ($signed({is_high, 6'd0}) + $signed({qc_high, 6'd0})) + is_low + qc_low + 25'sd1024;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       out_valid <= 1'b0;
       out_i <= 13'sd0;
       out_q <= 13'sd0;

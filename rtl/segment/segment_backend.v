@@ -54,14 +54,29 @@ module segment_backend #(
   wire round_end = sub_valid & (sub_index == 2'd3);
   wire evaluation_round = round_end & full & (index[3:0] == 4'd15);
 
+  // The back end takes the reset a cycle late from this register, which
+  // keeps rst_n off the long paths. The floor hold input register still
+  // takes rst_n as it comes, the SRAM enables take both, and the events
+  // delay it themselves.
+  reg delayed_reset_n;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    delayed_reset_n <= rst_n;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      hold_reg <= 4'd0;
+    else
+      hold_reg <= floor_hold;
+  end
+
+  always @(posedge clk) begin
+    if (!delayed_reset_n) begin
       index <= 16'd0;
       full <= 1'b0;
       settle_count <= 8'd0;
-      hold_reg <= 4'd0;
     end else begin
-      hold_reg <= floor_hold;
       if (round_end) begin
         index <= index + 16'd1;
         if (index == 16'd63)
@@ -82,7 +97,7 @@ module segment_backend #(
 
   segment_quantizer u_quantizer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(delayed_reset_n),
     .start(sub_valid),
     .in_i(sub_i),
     .in_q(sub_q),
@@ -96,7 +111,8 @@ module segment_backend #(
 
   segment_history u_history (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(delayed_reset_n),
+    .access_reset_n(rst_n),
     .start(sub_valid),
     .subchannel(sub_index),
     .index(index),
@@ -116,7 +132,7 @@ module segment_backend #(
     .CORR_TAPS(CORR_TAPS)
   ) u_correlator (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(delayed_reset_n),
     .test_mode(test_mode),
     .start(sub_valid),
     .align(index[2:0] + 3'd1),
@@ -138,7 +154,8 @@ module segment_backend #(
 
   segment_metric u_metric (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(delayed_reset_n),
+    .access_reset_n(rst_n),
     .start(sub_valid),
     .subchannel(sub_index),
     .index(index),
@@ -174,7 +191,7 @@ module segment_backend #(
 
   segment_detector u_detector (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(delayed_reset_n),
     .start(sub_valid),
     .subchannel(sub_index),
     .index(index),

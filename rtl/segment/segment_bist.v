@@ -62,6 +62,15 @@ module segment_bist (
   assign bist_select = select;
   assign function_reset_n = rst_n & ~select & (release_count == 5'd0);
 
+  // The controllers take the reset a cycle late from a register, which keeps
+  // rst_n off their paths. They are idle after it, and the select that hands
+  // them the SRAMs is reset at once.
+  reg march_reset_n;
+
+  always @(posedge clk) begin
+    march_reset_n <= rst_n;
+  end
+
   wire [3:0] done;
   wire [3:0] fail;
 
@@ -71,7 +80,7 @@ module segment_bist (
     .WORDS(64)
   ) u_march_bank0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(march_reset_n),
     .start(march_start),
     .done(done[0]),
     .fail(fail[0]),
@@ -88,7 +97,7 @@ module segment_bist (
     .WORDS(64)
   ) u_march_bank1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(march_reset_n),
     .start(march_start),
     .done(done[1]),
     .fail(fail[1]),
@@ -105,7 +114,7 @@ module segment_bist (
     .WORDS(128)
   ) u_march_history (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(march_reset_n),
     .start(march_start),
     .done(done[2]),
     .fail(fail[2]),
@@ -122,7 +131,7 @@ module segment_bist (
     .WORDS(256)
   ) u_march_metric (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(march_reset_n),
     .start(march_start),
     .done(done[3]),
     .fail(fail[3]),

@@ -243,10 +243,20 @@ module segment_detector (
   wire [8:0] floor_now = record_now[FLOOR +: 9];
   wire [8:0] detect_level_now = record_now[DETECT_LEVEL +: 9];
 
+  // The record of this sample's subchannel changes only at its decision, so
+  // its floor is taken a cycle early, which keeps the record select off the
+  // comparisons.
+  reg [8:0] floor_late;
+
+  always @(posedge clk) begin
+    if (active[15])
+      floor_late <= floor_now;
+  end
+
   // threshold comparisons
   wire [9:0] stf_need = {1'b0, qwindow_level} + {1'b0, stf_norm};
   wire [9:0] pd_need = {1'b0, floor_now} + {2'b00, pd_offset};
-  wire [9:0] ed_level = {1'b0, floor_now} + {1'b0, ed_offset};
+  wire [9:0] ed_level = {1'b0, floor_late} + {1'b0, ed_offset};
   wire [9:0] ed_low = {1'b0, window_level} + {2'b00, ed_hyst};
   wire preamble = ({stf_level, 1'b0} >= stf_need) & ({1'b0, window_level} >= pd_need);
   wire [2:0] run_next = preamble ? ((old_run == 3'd7) ? 3'd7 : old_run + 3'd1) : 3'd0;
@@ -270,9 +280,9 @@ module segment_detector (
       ed_high_reg <= ({1'b0, window_level} >= ed_level);
       ed_low_reg <= (ed_low < ed_level);
       end_drop_level <= $signed({2'b00, detect_level_now}) - $signed({3'b000, end_drop});
-      end_floor_level <= {1'b0, floor_now} + {2'b00, end_margin};
-      fall_reg <= (window_level < floor_now);
-      rise_sum <= {1'b0, floor_now} + {6'd0, floor_rise};
+      end_floor_level <= {1'b0, floor_late} + {2'b00, end_margin};
+      fall_reg <= (window_level < floor_late);
+      rise_sum <= {1'b0, floor_late} + {6'd0, floor_rise};
       ltf_level_need <= ({1'b0, qwindow_level} + {1'b0, ltf_norm} + 10'd1) >> 1;
     end
   end

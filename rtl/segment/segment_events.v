@@ -40,29 +40,44 @@ module segment_events (
   wire [15:0] late_index = any_new ? event_index : queued_index;
   wire [23:0] late_power = any_new ? event_power : queued_power;
 
+  // The flops take the reset a cycle late from a register, which keeps rst_n
+  // off their paths.
+  reg delayed_reset_n;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    delayed_reset_n <= rst_n;
+  end
+
+  always @(posedge clk) begin
+    if (!delayed_reset_n) begin
       queued <= 3'd0;
       queued_subchannel <= 2'd0;
       queued_index <= 16'd0;
       queued_power <= 24'd0;
-      out_valid <= 1'b0;
-      out_data <= 48'd0;
     end else if (any_new & ~first_is_late) begin
       queued <= new_late;
       queued_subchannel <= event_subchannel;
       queued_index <= event_index;
       queued_power <= event_power;
+    end else if (late_set != 3'd0) begin
+      queued <= late_set & ~late_first;
+      queued_subchannel <= late_subchannel;
+      queued_index <= late_index;
+      queued_power <= late_power;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!delayed_reset_n) begin
+      out_valid <= 1'b0;
+      out_data <= 48'd0;
+    end else if (any_new & ~first_is_late) begin
       out_valid <= 1'b1;
       if (event_stf)
         out_data <= {KIND_STF_DETECT, event_subchannel, 2'b00, event_index, event_power};
       else
         out_data <= {KIND_LTF_TIMING, event_subchannel, 2'b00, event_ltf_index, 11'd0, event_ltf_metric};
     end else if (late_set != 3'd0) begin
-      queued <= late_set & ~late_first;
-      queued_subchannel <= late_subchannel;
-      queued_index <= late_index;
-      queued_power <= late_power;
       out_valid <= 1'b1;
       out_data <= {late_kind, late_subchannel, 2'b00, late_index, late_power};
     end else begin
@@ -71,7 +86,9 @@ module segment_events (
     end
   end
 
-  assign evt_valid = out_valid;
-  assign evt_data = out_data;
+  // The reset register clears the outputs in the first cycle of a reset, as
+  // a reset of the output registers themselves would.
+  assign evt_valid = out_valid & delayed_reset_n;
+  assign evt_data = out_data & {48{delayed_reset_n}};
 
 endmodule

@@ -1,6 +1,7 @@
 module segment_history (
   input clk,
   input rst_n,
+  input access_reset_n,
   input start,
   input [1:0] subchannel,
   input [15:0] index,
@@ -34,10 +35,18 @@ module segment_history (
   reg [255:0] fill;
   wire [4:0] fill_position = {sub_hold, index_hold[2:0]};
 
-  always @(posedge clk) begin
-    if (sample_wait[1])
-      fill[{fill_position, 3'b000} +: 8] <= sample;
-  end
+  // one enable a byte, not a variable part-select: Verilator misreads the
+  // shift that Yosys writes for such a select, so sign-off would simulate a
+  // different design
+  genvar entry;
+  generate
+    for (entry = 0; entry < 32; entry = entry + 1) begin : fill_bytes
+      always @(posedge clk) begin
+        if (sample_wait[1] & (fill_position == entry))
+          fill[8*entry +: 8] <= sample;
+      end
+    end
+  endgenerate
 
   assign fill_word = fill[{sub_hold, 6'b000000} +: 64];
 
@@ -62,20 +71,33 @@ module segment_history (
     if (!rst_n) begin
       window_hold <= 5'd0;
       slot <= 4'd15;
-      access_ce <= 1'b0;
-      access_we <= 1'b0;
       access_addr <= 7'd0;
     end else if (start) begin
       window_hold <= window_start;
       slot <= 4'd0;
-      access_ce <= ~aligned;
-      access_we <= 1'b0;
       access_addr <= {subchannel, window_start + 5'd7};
     end else if (slot != 4'd15) begin
       slot <= next_write ? 4'd15 : next_slot;
+      access_addr <= next_write ? {sub_hold, index_hold[7:3]} : {sub_hold, window_hold + {2'd0, next_word}};
+    end
+  end
+
+  // The enables also take the partition's reset as it comes, since the rest
+  // of the back end takes it a cycle late, so that the SRAM is idle from the
+  // first cycle of a reset.
+  always @(posedge clk) begin
+    if (!access_reset_n) begin
+      access_ce <= 1'b0;
+      access_we <= 1'b0;
+    end else if (!rst_n) begin
+      access_ce <= 1'b0;
+      access_we <= 1'b0;
+    end else if (start) begin
+      access_ce <= ~aligned;
+      access_we <= 1'b0;
+    end else if (slot != 4'd15) begin
       access_ce <= (next_read & ~(window_aligned & (next_slot == 4'd2))) | (next_write & window_aligned);
       access_we <= next_write;
-      access_addr <= next_write ? {sub_hold, index_hold[7:3]} : {sub_hold, window_hold + {2'd0, next_word}};
     end else begin
       access_ce <= 1'b0;
       access_we <= 1'b0;

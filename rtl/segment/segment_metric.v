@@ -1,6 +1,7 @@
 module segment_metric (
   input clk,
   input rst_n,
+  input access_reset_n,
   input start,
   input [1:0] subchannel,
   input [15:0] index,
@@ -54,29 +55,39 @@ module segment_metric (
     end
   end
 
-  // reads of samples n - 64, n - 48, n - 32, n - 16 at offsets 10 to 13, write of
+  // reads of samples n - 64, n - 48, n - 32, n - 16 at offsets 9 to 12, write of
   // sample n at offset 20, all within 12 cycles so that the next sample never collides
   reg access_ce;
   reg access_we;
   reg [7:0] access_addr;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
+      access_addr <= 8'd0;
+    else if (active[8])
+      access_addr <= {sub_early, index_early};
+    else if (active[9] | active[10] | active[11])
+      access_addr[5:0] <= access_addr[5:0] + 6'd16;
+    else if (active[19])
+      access_addr <= {sub_late, index_late};
+  end
+
+  // The enables also take the partition's reset as it comes, since the rest
+  // of the back end takes it a cycle late, so that the SRAM is idle from the
+  // first cycle of a reset.
+  always @(posedge clk) begin
+    if (!access_reset_n) begin
       access_ce <= 1'b0;
       access_we <= 1'b0;
-      access_addr <= 8'd0;
-    end else if (active[9]) begin
+    end else if (!rst_n) begin
+      access_ce <= 1'b0;
+      access_we <= 1'b0;
+    end else if (active[8] | active[9] | active[10] | active[11]) begin
       access_ce <= 1'b1;
       access_we <= 1'b0;
-      access_addr <= {sub_early, index_early};
-    end else if (active[10] | active[11] | active[12]) begin
-      access_ce <= 1'b1;
-      access_we <= 1'b0;
-      access_addr[5:0] <= access_addr[5:0] + 6'd16;
     end else if (active[19]) begin
       access_ce <= 1'b1;
       access_we <= 1'b1;
-      access_addr <= {sub_late, index_late};
     end else begin
       access_ce <= 1'b0;
       access_we <= 1'b0;
@@ -97,9 +108,18 @@ module segment_metric (
   assign ram_addr = access_addr;
   assign ram_wdata = {8'd0, run, power_hold, ltf_magnitude, stf_magnitude};
 
+  // The read data is registered before any logic, because the macro's
+  // clock-to-output leaves too little of the cycle. The reads go out a cycle
+  // early to make up for it.
+  reg [55:0] read_data;
+
+  always @(posedge clk) begin
+    read_data <= ram_rdata[55:0];
+  end
+
   // read words, zero until the history is full
-  wire [63:0] read_word = warm_early ? ram_rdata : 64'd0;
-  wire [63:0] read_word_late = warm_late ? ram_rdata : 64'd0;
+  wire [55:0] read_word = warm_early ? read_data : 56'd0;
+  wire [55:0] read_word_late = warm_late ? read_data : 56'd0;
   reg [23:0] old_power_reg;
   reg [6:0] old_quantized_power_reg;
   reg [11:0] old_ltf_reg;

@@ -51,6 +51,16 @@ module segment_registers (
   localparam [7:0] ADDR_STATUS = 8'h0a;
   localparam [7:0] ADDR_COUNT_CLEAR = 8'h0b;
 
+  // The request valid and NCO_STEP take rst_n as it comes, because a request
+  // can arrive in the first cycle after a reset and the mixer's phase reads
+  // the step then. The other registers take the reset a cycle late from a
+  // register, which keeps rst_n off the long paths.
+  reg delayed_reset_n;
+
+  always @(posedge clk) begin
+    delayed_reset_n <= rst_n;
+  end
+
   // request stage
   reg request_valid;
   reg request_write;
@@ -58,17 +68,17 @@ module segment_registers (
   reg [31:0] request_data;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       request_valid <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= 8'd0;
-      request_data <= 32'd0;
-    end else begin
+    else
       request_valid <= cfg_valid & ~request_block;
-      request_write <= cfg_write;
-      request_addr <= cfg_addr;
-      request_data <= cfg_wdata;
-    end
+  end
+
+  // used only with request_valid, so they need no reset
+  always @(posedge clk) begin
+    request_write <= cfg_write;
+    request_addr <= cfg_addr;
+    request_data <= cfg_wdata;
   end
 
   wire write_now = request_valid & request_write;
@@ -91,8 +101,14 @@ module segment_registers (
   reg [12:0] hold_limit_reg;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       nco_step_reg <= 24'd0;
+    else if (write_now & (request_addr == ADDR_NCO_STEP))
+      nco_step_reg <= request_data[23:0];
+  end
+
+  always @(posedge clk) begin
+    if (!delayed_reset_n) begin
       control_reg <= 6'h3f;
       ed_offset_reg <= 9'd106;
       ed_hyst_reg <= 8'd16;
@@ -108,7 +124,6 @@ module segment_registers (
       hold_limit_reg <= 13'd7500;
     end else if (write_now) begin
       case (request_addr)
-        ADDR_NCO_STEP: nco_step_reg <= request_data[23:0];
         ADDR_CONTROL: control_reg <= request_data[5:0];
         ADDR_ED_LEVEL: begin
           ed_offset_reg <= request_data[8:0];
@@ -148,7 +163,7 @@ module segment_registers (
       wire hit = evt_valid & (evt_kind == kind + 1);
 
       always @(posedge clk) begin
-        if (!rst_n | count_clear)
+        if (!delayed_reset_n | count_clear)
           counts[16*kind +: 16] <= 16'd0;
         else if (hit & (count_now != 16'hffff))
           counts[16*kind +: 16] <= count_now + 16'd1;
@@ -189,7 +204,7 @@ module segment_registers (
   reg rvalid_reg;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delayed_reset_n) begin
       rdata_reg <= 32'd0;
       rvalid_reg <= 1'b0;
     end else begin
@@ -198,8 +213,10 @@ module segment_registers (
     end
   end
 
-  assign cfg_rdata = rdata_reg;
-  assign cfg_rvalid = rvalid_reg;
+  // The reset register clears the response in the first cycle of a reset,
+  // as a reset of the response registers themselves would.
+  assign cfg_rdata = rdata_reg & {32{delayed_reset_n}};
+  assign cfg_rvalid = rvalid_reg & delayed_reset_n;
 
   assign nco_step = nco_step_reg;
   assign sub_enable = control_reg[3:0];

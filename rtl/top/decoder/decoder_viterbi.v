@@ -205,12 +205,20 @@ module decoder_viterbi (
     end
   end
 
-  always @(posedge clk) begin
-    if (acs_valid) begin
-      decisions[{1'b0, acs_block, 2'd0} +: 4] <= acs_decide_low;
-      decisions[{1'b1, acs_block, 2'd0} +: 4] <= acs_decide_high;
+  // one enable a block, not a variable part-select: Verilator misreads the
+  // shift that Yosys writes for such a select, so sign-off would simulate a
+  // different design
+  genvar block;
+  generate
+    for (block = 0; block < 8; block = block + 1) begin : decision_blocks
+      always @(posedge clk) begin
+        if (acs_valid && (acs_block == block)) begin
+          decisions[4*block +: 4] <= acs_decide_low;
+          decisions[32 + 4*block +: 4] <= acs_decide_high;
+        end
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n || (state == IDLE)) begin
