@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Builds a level's testbench with Verilator as sign-off does and runs its runs.
 #   scripts/sim_bench.sh top|segment [PLUSARGS...]
-# Without plusargs every run listed in the design's JSON is run. Logs go to build/sim/LEVEL/.
+# Without plusargs every run listed in the design's JSON is run. Logs go to build/sim/LEVEL/, or to $SIM_OUT.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -14,7 +14,7 @@ case "$level" in
   *) echo "unknown level $level" >&2; exit 2 ;;
 esac
 
-out=build/sim/$level
+out=${SIM_OUT:-build/sim/$level}
 mkdir -p "$out"
 
 # kit cells in the RTL (the clock gate) take the kit's simulation model

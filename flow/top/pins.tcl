@@ -27,20 +27,18 @@ proc pin_target {bterm axis} {
   return [expr {$sum / $count}]
 }
 
-proc place_group {bterms edge layer low high offset pitch} {
+proc place_group {bterms edge layer tracks} {
   set targets {}
   foreach bterm $bterms {
     lappend targets [list [$bterm getName] [pin_target $bterm [expr {$edge eq "bottom" ? "x" : "y"}]]]
   }
-  set tracks [expr {int(($high - $low) / $pitch)}]
-  set step [expr {$tracks / [llength $bterms]}]
+  set step [expr {double([llength $tracks]) / [llength $bterms]}]
   if {$step < 2} {
-    utl::error FLW 9005 "[llength $bterms] pins do not fit on $layer between $low and $high um"
+    utl::error FLW 9005 "[llength $bterms] pins do not fit on $layer, which has [llength $tracks] free tracks"
   }
-  set first [expr {ceil(($low - $offset) / $pitch) + ($tracks - $step * ([llength $bterms] - 1)) / 2}]
   set slot 0
   foreach target [lsort -real -index 1 $targets] {
-    set position [expr {$offset + ($first + $slot * $step) * $pitch}]
+    set position [lindex $tracks [expr {int(($slot + 0.5) * $step)}]]
     if {$edge eq "bottom"} {
       place_pin -pin_name [lindex $target 0] -layer $layer -location [list $position 0] \
         -pin_size {0.032 0.5} -force_to_die_boundary
@@ -50,7 +48,7 @@ proc place_group {bterms edge layer low high offset pitch} {
     }
     incr slot
   }
-  puts "pins: [llength $bterms] on the $edge edge, $layer, every $step tracks"
+  puts "pins: [llength $bterms] on the $edge edge, $layer, [format %.1f $step] free tracks apart"
 }
 
 set west {}
@@ -67,10 +65,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # sample input: west edge, inside the horizontal channel
-place_group $west left M4 [expr {[dict get $plan h] + $margin}] \
-  [expr {[dict get $plan notch_y] - $margin}] 0.012 0.048
+place_group $west left M4 [free_tracks M4 [expr {[dict get $plan h] + $margin}] \
+  [expr {[dict get $plan notch_y] - $margin}] 0.012 0.048]
 
 # MAC, TAP, test and core clock: south edge under the top's region, so that M7 carries
-# them north over the P1-P2 channel and P2 to the elbow
-place_group $south bottom M7 [expr {[dict get $plan w] + $margin}] \
-  [expr {[dict get $plan notch_x] - $margin}] 0.016 0.064
+# them north over the P1-P2 channel and P2 to the elbow, between the M7 supply straps
+place_group $south bottom M7 [free_tracks M7 [expr {[dict get $plan w] + $margin}] \
+  [expr {[dict get $plan notch_x] - $margin}] 0.016 0.064]

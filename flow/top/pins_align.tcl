@@ -1,10 +1,12 @@
-# Before global routing each south pin moves onto the M7 track of its port buffer's pin,
-# so that its wire runs straight north over P2, where no layer below M7 offers a jog.
+source $::env(TOP_FLOW_DIR)/plan.tcl
+
+# Before global routing each south pin moves to the free M7 track nearest its port
+# buffer's pin, so that its wire runs straight north over P2, where no layer below M7
+# offers a jog.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set pitch [ord::microns_to_dbu 0.064]
-set offset [ord::microns_to_dbu 0.016]
-set taken {}
+set tracks [free_tracks M7 [um [$die xMin]] [um [$die xMax]] 0.016 0.064]
+set taken [dict create]
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -15,14 +17,23 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] != 1} {
     continue
   }
-  set target [lindex [[lindex $iterms 0] getAvgXY] 1]
-  set track [expr {round(double($target - $offset) / $pitch)}]
-  for {set step 0} {[dict exists $taken $track] || [dict exists $taken [expr {$track - 1}]] || [dict exists $taken [expr {$track + 1}]]} {incr step} {
-    set track [expr {$track + ($step % 2 ? $step : -$step)}]
+  set target [um [lindex [[lindex $iterms 0] getAvgXY] 1]]
+  set index [lsearch -real -bisect $tracks $target]
+  set best -1
+  for {set step 0} {$step < 64 && $best < 0} {incr step} {
+    foreach candidate [list [expr {$index - $step}] [expr {$index + 1 + $step}]] {
+      if {$candidate >= 0 && $candidate < [llength $tracks] && ![dict exists $taken $candidate] &&
+          ![dict exists $taken [expr {$candidate - 1}]] && ![dict exists $taken [expr {$candidate + 1}]] &&
+          ($best < 0 || abs([lindex $tracks $candidate] - $target) < abs([lindex $tracks $best] - $target))} {
+        set best $candidate
+      }
+    }
   }
-  dict set taken $track 1
-  set x [expr {$offset + $track * $pitch}]
-  place_pin -pin_name [$bterm getName] -layer M7 -location [list [ord::dbu_to_microns $x] 0] \
+  if {$best < 0} {
+    utl::error FLW 9033 "no free M7 track near [$bterm getName]"
+  }
+  dict set taken $best 1
+  place_pin -pin_name [$bterm getName] -layer M7 -location [list [lindex $tracks $best] 0] \
     -pin_size {0.032 0.5} -force_to_die_boundary
   incr moved
 }

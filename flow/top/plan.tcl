@@ -64,3 +64,44 @@ proc notch_box {plan} {
   return [list [dict get $plan notch_x] [dict get $plan notch_y] \
     [dict get $plan width] [dict get $plan height]]
 }
+
+# Positions (um) of the tracks of a layer between two x or y values, leaving out those
+# that a supply strap of that layer covers, with two tracks of clearance.
+proc free_tracks {layer_name low high offset pitch} {
+  set block [ord::get_db_block]
+  set vertical [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "VERTICAL"}]
+  set clearance [expr {2 * $pitch}]
+  set blocked [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {$vertical} {
+          dict set blocked [list [um [$box xMin]] [um [$box xMax]]] 1
+        } else {
+          dict set blocked [list [um [$box yMin]] [um [$box yMax]]] 1
+        }
+      }
+    }
+  }
+  set tracks {}
+  for {set track [expr {int(ceil(($low - $offset) / $pitch))}]} {$offset + $track * $pitch <= $high} {incr track} {
+    set position [expr {$offset + $track * $pitch}]
+    set free 1
+    foreach span [dict keys $blocked] {
+      if {$position > [lindex $span 0] - $clearance && $position < [lindex $span 1] + $clearance} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend tracks $position
+    }
+  }
+  return $tracks
+}

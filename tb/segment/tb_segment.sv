@@ -678,17 +678,22 @@ module tb_segment;
 
   // ---------------------------------------------------------------- BIST
 
+  // the macro models take +mem_fault as part of their instance name, so one pattern can name several
+  function automatic bit names_part(input string pattern, input string name);
+    for (int start = 0; start + pattern.len() <= name.len(); start++)
+      if (name.substr(start, start + pattern.len() - 1) == pattern)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic fault_bits(input string pattern, output logic [3:0] bits);
+    string macros [4];
+    macros = '{"tb_segment.dut.u_hb4_bank0.u_macro", "tb_segment.dut.u_hb4_bank1.u_macro",
+               "tb_segment.dut.u_history.u_macro", "tb_segment.dut.u_metric.u_macro"};
     bits = 4'd0;
-    if (pattern == "u_hb4_bank0")
-      bits[0] = 1'b1;
-    else if (pattern == "u_hb4_bank1")
-      bits[1] = 1'b1;
-    else if (pattern == "u_history")
-      bits[2] = 1'b1;
-    else if (pattern == "u_metric")
-      bits[3] = 1'b1;
-    else
+    foreach (macros[k])
+      bits[k] = (pattern.len() > 0) && names_part(pattern, macros[k]);
+    if (bits == 4'd0)
       fail($sformatf("+mem_fault=%s names no partition macro", pattern));
   endtask
 
@@ -750,16 +755,29 @@ module tb_segment;
     if (!bist_done || bist_fail !== expected_fail)
       fail("bist_done or bist_fail did not hold while bist_mode stayed high");
     bist_mode = 1'b0;
-    wait_cycles(2);
+    requests_while_held(2);
     if (bist_done || bist_fail !== 4'd0)
       fail("bist_done or bist_fail still set two cycles after bist_mode fell");
 
-    // the register bus works again in the first cycle after the release
-    while (!functional)
-      @(negedge core_clk);
+    // requests in every cycle of the release hold are ignored; the bus works again in the first cycle after it
+    requests_while_held(RELEASE_CYCLES + 4);
     cfg_access(1'b0, REG_ID, 32'd0);
     cfg_access(1'b0, REG_CONTROL, 32'd0);
+    cfg_access(1'b0, REG_NCO_STEP, 32'd0);
     wait_cycles(4);
+  endtask
+
+  // a read or a write in each cycle until the partition is functional, at most count cycles
+  task automatic requests_while_held(input int count);
+    for (int step = 0; step < count && !functional; step++) begin
+      cfg_valid = 1'b1;
+      cfg_write = step[0];
+      cfg_addr = step[0] ? REG_NCO_STEP : REG_ID;
+      cfg_wdata = random_word();
+      last_request_cycle = cycle;
+      @(negedge core_clk);
+    end
+    cfg_valid = 1'b0;
   endtask
 
   // ---------------------------------------------------------------- start-up
