@@ -128,6 +128,15 @@ routed run replaces them.
      - not run
      - \-
      - ``segment_resize.rst``
+   * - partition, resized
+     - final (routed)
+     - -8.4
+     - -81
+     - 8.7
+     - 0
+     - 0 (router)
+     - 8,376
+     - ``segment_routed.rst``
    * - partition checks
      - global placement
      - \-

@@ -68,3 +68,18 @@ reason = "scan flops replace the plain ones after synthesis and are stitched by 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the end of each scan segment, transparent while core_clk is low, so that the top's next flop on another tree takes the bit half a period later"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[27]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "read data bits that no partition register has, which read as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["evt_data[40]", "evt_data[41]", "evt_data[47]"]
+reason = "the event's reserved bits 41:40 and the top bit of its kind, whose codes run from 1 to 5"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "write data bits above the widest partition register"

@@ -1,4 +1,4 @@
-include = "signoff/cca_top.limits.toml"
+include = ["signoff/cca_top.limits.toml", "flow/top/bump_sources.toml"]
 design = "design.json"
 
 [vars]
