@@ -79,7 +79,7 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
      - high
      - The top's region takes the whole northwest quarter beside P0, with no
        channel to P0, and the bounding box widens if that is still short.
-     - floorplan check script on the placed top
+     - floorplan check script on the placed top (51.7% at placement)
    * - R7
      - A scan step from a sample-clock flop (tree about 70 ps) to a core flop
        (tree balanced to the partitions, about 250 to 300 ps) has about 25 ps
@@ -89,7 +89,8 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
        the last flop before every crossing between clock trees, in either
        direction.
      - shift-mode hold at FF at both levels and in flat timing, and the scan
-       shift simulation through every chain
+       shift simulation through every chain (flat timing and the shift
+       simulation are not run yet)
    * - R8
      - BIST started while samples flow lets partitions read March words as
        history and metrics, and a decode traced back through March words can
@@ -132,6 +133,7 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
      - 0.4% in the partition and 2.0% at the top, with each bump a pad-sized
        set of source points on the M9 straps.
      - sign-off's static IR check at the top with the stated bump model
+       (bump sources generated, not judged yet)
    * - S1
      - The decoder takes a subchannel whose L-SIG fails parity, so no
        duration is loaded; or a preamble below the ED threshold is detected
@@ -141,7 +143,9 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
      - Every detection holds its subchannel busy until its ``DETECT_END``
        event (power below a level set by the detection's own power), capped
        at 5.484 ms. A valid L-SIG replaces the hold with the decoded duration.
-     - ``tb_top test=overlap`` (failed L-SIG and sub-ED preamble)
+     - ``tb_top test=overlap``: every L-SIG failure status and a detection
+       without a decoder slot. A preamble below the ED threshold while the
+       decoder is busy has no case yet.
    * - S2
      - After mixing, HB1's decimation folds the segment 160 MHz away onto the
        wanted one. A 7-tap HB1 rejects it by only 39 dB, HB3 by 46 dB and a
@@ -159,8 +163,8 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
      - medium
      - The select is gated after its register with inverted ``test_mode`` at
        the top and in each partition, so it is 0 in shift and capture.
-     - case analysis in the capture and shift constraints, and the
-       equivalence of the gated select with 0 under ``test_mode`` = 1
+     - case analysis in the capture and shift constraints, which set
+       ``test_mode`` to 1 and so time the select as 0
    * - S4
      - IEEE 1149.1 changes TDO on the falling edge of TCK. A rising-edge TDO
        meets the 10 ns budget but races the next device's TDI sample.
