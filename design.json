@@ -126,7 +126,8 @@
     "fakeram7_64x28",
     "fakeram7_128x64",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "cca_segment"
   ],
   "platform": "asap7",
   "flow": {
