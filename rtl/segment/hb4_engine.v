@@ -37,6 +37,26 @@ module hb4_engine (
   localparam signed [17:0] TAP19 = 18'sd65536;
   localparam signed [32:0] ROUND = 33'sd131072;
 
+  // tap of each symmetric pair, the center tap last
+  function signed [17:0] pair_tap;
+    input [3:0] pair;
+    begin
+      case (pair)
+        4'd0: pair_tap = TAP0;
+        4'd1: pair_tap = TAP2;
+        4'd2: pair_tap = TAP4;
+        4'd3: pair_tap = TAP6;
+        4'd4: pair_tap = TAP8;
+        4'd5: pair_tap = TAP10;
+        4'd6: pair_tap = TAP12;
+        4'd7: pair_tap = TAP14;
+        4'd8: pair_tap = TAP16;
+        4'd9: pair_tap = TAP18;
+        default: pair_tap = TAP19;
+      endcase
+    end
+  endfunction
+
   integer n;
 
   // The flops take the reset a cycle late from this register, which keeps
@@ -325,19 +345,7 @@ module hb4_engine (
     sum_slot <= data_slot;
     pair_sum_i <= data0_i + data1_i;
     pair_sum_q <= data0_q + data1_q;
-    case (data_pair)
-      4'd0: tap <= TAP0;
-      4'd1: tap <= TAP2;
-      4'd2: tap <= TAP4;
-      4'd3: tap <= TAP6;
-      4'd4: tap <= TAP8;
-      4'd5: tap <= TAP10;
-      4'd6: tap <= TAP12;
-      4'd7: tap <= TAP14;
-      4'd8: tap <= TAP16;
-      4'd9: tap <= TAP18;
-      default: tap <= TAP19;
-    endcase
+    tap <= pair_tap(data_pair);
   end
 
   // The Q multiplier takes its own copy of the tap, which halves the load on
@@ -346,21 +354,8 @@ module hb4_engine (
   reg signed [17:0] tap_q;
 
   always @(posedge clk) begin
-    if (data_read) begin
-      case (data_pair)
-        4'd0: tap_q <= TAP0;
-        4'd1: tap_q <= TAP2;
-        4'd2: tap_q <= TAP4;
-        4'd3: tap_q <= TAP6;
-        4'd4: tap_q <= TAP8;
-        4'd5: tap_q <= TAP10;
-        4'd6: tap_q <= TAP12;
-        4'd7: tap_q <= TAP14;
-        4'd8: tap_q <= TAP16;
-        4'd9: tap_q <= TAP18;
-        default: tap_q <= TAP19;
-      endcase
-    end
+    if (data_read)
+      tap_q <= pair_tap(data_pair);
   end
 
   wire signed [32:0] product_i;
