@@ -1,0 +1,582 @@
+# openroad -exit -no_init scripts/scan_chains.tcl, with
+#   CHECK_DB        the level's database
+#   CHAIN_ORDER     the chain order file to write
+#   SEGMENT_CHAINS  at the top, the partition's own chain order file
+# Each check prints one PASS or FAIL line; any failure exits with 1.
+
+set failures 0
+proc verdict {passed name text} {
+  if {$passed} {
+    puts "PASS $name: $text"
+  } else {
+    puts "FAIL $name: $text"
+    incr ::failures
+  }
+}
+
+proc stop {text} {
+  puts "FAIL read: $text"
+  exit 1
+}
+
+proc first_items {items} {
+  set shown [lrange $items 0 4]
+  if {[llength $items] > 5} {
+    lappend shown "and [expr {[llength $items] - 5}] more"
+  }
+  return [join $shown {; }]
+}
+
+foreach name {CHECK_DB CHAIN_ORDER} {
+  if {![info exists ::env($name)]} {
+    stop "$name is not set"
+  }
+}
+set database $::env(CHECK_DB)
+if {![file readable $database] || [catch {read_db $database} message]} {
+  stop "cannot read $database"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  stop "$database holds no block"
+}
+set design [$block getName]
+set microns [$block getDbUnitsPerMicron]
+
+# level
+set segments {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cca_segment"} {
+    dict set segments [$inst getName] $inst
+  }
+}
+set is_top [expr {[dict size $segments] > 0}]
+set chain_count [expr {$is_top ? 32 : 8}]
+if {[info exists ::env(SCAN_CHAIN_COUNT)]} {
+  set chain_count $::env(SCAN_CHAIN_COUNT)
+}
+
+# cell roles
+proc is_scan_flop {master} {
+  return [string match SDF* $master]
+}
+proc is_latch {master} {
+  return [regexp {^(DLL|DHL)x} $master]
+}
+proc is_register {master} {
+  return [regexp {^(DFF|SDF|DLL|DHL|ASYNC_DFF)} $master]
+}
+proc repeater_polarity {master} {
+  if {[regexp {^(BUF|HB)} $master]} {
+    return 0
+  }
+  if {[regexp {^(INV|CKINV)} $master]} {
+    return 1
+  }
+  return -1
+}
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return "?unconnected"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inverted ? "~" : ""}][$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "?[$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set polarity [repeater_polarity $master]
+    if {$polarity < 0} {
+      return "?[$net getName]"
+    }
+    set inverted [expr {$inverted ^ $polarity}]
+    set net [[$inst findITerm A] getNet]
+  }
+  return "?[$net getName]"
+}
+
+# The scan inputs that a net reaches, through repeaters. Each is a list of
+# kind, object and the polarity of the path to it. A functional gate ends the
+# search, so that a bit on a functional net is never taken for a chain's.
+proc scan_sinks {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net polarity
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $polarity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_scan_flop $master] && $pin eq "SI"} {
+        lappend found [list flop $inst $polarity]
+      } elseif {[is_latch $master] && $pin eq "D"} {
+        lappend found [list latch $inst $polarity]
+      } elseif {$master eq "cca_segment" && [string match scan_in* $pin]} {
+        lappend found [list segment $iterm $polarity]
+      } elseif {[set step [repeater_polarity $master]] >= 0} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {$polarity ^ $step}]]
+      }
+    }
+  }
+  return $found
+}
+
+# partition segments from the partition's own chain order
+set segment_chains {}
+if {$is_top} {
+  if {![info exists ::env(SEGMENT_CHAINS)] || ![file readable $::env(SEGMENT_CHAINS)]} {
+    stop "no readable chain order of the partition in SEGMENT_CHAINS"
+  }
+  set file [open $::env(SEGMENT_CHAINS)]
+  while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 8} {
+      stop "unreadable line in $::env(SEGMENT_CHAINS): $line"
+    }
+    lassign $fields chain position name cell clock_net tree inverting flops
+    if {$inverting ni {yes no} || ![string is integer -strict $flops]} {
+      stop "unreadable line in $::env(SEGMENT_CHAINS): $line"
+    }
+    if {![dict exists $segment_chains $chain]} {
+      dict set segment_chains $chain [dict create flops 0 polarity 0 last {} last_flop {}]
+    }
+    dict with segment_chains $chain {
+      incr flops $flops
+      set polarity [expr {$polarity ^ ($inverting eq "yes")}]
+      if {$cell ne "port"} {
+        set last $cell
+      }
+      if {[is_scan_flop $cell]} {
+        set last_flop $name
+      }
+    }
+  }
+  close $file
+  if {[dict size $segment_chains] != 8} {
+    stop "$::env(SEGMENT_CHAINS) holds [dict size $segment_chains] segments, not 8"
+  }
+}
+
+# trace every chain
+set chains {}
+set on_chain {}
+set trace_errors {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  if {$start eq "NULL"} {
+    lappend trace_errors "no port scan_in\[$chain\]"
+    continue
+  }
+  set elements {}
+  set element [list port $start 0]
+  set end ""
+  set net [$start getNet]
+  set name [$start getName]
+  while {1} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      set targets {}
+      foreach sink $sinks {
+        lappend targets [[lindex $sink 1] getName]
+      }
+      set reason [expr {[llength $sinks] ? "a fork to [join $targets {, }]" : "nothing"}]
+      lappend trace_errors "chain $chain ends after $name in $reason"
+      break
+    }
+    lassign [lindex $sinks 0] kind object polarity
+    lset element 2 [expr {[lindex $element 2] ^ $polarity}]
+    lappend elements $element
+    if {$kind eq "port"} {
+      set end [$object getName]
+      lappend elements [list end $object 0]
+      break
+    }
+    set name [$object getName]
+    if {[dict exists $on_chain $name]} {
+      lappend trace_errors "chain $chain reaches $name a second time"
+      set end ""
+      break
+    }
+    dict set on_chain $name $chain
+    switch $kind {
+      flop {
+        set element [list flop $object 1]
+        set net [[$object findITerm QN] getNet]
+      }
+      latch {
+        set element [list latch $object 0]
+        set net [[$object findITerm Q] getNet]
+      }
+      segment {
+        set inst [$object getInst]
+        regexp {\[(\d+)\]} [[$object getMTerm] getName] -> index
+        set name "[$inst getName]/$index"
+        dict set on_chain $name $chain
+        set element [list segment $inst [dict get $segment_chains $index polarity] $index]
+        set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+      }
+    }
+  }
+  dict set chains $chain [dict create elements $elements end $end]
+}
+
+# chain order file, one line an element
+set rows {}
+set file [open $::env(CHAIN_ORDER) w]
+puts $file "# $design from [file tail $database]"
+puts $file "# chain position instance cell clock_net tree inverting flops"
+dict for {chain record} $chains {
+  set position 0
+  foreach element [dict get $record elements] {
+    lassign $element kind object inverting index
+    set flops 0
+    set clock_net -
+    set tree -
+    switch $kind {
+      port - end {
+        set name [$object getName]
+        set cell port
+      }
+      segment {
+        set name "[$object getName]/scan_in\[$index\]"
+        set cell cca_segment
+        set clock_pin [$object findITerm core_clk]
+        set clock_net [[$clock_pin getNet] getName]
+        set tree [$object getName]
+        set flops [dict get $segment_chains $index flops]
+      }
+      default {
+        set name [$object getName]
+        set cell [[$object getMaster] getName]
+        set clock_pin [$object findITerm CLK]
+        set clock_net [expr {[$clock_pin getNet] eq "NULL" ? "-" : [[$clock_pin getNet] getName]}]
+        set tree [clock_root $clock_pin]
+        set flops [expr {$kind eq "flop"}]
+      }
+    }
+    set row [list $chain $position $name $cell $clock_net $tree [expr {$inverting ? "yes" : "no"}] $flops]
+    lappend rows [concat $row [list $kind $index]]
+    puts $file [join $row " "]
+    incr position
+  }
+}
+close $file
+
+# every chain from its scan_in to its scan_out
+set reached 0
+foreach chain [dict keys $chains] {
+  if {[dict get $chains $chain end] eq "scan_out\[$chain\]"} {
+    incr reached
+  } elseif {[dict get $chains $chain end] ne ""} {
+    lappend trace_errors "chain $chain ends on [dict get $chains $chain end]"
+  }
+}
+set missed {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    lappend missed [$inst getName]
+  }
+}
+foreach index [dict keys $segment_chains] {
+  foreach name [dict keys $segments] {
+    if {![dict exists $on_chain $name/$index]} {
+      lappend missed "$name segment $index"
+    }
+  }
+}
+verdict [expr {$reached == $chain_count && ![llength $trace_errors]}] chains \
+  "$reached of $chain_count chains reach their scan_out[expr {[llength $trace_errors] ? ": [first_items $trace_errors]" : ""}]"
+verdict [expr {![llength $missed] && [dict size $on_chain]}] coverage \
+  "[dict size $on_chain] scan elements on chains, [llength $missed] scan flops or segments on none[expr {[llength $missed] ? ": [first_items $missed]" : ""}]"
+
+# balance over the whole boundary chain
+set lengths {}
+foreach row $rows {
+  lassign $row chain position name cell clock_net tree inverting flops
+  dict incr lengths $chain $flops
+}
+set counts [lsort -integer [dict values $lengths]]
+if {[llength $counts] == $chain_count && [lindex $counts 0] > 0} {
+  set shortest [lindex $counts 0]
+  set longest [lindex $counts end]
+  set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+  verdict [expr {$longest <= 1.02 * $shortest}] balance \
+    [format "%d chains of %d to %d flops, longest %.2f%% over shortest (limit 2%%)" $chain_count $shortest $longest $spread]
+} else {
+  verdict 0 balance "lengths known for [llength $counts] of $chain_count chains"
+}
+
+# A lockup latch, transparent while the launching clock is low, must follow
+# the last flop before each change of tree. A partition's scan_out feeds the
+# parent's tree, so there the port counts as a change too.
+set lockup_errors {}
+set sync_errors {}
+set crossings 0
+proc end_of_run {chain name} {
+  if {[string match *sync_meta* $name]} {
+    lappend ::sync_errors "chain $chain: $name"
+  }
+}
+set chain -1
+foreach row $rows {
+  lassign $row row_chain position name cell clock_net tree inverting flops kind index
+  if {$row_chain != $chain} {
+    set chain $row_chain
+    set flop_tree ""
+    set last_flop ""
+    set latched 0
+  }
+  switch $kind {
+    flop - segment {
+      if {$flop_tree ne "" && $tree ne $flop_tree} {
+        incr crossings
+        if {!$latched} {
+          lappend lockup_errors "chain $chain: $last_flop ($flop_tree) to $name ($tree) without a lockup latch"
+        }
+      }
+      if {$kind eq "segment"} {
+        set segment [dict get $segment_chains $index]
+        set last_flop "$name [dict get $segment last_flop]"
+        set latched [string match DLL* [dict get $segment last]]
+        if {!$latched} {
+          lappend lockup_errors "chain $chain: segment $index of $name ends in [dict get $segment last], not a lockup latch"
+        }
+      } else {
+        set last_flop $name
+        set latched 0
+      }
+      set flop_tree $tree
+    }
+    latch {
+      if {![string match DLL* $cell]} {
+        lappend lockup_errors "chain $chain: $name is $cell, which is open while the clock is high"
+      } elseif {$tree ne $flop_tree} {
+        lappend lockup_errors "chain $chain: lockup latch $name is on $tree, the flop before it on $flop_tree"
+      } else {
+        set latched 1
+      }
+      end_of_run $chain $last_flop
+    }
+    end {
+      if {!$is_top} {
+        incr crossings
+        if {!$latched} {
+          lappend lockup_errors "chain $chain: $last_flop ($flop_tree) to $name without a lockup latch"
+        }
+      }
+      end_of_run $chain $last_flop
+    }
+  }
+  if {[string index $tree 0] eq "?"} {
+    lappend lockup_errors "chain $chain: clock of $name not traced to a port ([string range $tree 1 end])"
+  }
+}
+verdict [expr {![llength $lockup_errors] && $crossings}] lockup \
+  "$crossings changes of clock tree[expr {[llength $lockup_errors] ? ", faults: [first_items $lockup_errors]" : ", each after a lockup latch on the launching tree"}]"
+verdict [expr {![llength $sync_errors]}] synchronizer_end \
+  "[expr {[llength $sync_errors] ? "runs ending on a synchronizer's first stage: [first_items $sync_errors]" : "no run of a chain ends on a synchronizer's first stage"}]"
+
+# TAP and reset synchronizers stay off the chains
+set tap 0
+set reset_sync 0
+set scanned {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![is_register $master]} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_pin [$inst findITerm CLK]
+  set root [expr {$clock_pin eq "NULL" ? "" : [clock_root $clock_pin]}]
+  set is_tap [expr {$root eq "tck" || [string match u_tap/* $name] || [string match u_tap.* $name]}]
+  set reset_pin [$inst findITerm RESETN]
+  set is_reset_sync [expr {[regexp {sync_(meta|out)} $name] && $reset_pin ne "NULL" && [$reset_pin getNet] ne "NULL"}]
+  incr tap $is_tap
+  incr reset_sync $is_reset_sync
+  if {($is_tap || $is_reset_sync) && [dict exists $on_chain $name]} {
+    lappend scanned $name
+  }
+}
+if {$is_top} {
+  verdict [expr {$tap > 0 && $reset_sync > 0 && ![llength $scanned]}] unscanned \
+    "$tap TAP registers and $reset_sync reset synchronizer stages, [llength $scanned] on a chain[expr {[llength $scanned] ? ": [first_items $scanned]" : ""}]"
+} else {
+  verdict [expr {![llength $scanned]}] unscanned \
+    "the partition holds $tap TAP registers and $reset_sync reset synchronizer stages, [llength $scanned] on a chain"
+}
+
+# Scan-only nets carry nothing but scan: their loads are scan inputs, lockup
+# latches, scan ports or repeaters towards them. Where a scan input hangs on a
+# functional net, its branch is counted as the distance to the nearest other
+# pin of that net, which is at least what the branch adds to a Steiner tree.
+proc scan_load {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {([is_scan_flop $master] && $pin eq "SI") || ([is_latch $master] && $pin eq "D")
+      || ($master eq "cca_segment" && [string match scan_in* $pin])} {
+    return 1
+  }
+  return [expr {[repeater_polarity $master] >= 0 && [scan_only_net [[$inst findITerm Y] getNet]]}]
+}
+set scan_only {}
+proc scan_only_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[dict exists $::scan_only $net]} {
+    return [dict get $::scan_only $net]
+  }
+  dict set ::scan_only $net 0
+  set result 1
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+      if {![string match scan_out* [$bterm getName]]} {
+        set result 0
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {![scan_load $iterm]} {
+      set result 0
+    }
+  }
+  set result [expr {$result && $loads > 0}]
+  dict set ::scan_only $net $result
+  return $result
+}
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+set signal_length 0
+set clock_length 0
+set scan_length 0
+set scan_nets 0
+set branch_length 0
+set branch_count 0
+set routed 0
+set unrouted {}
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  if {$wire ne "NULL"} {
+    incr routed
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+  if {$type eq "CLOCK"} {
+    incr clock_length $length
+    continue
+  }
+  incr signal_length $length
+  if {[scan_only_net $net]} {
+    incr scan_length $length
+    incr scan_nets
+    continue
+  }
+  set scan_pins {}
+  foreach iterm [$net getITerms] {
+    if {[scan_load $iterm]} {
+      lappend scan_pins [pin_xy $iterm]
+    }
+  }
+  if {![llength $scan_pins]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![scan_load $iterm]} {
+      lappend pins [pin_xy $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend pins [list $x $y]
+    }
+  }
+  foreach point $scan_pins {
+    set nearest ""
+    foreach other $pins {
+      set distance [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne ""} {
+      incr branch_length $nearest
+      incr branch_count
+    }
+  }
+}
+set base [file tail $database]
+if {$routed == 0} {
+  if {[regexp {^[56]_} $base]} {
+    verdict 0 wire_length "$base holds no routed wire"
+  } else {
+    puts "N/A wire_length: $base is not routed"
+  }
+} elseif {[llength $unrouted]} {
+  verdict 0 wire_length "[llength $unrouted] nets without a routed wire: [first_items $unrouted]"
+} else {
+  set share [expr {100.0 * ($scan_length + $branch_length) / $signal_length}]
+  verdict [expr {$share <= 4.0}] wire_length [format \
+    "scan-only nets %.0f um (%d nets) and scan branches on shared nets %.0f um (%d, estimated) of %.0f um of signal wire, %.2f%% (limit 4%%); clock wire %.0f um aside" \
+    [expr {$scan_length / double($microns)}] $scan_nets [expr {$branch_length / double($microns)}] $branch_count \
+    [expr {$signal_length / double($microns)}] $share [expr {$clock_length / double($microns)}]]
+}
+
+puts "chain order of $design written to $::env(CHAIN_ORDER)"
+if {$failures} {
+  puts "scan_chains: $failures checks fail on $base"
+  exit 1
+}
+puts "scan_chains: every check passes on $base"
