@@ -8,11 +8,15 @@ set core_period 943
 
 # The shift clocks ride on the same ports, so that one session repairs hold
 # between the core and sample trees as the tester runs them, at 10 ns
-# together, and also the mission paths.
-create_clock -name core_shift -period 10000 -add [get_ports core_clk]
-create_clock -name sample_shift -period 10000 -add [get_ports sample_clk]
-# a port carries its mission clock or its shift clock, never both
-set_clock_groups -physically_exclusive -group {core_clk sample_clk} -group {core_shift sample_shift}
+# together, and also the mission paths. The tree builder stops on a port
+# with two clocks (CTS-0114), so they appear only once the tree is built.
+set shift_clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$shift_clocks} {
+  create_clock -name core_shift -period 10000 -add [get_ports core_clk]
+  create_clock -name sample_shift -period 10000 -add [get_ports sample_clk]
+  # a port carries its mission clock or its shift clock, never both
+  set_clock_groups -physically_exclusive -group {core_clk sample_clk} -group {core_shift sample_shift}
+}
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -92,18 +96,20 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 # resets: the synchronizers release them, so no removal check at the port
 set_false_path -hold -from $reset_inputs
 
-# shift timing of the scan ports, beside their mission budgets
-set shift_outside [at_mean_arrival core_shift]
-set_input_delay {*}$shift_outside -max 4000 -add_delay $scan_inputs
-set_input_delay {*}$shift_outside -min 0 -add_delay $scan_inputs
-set_output_delay {*}$shift_outside -max 4000 -add_delay [get_ports scan_out*]
-set_output_delay {*}$shift_outside -min 0 -add_delay [get_ports scan_out*]
+if {$shift_clocks} {
+  # shift timing of the scan ports, beside their mission budgets
+  set shift_outside [at_mean_arrival core_shift]
+  set_input_delay {*}$shift_outside -max 4000 -add_delay $scan_inputs
+  set_input_delay {*}$shift_outside -min 0 -add_delay $scan_inputs
+  set_output_delay {*}$shift_outside -max 4000 -add_delay [get_ports scan_out*]
+  set_output_delay {*}$shift_outside -min 0 -add_delay [get_ports scan_out*]
 
-# TCK against the shift clocks, bounded like the mission ones
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_shift]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks core_shift]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_shift] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks core_shift] -to [get_clocks tck]
+  # TCK against the shift clocks, bounded like the mission ones
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_shift]
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks core_shift]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_shift] -to [get_clocks tck]
+  set_false_path -hold -from [get_clocks core_shift] -to [get_clocks tck]
+}
 
 # test_mode, scan_en and the BIST select are left free here, so that
 # placement and repair see the scan, BIST and mission paths in one session.

@@ -1,6 +1,6 @@
 # the net at the head of a chain of clock buffers and inverters
 proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 1024} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
