@@ -33,7 +33,8 @@ REMAINING_TOLERANCE = 1
 CLAIM_GUARD = 3
 
 # a PPDU: subchannels, start (20 Msps sample), rate, LENGTH, carrier offset, level,
-# and the options of waveform.legacy_ppdu
+# and the options of waveform.legacy_ppdu; held lists the subchannels that must detect
+# below the ED level while the decoder serves another one
 CASES = {
     "decode_rates_a": dict(length=1300, ppdus=[
         dict(subchannels=[3], start=LEAD_SAMPLES, rate=6, length=1, cfo=0.0),
@@ -58,6 +59,11 @@ CASES = {
     "decode_overlap": dict(length=1000, ppdus=[
         dict(subchannels=[2], start=LEAD_SAMPLES, rate=6, length=40, cfo=0.0),
         dict(subchannels=[9], start=LEAD_SAMPLES + 60, rate=12, length=40, cfo=-50e3),
+    ]),
+    "decode_weak_overlap": dict(length=1400, held=[14], ppdus=[
+        dict(subchannels=[8, 9], start=LEAD_SAMPLES, rate=12, length=30, cfo=50e3, data_symbols=2),
+        dict(subchannels=[14], start=LEAD_SAMPLES + 60, rate=6, length=12, cfo=0.0, level=-52.0,
+             seed=7),
     ]),
     "decode_errors_a": dict(length=1300, ppdus=[
         dict(subchannels=[7], start=LEAD_SAMPLES, rate=18, length=33, cfo=0.0, parity_error=True,
@@ -230,9 +236,29 @@ def check_unambiguous(name, events, releases):
                                  % (name, g, round_index, release))
 
 
+def check_held(name, case, events, results, claims, releases):
+    """A subchannel listed as held detects while the decoder serves another, stays below ED
+    and ends its hold with its own DETECT_END."""
+    for g in case.get("held", []):
+        kinds = [(round_index, kind) for round_index, event_g, kind, _, _ in events if event_g == g]
+        detects = [round_index for round_index, kind in kinds if kind == segment.STF_DETECT]
+        ends = [round_index for round_index, kind in kinds if kind == segment.DETECT_END]
+        if len(detects) != 1 or len(ends) != 1 or ends[0] < detects[0]:
+            raise SystemExit("%s: subchannel %d gives detections %s and ends %s, not one of each"
+                             % (name, g, detects, ends))
+        if any(kind in (segment.ENERGY_START, segment.ENERGY_END) for _, kind in kinds):
+            raise SystemExit("%s: subchannel %d reaches the ED level" % (name, g))
+        if not any(claimed != g and claim < detects[0] < release
+                   for (claim, claimed), release in zip(claims, releases)):
+            raise SystemExit("%s: subchannel %d detects while the decoder is free" % (name, g))
+        if any(result.subchannel == g for result in results):
+            raise SystemExit("%s: subchannel %d is decoded" % (name, g))
+
+
 def write_case(directory, name, case, seed):
     i12, q12, events, results, claims, releases = simulate(case, seed)
     check_unambiguous(name, events, releases)
+    check_held(name, case, events, results, claims, releases)
     masks = claim_masks(events, claims)
     check_masks(name, events, results, masks)
     with open(os.path.join(directory, name + ".samples"), "w") as out:
