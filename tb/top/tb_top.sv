@@ -78,6 +78,7 @@ module tb_top;
   string test;
   int unsigned seed;
   real core_period;
+  real core_clock_period;
   real sample_period;
   real tck_period;
   int errors;
@@ -110,17 +111,15 @@ module tb_top;
     return low + ($urandom % (high - low + 1));
   endfunction
 
-  // clocks with random start phases
-  task automatic run_clock(ref logic clock, input real period, input real phase);
+  // clocks with random start phases; the period is read again every cycle
+  task automatic run_clock(ref logic clock, ref real period, input real phase);
     real half_low;
-    real half_high;
-    half_low = $floor(period * 500.0) / 1000.0;
-    half_high = period - half_low;
     clock = 1'b0;
     #(phase);
     forever begin
+      half_low = $floor(period * 500.0) / 1000.0;
       clock = 1'b1;
-      #(half_high);
+      #(period - half_low);
       clock = 1'b0;
       #(half_low);
     end
@@ -352,6 +351,19 @@ module tb_top;
 
   task automatic mac_read(input logic [3:0] target, input logic [7:0] address, input logic [7:0] tag);
     request_queue.push_back(request_packet(OP_READ, target, tag, address, 32'd0));
+  endtask
+
+  // a select and the read it applies to must not interleave with another process's requests
+  bit link_held;
+
+  task automatic link_acquire();
+    while (link_held)
+      @(posedge core_clk);
+    link_held = 1'b1;
+  endtask
+
+  task automatic link_release();
+    link_held = 1'b0;
   endtask
 
   // a read whose value the run uses rather than checks
@@ -901,7 +913,7 @@ module tb_top;
 
   initial begin
     wait (clocks_go);
-    run_clock(core_clk, core_period, core_period * ($urandom_range(0, 999) / 1000.0));
+    run_clock(core_clk, core_clock_period, core_period * ($urandom_range(0, 999) / 1000.0));
   end
 
   initial begin
@@ -941,6 +953,10 @@ module tb_top;
     mac_in_data = 64'd0;
     mac_in_taken = 1'b0;
     request_gaps = 1'b0;
+    link_held = 1'b0;
+    following = 1'b0;
+    case_generation = 0;
+    probes_running = 0;
     value_read_pending = 1'b0;
     last_response_data = 32'd0;
     requests_accepted = 0;
@@ -1261,6 +1277,7 @@ module tb_top;
 
   task automatic run_resets();
     int delivered;
+    logic [31:0] value;
     watchdog_ns = $realtime + 400000.0;
     calibrate_stream(delivered);
 
@@ -1279,6 +1296,59 @@ module tb_top;
     // an access in the first cycle after each reset
     read_across_reset(1'b1);
     read_across_reset(1'b0);
+    mac_read_value(TARGET_TOP, 8'h0a, value);
+    if (value !== 32'd0)
+      fail($sformatf("SAMPLES_DROPPED reads %0d after a sample reset with no sample sent", value));
+
+    slow_core_burst();
+  endtask
+
+  // Words captured while the core reset holds the write side are all dropped. With the core clock
+  // slower than three sample periods the FIFO fills, the read side still takes one word every three
+  // cycles, and the words that find the FIFO full are dropped. SAMPLES_DROPPED counts both exactly.
+  localparam real SLOW_CORE_PERIOD = 1.25;
+  localparam real RESET_HOLD_NS = 120.0;
+  localparam int RESET_WORDS = 20;
+  localparam int PACED_WORDS = 240;
+
+  task automatic slow_core_burst();
+    logic [31:0] count_first;
+    logic [31:0] count_last;
+    int sent_before;
+    int delivered;
+    int dropped;
+    int limit;
+    mac_read_value(TARGET_TOP, 8'h0a, count_first);
+    sent_before = samples_sent;
+    fork
+      assert_core_reset(RESET_HOLD_NS);
+      begin
+        repeat (3) @(posedge sample_clk);
+        sample_burst = RESET_WORDS;
+      end
+    join
+    repeat (4) @(posedge sample_clk);
+    repeat (DRAIN_CYCLES) @(posedge core_clk);
+
+    core_clock_period = SLOW_CORE_PERIOD;
+    repeat (20) @(posedge core_clk);
+    send_words(PACED_WORDS);
+    resync_stream($sformatf("core clock at %0.2f ns", SLOW_CORE_PERIOD), delivered);
+    core_clock_period = core_period;
+    repeat (20) @(posedge core_clk);
+
+    dropped = samples_sent - sent_before - delivered;
+    limit = int'($floor(PACED_WORDS * sample_period / (3.0 * SLOW_CORE_PERIOD))) + 9;
+    mac_read_value(TARGET_TOP, 8'h0a, count_last);
+    $display("slow core clock: %0d of %0d words delivered, %0d dropped in all, SAMPLES_DROPPED %0d to %0d",
+             PACED_WORDS - (dropped - RESET_WORDS), PACED_WORDS, dropped, count_first[7:0], count_last[7:0]);
+    if (dropped <= RESET_WORDS)
+      fail($sformatf("no word of %0d dropped with the core clock at %0.2f ns", PACED_WORDS, SLOW_CORE_PERIOD));
+    if (PACED_WORDS - (dropped - RESET_WORDS) > limit)
+      fail($sformatf("%0d of %0d words delivered at %0.2f ns, more than one every three cycles allows (%0d)",
+                     PACED_WORDS - (dropped - RESET_WORDS), PACED_WORDS, SLOW_CORE_PERIOD, limit));
+    if (((count_last - count_first) & 32'hff) != (dropped & 32'hff))
+      fail($sformatf("SAMPLES_DROPPED went from %0d to %0d, %0d words were dropped", count_first[7:0], count_last[7:0], dropped));
   endtask
 
   // the word count since the core reset is unknown after a reset under traffic; single words find the
@@ -1492,6 +1562,7 @@ module tb_top;
   task automatic play_case(input string name);
     event_packets.delete();
     lsig_packets.delete();
+    case_generation++;
     for (int p = 0; p < 4; p++)
       mac_write(p, 8'h01, case_nco_step[p]);
     if (report_control != 32'h3 || report_mask != 32'h3e) begin
@@ -1673,8 +1744,8 @@ module tb_top;
     lsig_t expected;
     int position;
     int next;
-    $display("%s: %0d events, %0d L-SIG reports, %0d bitmap changes, %0d busy checks", case_name,
-             event_packets.size(), lsig_packets.size(), bitmap_packets.size(), busy_checks);
+    $display("%s: %0d events, %0d L-SIG reports, %0d bitmap changes, %0d busy checks, %0d hold and energy checks",
+             case_name, event_packets.size(), lsig_packets.size(), bitmap_packets.size(), busy_checks, state_checks);
     events_missing = 0;
     lsig_missing = 0;
     for (int g = 0; g < 16; g++)
@@ -1739,34 +1810,266 @@ module tb_top;
            && data[47:36] == expected.length && data[35:23] == expected.duration && data[15:0] == expected.timestamp;
   endfunction
 
-  // after every valid report: the timer left for its subchannel, and when the report came
+  // detect hold (kinds 1 and 5) or energy (kinds 3 and 4) of subchannel g from the model's events,
+  // over sample indices low to high, with the first count reports applied to the holds; 2 where an
+  // event or a timer load lies too close to tell
+  localparam int LOAD_FIRST = 176;
+  localparam int LOAD_LAST = 276;
+
+  function automatic bit covers(input int g, input int report);
+    if (expected_lsig[report].status != 0)
+      return 1'b0;
+    if (report < lsig_packets.size() && lsig_packets[report].data[59:56] == g)
+      return 1'b1;
+    if (report >= lsig_packets.size() && expected_lsig[report].mask[g])
+      return 1'b1;
+    return ltf_near(g, expected_lsig[report].timestamp);
+  endfunction
+
+  function automatic int expected_state(input int g, input bit energy, input int low, input int high,
+                                        input int count);
+    int state;
+    int position;
+    int kind;
+    int stamp;
+    int load_low;
+    int load_high;
+    bit relevant;
+    state = 0;
+    position = -1000000;
+    foreach (expected_events[g][index]) begin
+      kind = expected_events[g][index][55:52];
+      stamp = expected_events[g][index][51:36];
+      relevant = energy ? (kind == 3 || kind == 4) : (kind == 1 || kind == 5);
+      if (!relevant || stamp > high + EVENT_MARGIN)
+        continue;
+      if (stamp >= low - EVENT_MARGIN)
+        return 2;
+      if (!energy) begin
+        for (int report = 0; report < count && report < expected_lsig.size(); report++) begin
+          load_low = expected_lsig[report].timestamp + LOAD_FIRST;
+          load_high = (report == count - 1) ? high : expected_lsig[report].timestamp + LOAD_LAST;
+          if (covers(g, report) && stamp >= load_low && stamp <= load_high)
+            return 2;
+        end
+      end
+      if (stamp > position) begin
+        position = stamp;
+        state = (kind == 1 || kind == 3);
+      end
+    end
+    if (!energy) begin
+      for (int report = 0; report < count && report < expected_lsig.size(); report++) begin
+        load_low = expected_lsig[report].timestamp + LOAD_FIRST;
+        if (covers(g, report) && load_low > position) begin
+          position = load_low;
+          state = 0;
+        end
+      end
+    end
+    return state;
+  endfunction
+
+  // HOLD read between sample indices low and high, with count reports seen
+  int state_checks;
+
+  task automatic check_states(input logic [31:0] hold, input int low, input int high, input int count);
+    int state;
+    for (int g = 0; g < 16; g++) begin
+      state = expected_state(g, 1'b0, low, high, count);
+      state_checks += (state != 2);
+      if (state != 2 && hold[g] !== state[0])
+        fail($sformatf("%s: HOLD shows detect hold %b on subchannel %0d at sample index %0d to %0d, the model gives %0d",
+                       case_name, hold[g], g, low, high, state));
+      state = expected_state(g, 1'b1, low, high, count);
+      state_checks += (state != 2);
+      if (state != 2 && hold[16 + g] !== state[0])
+        fail($sformatf("%s: HOLD shows energy %b on subchannel %0d at sample index %0d to %0d, the model gives %0d",
+                       case_name, hold[16 + g], g, low, high, state));
+    end
+  endtask
+
+  // a subchannel other than the decoded one that takes the report's duration: LTF timing within
+  // two samples and in detect hold when the result is applied
+  function automatic bit shares_result(input int g, input int report);
+    int stamp;
+    stamp = expected_lsig[report].timestamp;
+    if (expected_lsig[report].status != 0 || !ltf_near(g, stamp))
+      return 1'b0;
+    return expected_state(g, 1'b0, stamp + LOAD_FIRST, stamp + LOAD_LAST, report) == 1;
+  endfunction
+
+  // after every valid report: the timers it loaded, the holds it cleared, when the report came and
+  // the rate at which the timer runs down
+  localparam int RATE_ROUNDS = 100;
+  int case_generation;
+  bit following;
+
   task automatic follow_reports();
     int handled;
+    int generation;
+    int subchannel;
+    int index_first;
+    int index_last;
+    int ticks;
+    int rounds;
+    int decrement;
     logic [31:0] timer;
+    logic [31:0] later;
     logic [31:0] busy;
+    logic [31:0] hold;
+    logic [31:0] value;
     lsig_t expected;
     handled = 0;
+    generation = case_generation;
     forever begin
       @(posedge core_clk);
+      if (generation != case_generation) begin
+        generation = case_generation;
+        handled = 0;
+      end
       if (lsig_packets.size() > handled) begin
         if (handled < expected_lsig.size() && lsig_packets[handled].data[55:52] == 4'd0 && !drops_allowed) begin
           expected = expected_lsig[handled];
-          mac_write(TARGET_TOP, 8'h0d, lsig_packets[handled].data[59:56]);
+          subchannel = lsig_packets[handled].data[59:56];
+          link_acquire();
+          mac_write(TARGET_TOP, 8'h0d, subchannel);
           mac_read_value(TARGET_TOP, 8'h0e, timer);
           mac_read_value(TARGET_TOP, 8'h04, busy);
-          if (!drops_allowed && timer[12:0] + 1 < expected.remaining_low || timer[12:0] > expected.remaining_high)
+          index_first = busy[31:16];
+          if (timer[12:0] + 1 < expected.remaining_low || timer[12:0] > expected.remaining_high)
             fail($sformatf("%s: timer of subchannel %0d reads %0d us after its report, the model gives %0d to %0d",
-                           case_name, lsig_packets[handled].data[59:56], timer[12:0], expected.remaining_low,
-                           expected.remaining_high));
-          if (!busy[lsig_packets[handled].data[59:56]])
-            fail($sformatf("%s: subchannel %0d not busy after its report", case_name, lsig_packets[handled].data[59:56]));
+                           case_name, subchannel, timer[12:0], expected.remaining_low, expected.remaining_high));
+          if (!busy[subchannel])
+            fail($sformatf("%s: subchannel %0d not busy after its report", case_name, subchannel));
           if (((busy[31:16] - expected.timestamp) & 16'hffff) > 16'd250)
             fail($sformatf("%s: report for the LTF at %0d read at sample index %0d, later than the decode timeline",
                            case_name, expected.timestamp, busy[31:16]));
+
+          mac_read_value(TARGET_TOP, 8'h05, hold);
+          mac_read_value(TARGET_TOP, 8'h04, value);
+          index_last = value[31:16];
+          if (lsig_packets.size() == handled + 1)
+            check_states(hold, index_first, index_last, handled + 1);
+
+          // the subchannels of a wide PPDU hold the same time
+          for (int g = 0; g < 16; g++) begin
+            if (g != subchannel && shares_result(g, handled)) begin
+              mac_write(TARGET_TOP, 8'h0d, g);
+              mac_read_value(TARGET_TOP, 8'h0e, value);
+              mac_read_value(TARGET_TOP, 8'h04, busy);
+              ticks = ((busy[31:16] - index_first) & 16'hffff) / 20 + 1;
+              if (value[12:0] + ticks + 1 < expected.remaining_low || value[12:0] > expected.remaining_high)
+                fail($sformatf("%s: timer of subchannel %0d reads %0d us, sharing the report of subchannel %0d (%0d to %0d)",
+                               case_name, g, value[12:0], subchannel, expected.remaining_low, expected.remaining_high));
+            end
+          end
+
+          // one count a microsecond, twenty sample indices
+          if (expected.remaining_low >= 12 && lsig_packets.size() == handled + 1) begin
+            rounds = round_send_time.size() + RATE_ROUNDS;
+            while (sample_playing && round_send_time.size() < rounds)
+              @(posedge core_clk);
+            mac_write(TARGET_TOP, 8'h0d, subchannel);
+            mac_read_value(TARGET_TOP, 8'h0e, later);
+            mac_read_value(TARGET_TOP, 8'h04, busy);
+            rounds = (busy[31:16] - index_first) & 16'hffff;
+            decrement = timer[12:0] - later[12:0];
+            if (decrement < rounds / 20 - 1 || decrement > (rounds + 19) / 20 + 1)
+              fail($sformatf("%s: timer of subchannel %0d went from %0d to %0d us in %0d sample indices",
+                             case_name, subchannel, timer[12:0], later[12:0], rounds));
+          end
+          link_release();
         end
         handled++;
       end
     end
+  endtask
+
+  // a detection that no decode replaces: exactly one STF_DETECT and its DETECT_END, no energy state
+  function automatic bit held_alone(input int g, output int detect, output int finish);
+    int kind;
+    int detects;
+    int ends;
+    detect = -1;
+    finish = -1;
+    detects = 0;
+    ends = 0;
+    foreach (expected_events[g][index]) begin
+      kind = expected_events[g][index][55:52];
+      if (kind == 3 || kind == 4)
+        return 1'b0;
+      if (kind == 1) begin
+        detects++;
+        detect = expected_events[g][index][51:36];
+      end
+      if (kind == 5) begin
+        ends++;
+        finish = expected_events[g][index][51:36];
+      end
+    end
+    if (detects != 1 || ends != 1 || finish < detect)
+      return 1'b0;
+    foreach (expected_lsig[index])
+      if (expected_lsig[index].status == 0 && (expected_lsig[index].mask[g] || ltf_near(g, expected_lsig[index].timestamp)))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // halfway through such a hold: busy, held with the cap running down from 5,484 us, no timer
+  int probes_running;
+
+  task automatic probe_held(input int g, input int detect, input int finish);
+    logic [31:0] busy;
+    logic [31:0] timer;
+    logic [31:0] hold;
+    int index_first;
+    int index_last;
+    int cap_low;
+    int cap_high;
+    wait (sample_playing && sample_position >= 16 * ((detect + finish) / 2));
+    link_acquire();
+    mac_read_value(TARGET_TOP, 8'h04, busy);
+    index_first = busy[31:16];
+    if (!busy[g])
+      fail($sformatf("%s: subchannel %0d not busy at sample index %0d, held from %0d to %0d", case_name, g,
+                     index_first, detect, finish));
+    mac_write(TARGET_TOP, 8'h0d, g);
+    mac_read_value(TARGET_TOP, 8'h0e, timer);
+    mac_read_value(TARGET_TOP, 8'h05, hold);
+    mac_read_value(TARGET_TOP, 8'h04, busy);
+    index_last = busy[31:16];
+    if (lsig_packets.size() <= expected_lsig.size())
+      check_states(hold, index_first, index_last, lsig_packets.size());
+    link_release();
+    cap_low = 5484 - ((index_last - detect) + 19) / 20 - 1;
+    cap_high = 5484 - (index_first - detect) / 20 + 1;
+    if (timer[12:0] != 13'd0 || timer[28:16] < cap_low || timer[28:16] > cap_high)
+      fail($sformatf("%s: TIMER_VALUE of held subchannel %0d reads timer %0d, cap %0d; expected 0 and %0d to %0d",
+                     case_name, g, timer[12:0], timer[28:16], cap_low, cap_high));
+    probes_running--;
+  endtask
+
+  // mac_busy of such a hold rises and falls at the sample index of the event's decision sample or the next
+  task automatic check_held_edges(input int g, input int detect, input int finish);
+    int rise;
+    int fall;
+    logic [63:0] packet;
+    rise = -1;
+    fall = -1;
+    for (int index = bitmaps_before; index < bitmap_packets.size(); index++) begin
+      packet = bitmap_packets[index].data;
+      if (rise < 0 && packet[g])
+        rise = packet[31:16];
+      else if (rise >= 0 && fall < 0 && !packet[g])
+        fall = packet[31:16];
+    end
+    if (rise < detect || rise > detect + 1)
+      fail($sformatf("%s: bitmap change sets subchannel %0d at sample index %0d, its STF_DETECT is at %0d",
+                     case_name, g, rise, detect));
+    if (fall < finish || fall > finish + 1)
+      fail($sformatf("%s: bitmap change clears subchannel %0d at sample index %0d, its DETECT_END is at %0d",
+                     case_name, g, fall, finish));
   endtask
 
   // a clean core reset, then the case from its first sample
@@ -1776,6 +2079,8 @@ module tb_top;
   task automatic run_case(input string name);
     logic [31:0] value;
     int valid_count;
+    int detect;
+    int finish;
     @(negedge core_clk);
     #($urandom_range(0, 900) / 1000.0);
     assert_core_reset(core_reset_min_ns * 2.0);
@@ -1789,16 +2094,34 @@ module tb_top;
     build_busy_expectation();
     busy_checking = 1'b1;
     busy_checks = 0;
+    state_checks = 0;
     for (int g = 0; g < 16; g++)
       busy_mismatch[g] = 1'b0;
     bitmaps_before = bitmap_packets.size();
+    for (int g = 0; g < 16; g++) begin
+      if (!drops_allowed && held_alone(g, detect, finish)) begin
+        probes_running++;
+        fork
+          automatic int held = g;
+          automatic int held_detect = detect;
+          automatic int held_finish = finish;
+          probe_held(held, held_detect, held_finish);
+        join_none
+      end
+    end
     play_case(name);
     busy_checking = 1'b0;
+    wait (probes_running == 0);
     check_case();
     if (busy_queue.size() != 0)
       fail($sformatf("%s: %0d changes of mac_busy never reported", name, busy_queue.size()));
+    if (!drops_allowed && report_control[1] && bitmaps_skipped == 0)
+      for (int g = 0; g < 16; g++)
+        if (held_alone(g, detect, finish))
+          check_held_edges(g, detect, finish);
 
     // decode counters and the last result, nothing lost on the way in
+    link_acquire();
     if (!drops_allowed && report_control[0]) begin
       valid_count = 0;
       foreach (expected_lsig[index])
@@ -1822,6 +2145,7 @@ module tb_top;
     if (value != samples_dropped_before)
       fail($sformatf("%s: SAMPLES_DROPPED moved from %0d to %0d with no sample sent in reset", name,
                      samples_dropped_before, value));
+    link_release();
     if (bitmaps_skipped != 0 && loss_packets.size() == 0)
       fail($sformatf("%s: %0d bitmap changes skipped with no loss report", name, bitmaps_skipped));
     index_tracking = 1'b0;
@@ -1921,9 +2245,7 @@ module tb_top;
     logic [19:0] status;
     watchdog_ns = $realtime + 600000.0;
     out_ready_random = 1'b1;
-    fork
-      follow_reports();
-    join_none
+    start_following();
     load_case("workload");
     for (int p = 0; p < 4; p++)
       mac_write(p, 8'h01, case_nco_step[p]);
@@ -2044,12 +2366,19 @@ module tb_top;
     end
   endtask
 
+  task automatic start_following();
+    if (!following) begin
+      following = 1'b1;
+      fork
+        follow_reports();
+      join_none
+    end
+  endtask
+
   task automatic run_cases(input string names[$]);
     watchdog_ns = $realtime + 200000.0 * names.size();
     out_ready_random = 1'b1;
-    fork
-      follow_reports();
-    join_none
+    start_following();
     foreach (names[index])
       run_case(names[index]);
   endtask
@@ -2152,6 +2481,7 @@ module tb_top;
     void'($urandom(seed));
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.943;
+    core_clock_period = core_period;
     sample_period = 3.125;
     tck_period = 20.0;
     core_reset_min_ns = 4.0 * sample_period + 4.0 * core_period;
@@ -2175,14 +2505,12 @@ module tb_top;
       "bist_traffic": run_bist_traffic();
       "bist_reset": run_bist_reset();
       "stall": begin
-        fork
-          follow_reports();
-        join_none
+        start_following();
         run_stall();
       end
       "decode": run_cases('{"decode_rates_a", "decode_rates_b", "decode_rates_c", "decode_rates_d"});
       "overlap": begin
-        run_cases('{"decode_wide", "decode_overlap", "decode_errors_a"});
+        run_cases('{"decode_wide", "decode_overlap", "decode_weak_overlap", "decode_errors_a"});
         report_control = 32'h1;
         report_mask = 32'h26;
         run_cases('{"decode_errors_b"});
