@@ -143,9 +143,10 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
      - Every detection holds its subchannel busy until its ``DETECT_END``
        event (power below a level set by the detection's own power), capped
        at 5.484 ms. A valid L-SIG replaces the hold with the decoded duration.
-     - ``tb_top test=overlap``: every L-SIG failure status and a detection
-       without a decoder slot. A preamble below the ED threshold while the
-       decoder is busy has no case yet.
+     - ``tb_top test=overlap``: every L-SIG failure status, a detection
+       without a decoder slot, and a preamble below the ED threshold while
+       the decoder is busy (``decode_weak_overlap``), held to its
+       ``DETECT_END`` with its cap and its ``mac_busy`` edges checked
    * - S2
      - After mixing, HB1's decimation folds the segment 160 MHz away onto the
        wanted one. A 7-tap HB1 rejects it by only 39 dB, HB3 by 46 dB and a

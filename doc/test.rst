@@ -198,3 +198,123 @@ on ``scan_en``, so its flops shift with the others and capture under the
 functional enable. The BIST select is 0 in shift and capture, so the SRAM
 multiplexers stay on their functional inputs; the March controllers are not
 held in reset in test mode and capture like other logic.
+
+Top testbench
+-------------
+
+The self-checking testbench of the top, ``tb_top``, drives ``cca_top`` at its
+ports only. Its expectations come from *Interface*, *Top datapath*, this
+document and the decode cases that ``model/gen_top_cases.py`` writes
+(*Legacy signal decoder*, Test cases). It has twelve runs, selected with
+``+test``, each with its own watchdog. Together they must finish in under
+40 seconds.
+
+================  ===========================================================================
+run               stimulus and main checks
+================  ===========================================================================
+``workload``      case ``workload``: events, L-SIG reports, bitmap changes and ``mac_busy``
+                  against the model
+``decode``        cases ``decode_rates_a`` to ``decode_rates_d``: every RATE, carrier offsets
+                  of 0, ±50 and ±250 kHz
+``overlap``       cases ``decode_wide``, ``decode_overlap``, ``decode_weak_overlap``,
+                  ``decode_errors_a``, then ``decode_errors_b`` with bitmap reports off and
+                  an event mask of 0x26
+``config``        every register of the top and the partitions at reset, written and read
+                  back, posted writes, unknown addresses, targets and opcodes
+``stall``         ``workload`` with ``mac_out_ready`` low for about 47 us and a read issued
+                  during the stall; drops, loss report and drop counters
+``resets``        core and sample reset alone at the minimum length in each of 16 cycles
+                  of a word's transfer, an access in the first cycle after each reset, and
+                  the sample FIFO's drop count and pacing
+``reset_mix``     each reset alone under traffic, a TAP reset during BIST, and all three
+                  overlapping from a random state
+``tap``           IDCODE, BYPASS, every instruction code, paused shifts, ``trst_n`` and
+                  five ``tms`` ones
+``bist``          ``tap``, then BIST through the TAP; prints ``FIGURE bist_cycles``
+``bist_fault``    BIST with the metric store of partition 2 failing
+``bist_traffic``  BIST started under ``workload``, then ``decode_rates_a`` after the release
+``bist_reset``    a core reset in each ``tck`` cycle around done, with the survivor memory
+                  failing
+================  ===========================================================================
+
+Every run checks the link rules (``mac_in_ready`` independent of the request,
+``mac_out`` held until taken, unused packet bits zero, read responses in
+order), ``mac_busy`` all ones in reset and during BIST and its release, and
+``tdo`` moving only after a falling edge of ``tck``. Every bitmap change must
+match a change of ``mac_busy``, and in the decode cases also the sample index
+that it carries.
+
+Decode cases
+^^^^^^^^^^^^
+
+Each case starts from a core reset. Events and L-SIG reports must equal the
+model's. ``mac_busy`` is compared with the model's busy intervals at every
+sample index whose state is fixed: detect holds and energy states from the
+events, with 3 sample indices of margin for the event path, and timers from
+each valid report to the end of its PPDU, with 40 indices of margin at the
+load and 25 at the end.
+
+After each valid report the testbench reads:
+
+- ``TIMER_VALUE`` of the reported subchannel, which must lie within the
+  case's range (the model's remaining time ±1 us), less one tick;
+- ``HOLD``, whose detect hold and energy bits of all 16 subchannels must
+  match the model's events with this report's load applied. A bit is not
+  judged when one of its events lies within 3 sample indices of the read, or
+  between 176 sample indices after the report's LTF timestamp and the read;
+- ``TIMER_VALUE`` of every other subchannel that shares the result (LTF
+  timing within 2 samples and in detect hold at the load), which must hold the
+  reported remaining time less the ticks since the first read;
+- when at least 12 us remain, ``TIMER_VALUE`` again 100 sample indices later.
+  It must have dropped by one for every 20 sample indices between the two
+  reads, ±1.
+
+A detection that no decode replaces (one ``STF_DETECT``, its ``DETECT_END``,
+no energy state and no valid report that covers the subchannel) is read
+halfway through its hold: busy, a timer of zero, the hold bit set, and a cap
+of 5,484 less one for every 20 sample indices since the ``STF_DETECT``, ±1.
+The bitmap changes that set and clear its bit must carry the sample index of
+the ``STF_DETECT`` and of the ``DETECT_END``, or the next one. The event
+leaves the partition at most 24 cycles after the ``sub_valid`` of its
+decision sample and changes ``mac_busy`` at the fourth edge after the
+boundary samples it (a few edges more when the collector queues it), while
+the next subchannel-3 beat comes at least 48 cycles after that ``sub_valid``,
+so the index can only be these two.
+
+``decode_weak_overlap`` holds the case that the specification covers with
+the detect hold alone. A 40 MHz PPDU on subchannels 8 and 9 (12 Mb/s, LENGTH
+30, -30 dBFS, two data symbols) is decoded on 8, and 9 takes the same timer
+by its LTF timing. Three microseconds after its start, a 6 Mb/s PPDU of
+LENGTH 12 at -52 dBFS arrives on subchannel 14, about 10 dB above the noise
+and below the ED level. The decoder is engaged, so 14 is held by its
+``STF_DETECT`` until its ``DETECT_END``. Its ``LTF_TIMING`` reaches the
+top after those of 8 and 9 and before the load, so the timestamp match of 9
+is made with a later event on the merged path. The decoded duration (44 us)
+outlasts the first PPDU's two data symbols, so 8 and 9 stay busy on their
+timers alone for about 12 us. The generator refuses the case if 14 reaches the ED level, detects
+while the decoder is free or is decoded.
+
+Sample FIFO counts
+^^^^^^^^^^^^^^^^^^
+
+The ``resets`` run counts delivered words exactly from the partitions'
+sample index, which steps once every 16 words. After a sample reset with no
+word sent, ``SAMPLES_DROPPED`` must read zero. Twenty words sent inside a
+120 ns core reset must all be dropped. Then 240 words are sent at the line
+rate with ``core_clk`` at 1.25 ns, slower than three sample periods. At one
+word every three cycles, plus the eight words the FIFO holds, at most
+240 × 3.125 / 3.75 + 9 = 209 words can be delivered. At least one must be
+dropped, and ``SAMPLES_DROPPED`` must move by exactly the words sent less the
+words delivered.
+
+Known gaps
+^^^^^^^^^^
+
+The ports do not show some faults that the partition testbench or the
+decoder's own bench sees: errors below the rounding of a filter output or a
+lowest product bit that change no event metric and no L-SIG decision, a wrong
+first filter output after a reset (absorbed before detection settles), and a
+partition's BIST done that coincides with the other three partitions' done.
+Counter saturation at 65,535 is not reached, and the decoder's report time is
+checked to within the bounds of the event path, not to the cycle of the
+decode timeline.
