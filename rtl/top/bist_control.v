@@ -27,6 +27,7 @@ module bist_control (
   reg select_delayed;
   reg start_pulse;
   reg [3:0] release_count;
+  reg hold_register;
   reg all_done;
   reg [18:0] all_fail;
   wire gated_select = select_register && !test_mode;
@@ -37,6 +38,7 @@ module bist_control (
       select_delayed <= 1'b0;
       start_pulse <= 1'b0;
       release_count <= 4'd0;
+      hold_register <= 1'b0;
     end else begin
       select_register <= enable_core;
       select_delayed <= gated_select;
@@ -45,6 +47,8 @@ module bist_control (
         release_count <= 4'd15;
       else if (release_count != 4'd0)
         release_count <= release_count - 4'd1;
+      // the hold of the next cycle, so that the MAC outputs start from a register
+      hold_register <= (enable_core && !test_mode) || gated_select || (release_count > 4'd1);
     end
   end
 
@@ -60,7 +64,7 @@ module bist_control (
 
   assign select = gated_select;
   assign start = start_pulse;
-  assign functional_hold = gated_select || (release_count != 4'd0);
+  assign functional_hold = hold_register && !test_mode;
   assign done = all_done;
   assign fail = all_fail;
 

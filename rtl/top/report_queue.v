@@ -172,6 +172,11 @@ module report_queue (
   wire load_response = advance && response_held;
   wire pop = advance && !response_held && (count != 4'd0);
 
+  // The next word is chosen before out_ready arrives, which then only
+  // selects between it and the word on the link.
+  wire next_present = response_held || (count != 4'd0);
+  wire [63:0] next_word = response_held ? response_word : storage[read_pointer];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
@@ -213,10 +218,8 @@ module report_queue (
       presenting <= load_response || pop;
       presenting_response <= load_response;
     end
-    if (load_response)
-      presented <= response_word;
-    else if (pop)
-      presented <= storage[read_pointer];
+    if (advance && next_present)
+      presented <= next_word;
   end
 
   assign response_sent = presenting && presenting_response && out_ready;
