@@ -52,6 +52,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export FOOTPRINT_TCL = $(SEGMENT_FLOW)/pins.tcl
 export PDN_TCL = $(SEGMENT_FLOW)/pdn.tcl
 
+# Repair aims 20% under Liberty's slew and capacitance limits, since routed
+# wires add to what placement estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # placement, then chains stitched by location
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SEGMENT_FLOW)/scan_stitch.tcl

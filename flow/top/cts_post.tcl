@@ -26,7 +26,9 @@ proc clock_root {net} {
 # each SRAM clock pin onto the leaf net of the nearest register of its own tree
 set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {
-  lassign $entry clock_pin root_name
+  lassign $entry clock_pin net_name
+  # the SRAM's old net may sit behind the clock port's buffer
+  set root_name [clock_root [$block findNet $net_name]]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
 
   set best_net NULL
