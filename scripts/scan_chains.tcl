@@ -164,15 +164,15 @@ if {$is_top} {
     if {[llength $fields] != 8} {
       stop "unreadable line in $::env(SEGMENT_CHAINS): $line"
     }
-    lassign $fields chain position name cell clock_net tree inverting flops
-    if {$inverting ni {yes no} || ![string is integer -strict $flops]} {
+    lassign $fields chain position name cell clock_net tree inverting count
+    if {$inverting ni {yes no} || ![string is integer -strict $count]} {
       stop "unreadable line in $::env(SEGMENT_CHAINS): $line"
     }
     if {![dict exists $segment_chains $chain]} {
       dict set segment_chains $chain [dict create flops 0 polarity 0 last {} last_flop {}]
     }
     dict with segment_chains $chain {
-      incr flops $flops
+      incr flops $count
       set polarity [expr {$polarity ^ ($inverting eq "yes")}]
       if {$cell ne "port"} {
         set last $cell
@@ -438,8 +438,7 @@ if {$is_top} {
 
 # Scan-only nets carry nothing but scan: their loads are scan inputs, lockup
 # latches, scan ports or repeaters towards them. Where a scan input hangs on a
-# functional net, its branch is counted as the distance to the nearest other
-# pin of that net, which is at least what the branch adds to a Steiner tree.
+# functional net, the routed wire that serves only scan pins counts as well.
 proc scan_load {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -482,96 +481,247 @@ proc scan_only_net {net} {
   dict set ::scan_only $net $result
   return $result
 }
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# routed wire of a net as edges between nodes named layer,x,y
+proc wire_graph {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set edges {}
+  set nodes {}
+  set junctions {}
+  set current ""
+  set layer ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set current ""
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+      set layer [[$decoder getLayer] getName]
+      set current [dict get $junctions [$decoder getJunctionValue]]
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      set node "$layer,$x,$y"
+      if {$current ne "" && $current ne $node} {
+        lappend edges [list $current $node]
+      }
+      set current $node
+      dict set nodes $node 1
+      dict set junctions [$decoder getJunctionId] $node
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      lassign [split $current ,] - x y
+      set node "$layer,$x,$y"
+      lappend edges [list $current $node]
+      set current $node
+      dict set nodes $node 1
+      dict set junctions [$decoder getJunctionId] $node
+    }
   }
-  return [list $x $y]
+
+  # A path may end on the middle of another, so every segment is cut at the
+  # nodes that lie on it.
+  set on_layer {}
+  foreach node [dict keys $nodes] {
+    dict lappend on_layer [lindex [split $node ,] 0] $node
+  }
+  set lengths {}
+  set adjacency {}
+  foreach edge $edges {
+    lassign [split [lindex $edge 0] ,] layer ax ay
+    lassign [split [lindex $edge 1] ,] other_layer bx by
+    set points $edge
+    if {$layer eq $other_layer} {
+      foreach node [dict get $on_layer $layer] {
+        lassign [split $node ,] - x y
+        if {($ax == $bx && $x == $ax && $y > min($ay, $by) && $y < max($ay, $by))
+            || ($ay == $by && $y == $ay && $x > min($ax, $bx) && $x < max($ax, $bx))} {
+          lappend points $node
+        }
+      }
+      set ordered {}
+      foreach node $points {
+        lassign [split $node ,] - x y
+        lappend ordered [list [expr {abs($x - $ax) + abs($y - $ay)}] $node]
+      }
+      set points {}
+      foreach entry [lsort -integer -index 0 $ordered] {
+        lappend points [lindex $entry 1]
+      }
+    }
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      set key [lsort [list $from $to]]
+      if {$from eq $to || [dict exists $lengths $key]} {
+        continue
+      }
+      lassign [split $from ,] - fx fy
+      lassign [split $to ,] - tx ty
+      dict set lengths $key [expr {abs($fx - $tx) + abs($fy - $ty)}]
+      dict lappend adjacency $from $to
+      dict lappend adjacency $to $from
+    }
+  }
+  return [list $lengths $adjacency]
 }
 
-set signal_length 0
-set clock_length 0
-set scan_length 0
-set scan_nets 0
-set branch_length 0
-set branch_count 0
+# Wire that reaches only scan pins: loose ends are trimmed first, then every
+# end that no functional pin holds. Returns the length, or -1 where a pin
+# touches no node of the wire.
+proc scan_branch {net} {
+  lassign [wire_graph $net] lengths adjacency
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    set kind [expr {[scan_load $iterm] ? "scan" : "functional"}]
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      lappend shapes [list $iterm $kind [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set kind [expr {[string match scan_out* [$bterm getName]] ? "scan" : "functional"}]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list $bterm $kind [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set pin_nodes {}
+  set functional {}
+  set touched {}
+  foreach node [dict keys $adjacency] {
+    lassign [split $node ,] layer x y
+    foreach shape $shapes {
+      lassign $shape owner kind shape_layer x_low y_low x_high y_high
+      if {$layer eq $shape_layer && $x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+        dict set pin_nodes $node 1
+        dict set touched $owner 1
+        if {$kind eq "functional"} {
+          dict set functional $node 1
+        }
+      }
+    }
+  }
+  if {[dict size $touched] != [llength [$net getITerms]] + [llength [$net getBTerms]]} {
+    return -1
+  }
+
+  foreach keep [list $pin_nodes $functional] {
+    set removed 0
+    set queue {}
+    dict for {node neighbours} $adjacency {
+      if {[llength $neighbours] == 1} {
+        lappend queue $node
+      }
+    }
+    while {[llength $queue]} {
+      set node [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      if {![dict exists $adjacency $node] || [dict exists $keep $node] || [llength [dict get $adjacency $node]] != 1} {
+        continue
+      }
+      set other [lindex [dict get $adjacency $node] 0]
+      incr removed [dict get $lengths [lsort [list $node $other]]]
+      dict unset adjacency $node
+      set rest [dict get $adjacency $other]
+      set rest [lreplace $rest [lsearch -exact $rest $node] [lsearch -exact $rest $node]]
+      dict set adjacency $other $rest
+      if {[llength $rest] == 1} {
+        lappend queue $other
+      }
+    }
+  }
+  return $removed
+}
+
 set routed 0
 set unrouted {}
 foreach net [$block getNets] {
-  set type [$net getSigType]
-  if {$type in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-  if {$wire ne "NULL"} {
+  if {[$net getWire] ne "NULL"} {
     incr routed
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted [$net getName]
   }
-  if {$type eq "CLOCK"} {
-    incr clock_length $length
+}
+set base [file tail $database]
+
+# routed length of every net, in um, from the router's own report
+set wire_lengths {}
+if {$routed} {
+  close [file tempfile wire_report]
+  suppress_message GRT 239
+  suppress_message GRT 240
+  report_wire_length -net * -detailed_route -file $wire_report
+  set report [open $wire_report]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^drt: (\S+) ([0-9.eE+-]+) } $line -> net_name length]} {
+      dict set wire_lengths $net_name $length
+    }
+  }
+  close $report
+  file delete $wire_report
+}
+
+set signal_length 0.0
+set clock_length 0.0
+set scan_length 0.0
+set scan_nets 0
+set branch_length 0.0
+set branch_nets 0
+set unread {}
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  incr signal_length $length
+  if {![dict exists $wire_lengths [$net getName]]} {
+    lappend unread [$net getName]
+    continue
+  }
+  set length [dict get $wire_lengths [$net getName]]
+  if {$type eq "CLOCK"} {
+    set clock_length [expr {$clock_length + $length}]
+    continue
+  }
+  set signal_length [expr {$signal_length + $length}]
   if {[scan_only_net $net]} {
-    incr scan_length $length
+    set scan_length [expr {$scan_length + $length}]
     incr scan_nets
     continue
   }
-  set scan_pins {}
+  set has_scan 0
   foreach iterm [$net getITerms] {
     if {[scan_load $iterm]} {
-      lappend scan_pins [pin_xy $iterm]
+      set has_scan 1
     }
   }
-  if {![llength $scan_pins]} {
+  if {!$has_scan} {
     continue
   }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![scan_load $iterm]} {
-      lappend pins [pin_xy $iterm]
-    }
+  set branch [scan_branch $net]
+  if {$branch < 0} {
+    lappend unread [$net getName]
+    continue
   }
-  foreach bterm [$net getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    if {$found} {
-      lappend pins [list $x $y]
-    }
-  }
-  foreach point $scan_pins {
-    set nearest ""
-    foreach other $pins {
-      set distance [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
-    if {$nearest ne ""} {
-      incr branch_length $nearest
-      incr branch_count
-    }
-  }
+  set branch_length [expr {$branch_length + double($branch) / $microns}]
+  incr branch_nets
 }
-set base [file tail $database]
+
 if {$routed == 0} {
-  if {[regexp {^[56]_} $base]} {
+  if {[regexp {^(5_2|5_3|5_route|6_)} $base]} {
     verdict 0 wire_length "$base holds no routed wire"
   } else {
     puts "N/A wire_length: $base is not routed"
   }
-} elseif {[llength $unrouted]} {
-  verdict 0 wire_length "[llength $unrouted] nets without a routed wire: [first_items $unrouted]"
+} elseif {[llength $unrouted] || [llength $unread] || $signal_length <= 0} {
+  verdict 0 wire_length "[llength $unrouted] nets without a routed wire ([first_items $unrouted]), [llength $unread] not measured ([first_items $unread])"
 } else {
   set share [expr {100.0 * ($scan_length + $branch_length) / $signal_length}]
   verdict [expr {$share <= 4.0}] wire_length [format \
-    "scan-only nets %.0f um (%d nets) and scan branches on shared nets %.0f um (%d, estimated) of %.0f um of signal wire, %.2f%% (limit 4%%); clock wire %.0f um aside" \
-    [expr {$scan_length / double($microns)}] $scan_nets [expr {$branch_length / double($microns)}] $branch_count \
-    [expr {$signal_length / double($microns)}] $share [expr {$clock_length / double($microns)}]]
+    "scan-only nets %.0f um (%d nets) and scan branches of shared nets %.0f um (%d nets) of %.0f um of signal wire, %.2f%% (limit 4%%); scan-only nets alone %.2f%%; clock wire %.0f um aside" \
+    $scan_length $scan_nets $branch_length $branch_nets $signal_length $share [expr {100.0 * $scan_length / $signal_length}] $clock_length]
 }
 
 puts "chain order of $design written to $::env(CHAIN_ORDER)"

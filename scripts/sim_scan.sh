@@ -63,11 +63,14 @@ run_level() {
     pick "$segment_results" cca_segment || return 1
     echo "$level: partition $netlist ($source_note)"
     netlists+=("$netlist")
-    [ -s "$out/cca_segment.chains" ] \
-      || { echo "no chain order of the partition in $out; run the segment level first"; return 1; }
+    rm -f "$out/cca_segment.chains"
+    CHECK_DB=$database CHAIN_ORDER=$out/cca_segment.chains \
+      openroad -exit -no_init -threads "$threads" scripts/scan_chains.tcl > "$work/segment_chains.log" 2>&1 || true
+    [ -s "$out/cca_segment.chains" ] || { echo "$level: no chain order of the partition written"; return 1; }
   fi
 
   # chain order from the same database, with the chain checks
+  rm -f "$out/$design.chains"
   CHECK_DB=$level_database CHAIN_ORDER=$out/$design.chains SEGMENT_CHAINS=$out/cca_segment.chains \
     openroad -exit -no_init -threads "$threads" scripts/scan_chains.tcl > "$work/scan_chains.log" 2>&1 || true
   grep -E '^(PASS|FAIL|N/A) ' "$work/scan_chains.log" | sed 's/^/  /' || true
