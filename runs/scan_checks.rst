@@ -81,7 +81,10 @@ them), plus the part of each functional net that serves only its scan
 inputs. That part is found on the routed wire itself: the net's segments
 and vias form a graph, loose ends are trimmed, and then every end that no
 functional pin holds is trimmed and counted. Lengths come from the router's
-``report_wire_length``; clock nets are left out of both sides.
+``report_wire_length``; clock nets are left out of both sides. On the
+partition's 4,926 functional nets with a scan input wired directly, the
+segments decoded this way add up to 34,157 um against the router's
+34,215 um.
 
 Partition results
 -----------------
