@@ -21,7 +21,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
 	SEGMENT_VIEWS=$(SEGMENT_VIEWS)
 
-.PHONY: all synth place route gds views handoff signoff ci model clean \
+.PHONY: all synth place route gds views handoff signoff checks ci model clean \
 	segment-synth segment-place segment-route segment-gds segment-early segment-check \
 	top-synth top-place top-route top-gds synth-sweep
 
@@ -83,6 +83,13 @@ handoff: gds
 		$(SEGMENT_RESULTS)/6_final.v $(SEGMENT_RESULTS)/6_final.spef constraints/segment/*.sdc $(HANDOFF)/cca_segment/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 		constraints/top/*.sdc $(HANDOFF)/cca_top/
+	# chain order of each level; the checks that the tracer also prints are
+	# judged by scripts/project_checks.sh, so here only the file must appear
+	CHECK_DB=$(SEGMENT_RESULTS)/6_final.odb CHAIN_ORDER=$(HANDOFF)/cca_segment/cca_segment.chains \
+		$(OPENROAD) -exit -no_init scripts/scan_chains.tcl || test -s $(HANDOFF)/cca_segment/cca_segment.chains
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb CHAIN_ORDER=$(HANDOFF)/cca_top/cca_top.chains \
+		SEGMENT_CHAINS=$(HANDOFF)/cca_segment/cca_segment.chains $(OPENROAD) -exit -no_init scripts/scan_chains.tcl \
+		|| test -s $(HANDOFF)/cca_top/cca_top.chains
 
 # Every level from a clean build, then the sign-off of each and the
 # project's own checks. The partition must pass before the top is judged.
@@ -92,10 +99,11 @@ signoff:
 	$(MAKE) handoff
 	$(SIGNOFF) run signoff/cca_segment.toml
 	$(SIGNOFF) run signoff/cca_top.toml
-	bash scripts/check_floorplan.sh all
-	CHECK_DB=$(SEGMENT_RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_vt.tcl
-	CHECK_DB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_vt.tcl
-	for script in scripts/sim_*.sh; do bash $$script || exit 1; done
+	bash scripts/project_checks.sh
+
+# the project's own checks alone, on the databases that stand
+checks:
+	bash scripts/project_checks.sh
 
 ci:
 	bash .ci/run

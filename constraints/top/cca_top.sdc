@@ -117,6 +117,21 @@ if {$shift_clocks} {
 # never switch in mission mode: give them ten core periods.
 set_multicycle_path 10 -setup -from [get_ports {test_mode scan_en}]
 set_multicycle_path 9 -hold -from [get_ports {test_mode scan_en}]
+# the same bound into the sample flops, where the crossing bound would
+# otherwise take the test controls to one core period
+set_max_delay [expr {10 * $core_period}] -from [get_ports {test_mode scan_en}] -to [get_clocks sample_clk]
+
+# A partition's scan_in reaches only the scan input of its first flop, and
+# its scan_out leaves a lockup latch, so these paths carry data only while
+# scan_en is high, which is in shift alone. The shift clocks time their
+# setup; at the mission period they would take half a period through the
+# latch. A chain that ends its top share in the sample domain enters the
+# partition from a latch on sample_clk.
+set_false_path -setup -from [get_clocks {core_clk sample_clk}] -through [get_pins u_segment*/scan_in*]
+set_false_path -setup -from [get_clocks core_clk] -through [get_pins u_segment*/scan_out*]
+# The same holds for scan_in into the sample flops, which otherwise takes the
+# crossing bound. The sample_shift clock times it.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks sample_clk]
 
 # scan_out is read only while shifting, ten core periods apart, and leaves a
 # lockup latch that passes it half a period after the last flop

@@ -40,16 +40,20 @@ foreach bterm [$block getBTerms] {
   }
   set buffer [port_buffer $bterm]
   if {$buffer eq "NULL"} {
+    # The port keeps its own net, so that the netlist names it after the
+    # port, and the cells move to a new net on the buffer's far side.
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[$bterm getId]"]
-    set outside [odb::dbNet_create $block "port_[$bterm getId]"]
-    $bterm disconnect
-    $bterm connect $outside
+    set inside [odb::dbNet_create $block "port_[$bterm getId]_inside"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inside
+    }
     if {[$bterm getIoType] eq "OUTPUT"} {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $outside
-    } else {
-      [$buffer findITerm A] connect $outside
+      [$buffer findITerm A] connect $inside
       [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inside
     }
     incr added
   }
