@@ -118,7 +118,9 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
      - Four cycles a butterfly, two where one buffer is read and the other
        written; the LTF transform's last stage writes the channel-estimate
        buffer. The decoder timeline is given in the specification.
-     - ``tb_top test=decode`` checks the report time against the timeline
+     - ``tb_top test=decode`` checks only that each report comes within 250
+       samples of the LTF, not the exact cycle of the timeline, so a decoder
+       late by a few cycles passes
    * - R11
      - A PPDU that arrives while the decoder serves another subchannel gets
        no duration from its L-SIG.

@@ -199,6 +199,13 @@ sample to core) the last flop before the crossing is followed by a lockup
 latch that is transparent while the launching clock is low. The TAP and the
 reset synchronizers are not scanned. Details are in *Test structure*.
 
+A partition's ``scan_in`` reaches only the scan input of its segment's first
+flop, and its ``scan_out`` leaves a lockup latch. The chain trace of every
+database (``scripts/scan_chains.tcl``) shows this structure. These paths carry
+data only while ``scan_en`` is high, which is in shift alone, so the flow's
+constraints time them, and ``scan_in`` into the sample flops, on the shift
+clocks only.
+
 Targets
 -------
 

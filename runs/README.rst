@@ -137,6 +137,69 @@ routed run replaces them.
      - 0 (router)
      - 8,376
      - ``segment_routed.rst``
+   * - partition, current RTL
+     - global route
+     - -8.7
+     - -19
+     - 15.0
+     - 0
+     - \-
+     - \-
+     - ``segment_final.rst``
+   * - partition, current RTL
+     - final (routed), sign-off
+     - +4.7
+     - 0
+     - 11.8 (FF)
+     - 0
+     - 0
+     - 8,326
+     - ``segment_final.rst``
+   * - top, RTL before c8822ba
+     - detailed placement
+     - -246.4
+     - -21,179
+     - 40.0
+     - \-
+     - \-
+     - \-
+     - ``top_cts.rst``
+   * - top, RTL before c8822ba
+     - global route (BLOCK)
+     - \-
+     - \-
+     - \-
+     - 1,470
+     - \-
+     - \-
+     - ``top_cts.rst``
+   * - top, c8822ba
+     - detailed placement
+     - -113.0
+     - -1,395
+     - -0.3 (fast)
+     - \-
+     - \-
+     - \-
+     - ``top_cts.rst``
+   * - top, c8822ba
+     - clock tree
+     - -136.5
+     - -241
+     - 15.0
+     - \-
+     - \-
+     - \-
+     - ``top_cts.rst``
+   * - top, c8822ba
+     - global route (CORE)
+     - \-
+     - \-
+     - \-
+     - 28
+     - \-
+     - \-
+     - ``top_cts.rst``
    * - partition checks
      - global placement
      - \-

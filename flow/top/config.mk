@@ -78,4 +78,5 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pins_align.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/final_rc.tcl

@@ -38,3 +38,10 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::info FLW 9032 "$moved south pins aligned to their port buffers"
+
+# The global router takes a CLASS BLOCK macro as a blockage on every layer, so that
+# no net crosses a partition on M7, which the partitions leave free. For global
+# routing alone the partition counts as a core cell, whose LEF obstructions (M1 to
+# M6) still hold; route_post.tcl makes it a block again.
+[[ord::get_db] findMaster cca_segment] setType CORE
+utl::info FLW 9034 "cca_segment routed over on M7 by the global router"

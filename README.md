@@ -12,34 +12,39 @@ and an IEEE 1149.1 TAP.
 ![placed top](runs/cca_top_placed.png)
 
 The design is not signed off. It is at its first full pass: RTL, models and
-testbenches of both levels are complete and pass; the partition has been
-routed once and judged by sign-off; the top has been placed on its L-shaped
-floorplan. The documents are in `doc/`: the specification
-(`doc/specification.rst`), the interface (`doc/interface.rst`), one manual per
-unit, the design review table and the integration notes.
+testbenches of both levels are complete and pass; the partition of the
+current RTL is routed and has been judged by a whole sign-off run, in which
+every check but one slew limit passes; the top has its clock tree on the
+routed partition's views and is not routed yet. The documents are in `doc/`:
+the specification (`doc/specification.rst`), the interface
+(`doc/interface.rst`), one manual per unit, the design review table and the
+integration notes.
 
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of the commit that carries this table.
-The partition's layout figures come from RTL earlier than that commit, as
-their records say. Figures marked *est.* rest on placement parasitics or on
-the SRAMs' typical-only views.
+The partition's layout figures come from the RTL of commit `9b889e9` and the
+flow of `d8e8779` (the top's RTL changed after it, the partition's did not);
+the top's from commit `c8822ba`. Figures marked *est.* rest on placement
+parasitics or on the SRAMs' typical-only views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition -8.4 ps routed (before the reset restructuring); +18.4 ps at placement after it (est.) | `runs/segment_routed.rst`, partition timing run r6 |
-| hold at SS and FF | slack >= 0 | partition +8.7 ps routed | `runs/segment_routed.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.7 ps routed (est., SRAM views); top -136 ps after its tree on two shift-only endpoints since constrained to the shift clocks, the rest met (est.) | `runs/segment_final.rst`, `runs/top_cts.rst` |
+| hold at SS and FF | slack >= 0 | partition +11.8 ps at FF routed | `runs/segment_final.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
 | BIST, all 19 macros | <= 40,000 cycles | 2,694 | `tb_top test=bist` |
-| partition size | about 24,000 cells (limit 48,000) | 52,076 synthesized | `runs/corr_taps_sweep.rst` |
-| top's own size | about 17,000 cells (limit 34,000) | 45,793 synthesized, partitions aside | top flow synthesis |
-| SLVT share | <= 28% of cells | partition 11.3% | `runs/segment_resize.rst` |
-| starting utilization | 52% | partition 52.4%, top's region 51.7% | top flow placement |
-| static IR drop | partition 0.4%, top 2.0% | partition 1.47% VDD, 1.72% VSS (first grid); 0.40% / 0.37% with the new grid (est., OpenROAD) | `runs/segment_routed.rst` |
-| coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.2% / 90.7% | sign-off coverage |
-| scan | 32 chains, within 2% | 32 chains of 971 to 972 flops at placement | top flow placement |
+| partition size | about 24,000 cells (limit 48,000) | 50,979 synthesized | `runs/segment_final.rst` |
+| top's own size | about 17,000 cells (limit 34,000) | about 46,000 synthesized, partitions aside | `runs/top_cts.rst` |
+| SLVT share | <= 28% of cells | top 18.1% after its tree | `runs/top_cts.rst` |
+| starting utilization | 52% | partition 52.4%, top's region 51.7% | `runs/top_cts.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35% (sign-off) | `runs/segment_final.rst` |
+| power | | partition 47.0 mW at the workload | `runs/segment_final.rst` |
+| coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.2% / 90.7% | sign-off coverage, in CI |
+| scan | 32 chains, within 2% | 32 chains of 971 to 973 flops at the top; partition segments of 791 to 792 | `runs/top_cts.rst`, `runs/scan_checks.rst` |
+| scan-only wire | <= 4% of routed wire | partition 6.68% | `runs/scan_checks.rst` |
 
 ## Building
 
@@ -50,11 +55,12 @@ project's sign-off and is not part of this repository.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the CI test: sign-off's lock, design and bench checks of both levels, the partition through global placement with its constraint, floorplan and Vt checks, and `signoff run --early` on both levels |
+| `.ci/run` | the CI test: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition through global placement with its constraint, floorplan, chain and Vt checks, and `signoff run --early` on both levels |
 | `make segment-place`, `make segment-route`, `make segment-gds` | the partition's flow |
 | `make views` | the partition's LEF and Liberty, one corner a session |
 | `make top-place`, `make top-gds` | the top's flow on the partition's views |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make checks` | the project's own checks alone (`scripts/project_checks.sh`): floorplan rules, Vt share, scan chains and shift simulation, four-state reset check, flat timing |
 | `make model` | the reference models' self-checks |
 | `scripts/sim_bench.sh segment` or `top` | the testbench runs, as sign-off builds them |
 
@@ -69,11 +75,14 @@ and `model/gen_top_cases.py`.
   generated from them.
 - RTL of both levels at full size, `CORR_TAPS` = 8.
 - Testbenches: partition 11 runs and top 12 runs, all passing on the RTL,
-  with throughput, latency and BIST figures within their targets.
-- Constraints for the four modes at both levels; sign-off's early checks pass
-  on the placed partition.
-- Partition floorplan, power grid, clock tree and routing; top floorplan and
-  placement on the L outline.
+  with throughput, latency and BIST figures within their targets; coverage
+  and mutants of both levels in CI.
+- Constraints for the four modes at both levels.
+- The partition routed, with GDS, and a whole sign-off run in which timing in
+  every mode and corner, IR drop, DRC, LVS, equivalence and the gate-level
+  benches pass.
+- The partition's chain checks and its scan shift simulation on the final
+  netlist; the four-state reset check of the top's RTL.
 
 ## Open
 
@@ -81,13 +90,15 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 
 - The partition and the top are about twice their planned cell counts (within
   the limits); the bounding box grows accordingly.
-- Partition timing after the reset restructuring, its static IR drop with the
-  new grid and its gate-level simulation are to be confirmed by the next
-  routed run.
-- The top is placed, not routed. Its clock tree stops on the shift clocks
-  in the committed constraints, global routing leaves 1,324 overflows above
-  the south pins over P2, and its timing, IR drop, DRC and LVS have not been
-  judged.
-- The top's mutants score 19 of 30 (bar 26) and 15 of 20 in control logic.
-- Flat timing across the levels, the scan shift simulation, the scan wire
-  length check and the hand-off views are not run yet.
+- The partition misses the slew limit at 12 pins (327.6 ps against 320 ps),
+  which an ECO on the routed database is to mend, and its scan-only wire is
+  6.68% against 4% because of the stitching order.
+- The top is not routed. Its first global routing overflowed 1,470 times
+  because the router blocks every layer over a hardened partition; with the
+  flow letting it route over them on M7, 28 overflows remain at the
+  partitions' pin edge (`runs/top_cts.rst`). Its timing, IR drop, DRC and
+  LVS have not been judged, and flat timing and the top's scan shift
+  simulation wait for its final netlist.
+- The top's mutants score 22 of 30 over all modules (bar 26); control logic
+  passes at 18 of 20.
+- The other figures in `signoff/pending`.
