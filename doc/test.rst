@@ -173,7 +173,8 @@ have asynchronous resets; during scan the tester holds ``core_rst_n`` and
 
 There are 32 chains at the boundary. Chain *i* runs from ``scan_in[i]``
 through a balanced share of the top's scanned flops, then into segment
-*i* mod 8 of partition *i* div 8, whose last flop drives ``scan_out[i]``.
+*i* mod 8 of partition *i* div 8, which ends in the partition's lockup
+latch and drives ``scan_out[i]``.
 The first synthesis of the top without the decoder gives about 3,900 scanned
 flops, to which the decoder's are added; each partition has eight balanced
 segments. Chains are ordered by
@@ -183,11 +184,13 @@ Wherever a chain passes from one clock tree to another, the last flop before
 the crossing is followed by a lockup latch that is transparent while the
 launching clock is low:
 
-- top core flops to a partition segment, on every chain;
-- sample-domain flops to core flops. The sample-domain flops (input
-  register, FIFO storage and write side, about 250) are placed at the start
-  of the chains that hold them, so each such chain crosses once;
-- core to sample, if placement puts a sample flop after a core flop on a
+- the top's last flop to a partition segment, on every chain;
+- core flops to sample-domain flops. The sample-domain flops (input
+  register, FIFO storage and write side, about 250) are placed at the end
+  of the top's share on the chains that hold them, so each such chain
+  changes tree once and enters its partition segment from a latch on
+  ``sample_clk``;
+- sample to core, if placement puts a core flop after a sample flop on a
   chain;
 - partition to top, if placement lets a chain return to top flops after a
   partition segment.
