@@ -428,6 +428,9 @@ case                      content and expected reports
                           other subchannels share its timestamp
 ``decode_overlap``        PPDUs on 2 and, 3 us later, on 9; only 2 is decoded, 9 is held
                           by its ``DETECT_END``
+``decode_weak_overlap``   a 40 MHz PPDU decoded on 8 and shared by 9; 3 us later a preamble
+                          at -52 dBFS on 14, below the ED level, held by its
+                          ``DETECT_END``
 ``decode_errors_a``       parity error (status 1); RATE field 1100 (status 2)
 ``decode_errors_b``       tail 100101 (status 3); an L-STF alone (status 4)
 ``workload``              all 16 subchannels, three back-to-back 24 us PPDUs each,
