@@ -82,7 +82,8 @@ and `model/gen_top_cases.py`.
   every mode and corner, IR drop, DRC, LVS, equivalence and the gate-level
   benches pass.
 - The partition's chain checks and its scan shift simulation on the final
-  netlist; the four-state reset check of the top's RTL.
+  netlist; the four-state reset check of the top's RTL; flat timing of the
+  routed partition alone (`runs/flat_and_xreset.rst`).
 
 ## Open
 
