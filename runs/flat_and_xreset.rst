@@ -5,8 +5,9 @@ Two of the project's own checks were brought up on what the build holds
 today: flat timing of the top with its four partitions in OpenSTA
 (``scripts/flat_timing.sh``) and a four-state reset simulation of the top's
 RTL in Icarus Verilog (``scripts/sim_xreset.sh``). The partition had just been
-routed from the current RTL. The top has not been placed in this build, so
-the flat runs use a synthesized stand-in for it and are dry runs.
+routed from the current RTL. The top has no routed database yet, so the flat
+runs use its synthesized netlist or its clock-tree database in its place,
+without the top's SPEF, and are dry runs.
 
 Four-state reset check
 ----------------------
@@ -30,8 +31,8 @@ The inputs of a domain stay unknown while its reset is asserted. From the
 first cycle after the release the testbench reads the top's and partition
 0's ``ID`` registers over the MAC link, scans IDCODE through the TAP and
 feeds weak noise at the line rate. In the ``core``, ``sample`` and ``tck``
-sequences one reset alone is then applied 1 us into the traffic, again at its
-minimum length, and the same accesses follow it. Each sequence ends with a
+sequences one reset alone is then applied about 2 us into the traffic, again
+at its minimum length, and the same accesses follow it. Each sequence ends with a
 36 dB step in the noise 16.5 us later, past the partitions' settling time,
 so that energy events are reported from a datapath whose SRAM history began
 unknown. ``mac_in_ready``, ``mac_out_valid``, ``mac_busy`` and each
@@ -86,14 +87,14 @@ shift and capture the correlator's gated registers were untimed. The script
 now takes ``SE`` as 0 on such a gate, which leaves the clock path through it
 unchanged and prints the pin. On the routed partition alone:
 
-=====================  =============  ============
-figure                 SE held at 1   SE taken as 0
-=====================  =============  ============
-unconstrained, shift   662            0
-unconstrained, capture 662            0
-shift hold, SS         +37.2 ps       +25.9 ps
-shift hold, FF         +12.1 ps       +11.8 ps
-=====================  =============  ============
+=======================  =============  =============
+figure                   SE held at 1   SE taken as 0
+=======================  =============  =============
+unconstrained, shift     662            0
+unconstrained, capture   662            0
+shift hold, SS           +37.2 ps       +25.9 ps
+shift hold, FF           +12.1 ps       +11.8 ps
+=======================  =============  =============
 
 The 351 dummy loads of the clock tree and the five unread ``cfg_wdata``
 inputs have no wire. They are counted apart as drivers with no load, and
@@ -108,6 +109,7 @@ run    netlists                                    parasitics                   
 1      partition ``6_final.v`` alone               partition ``6_final.spef``           FLAT PASS, 8 sessions, 10 min
 2      top and partition, both synthesized         none                                dry run, fails on slack
 3      top synthesized, partition ``6_final.v``    partition SPEF under each instance  dry run, fails on slack
+4      top ``4_cts.odb``, partition ``6_final.v``  partition SPEF under each instance  dry run, fails on slack
 =====  ==========================================  ==================================  ===========================
 
 Run 1, the routed partition with its own constraints:
@@ -130,8 +132,8 @@ The worst port paths at SS in func are ``in_valid`` into the NCO phase
 the worst is ``rst_n`` into ``u_bist.march_reset_n`` (+15.4 ps in func,
 +16.2 ps in shift).
 
-Run 3 stands in for the top with its synthesized netlist from the top's own
-flow settings, since no placed top exists in this build. It has no clock
+Run 3 takes the top's netlist as synthesized with the top's own flow
+settings, with the partition's Liberty view replaced by a stub. It has no clock
 tree, no repair and no SPEF, so its slack (setup -8,241 ps, hold -7,961 ps at
 SS in func) shows only that the sessions run. What it does show: the four
 partition SPEFs annotate every driver inside the partitions (0 unannotated
@@ -139,6 +141,38 @@ there), 544 boundary drivers are partly annotated while the top's SPEF is
 missing (the partitions' output buffers), every mode finds paths in both
 directions across the boundary, and no endpoint is unconstrained in any
 mode. A session takes 5.5 to 7 min at two threads.
+
+Run 4 takes the top's clock-tree database (``4_cts.odb``, written as
+Verilog without its physical-only cells), so the top's tree, repair, scan
+stitching and lockup latches are in, but its wires are not. The figures are
+estimates and mostly serve to point at paths for the routed run:
+
+=======  ======  ==========  =========  ====================================================
+mode     corner  setup (ps)  hold (ps)  worst across the boundary
+=======  ======  ==========  =========  ====================================================
+func     SS      -203.0      -277.7     setup -203.0, ``scan_lockup_8_segment`` to
+                                        ``u_segment1`` first scan flop ``SI``
+func     FF      \-          -153.6     hold -131.6, ``u_segment1`` ``out_data[28]`` to
+                                        ``g_boundary[1].evt_data[28]``
+shift    SS      +616.6      -277.7     hold -219.9, same path as func
+shift    FF      \-          -153.6     hold -131.6, same path as func
+capture  SS      -203.0      -277.7     as func
+capture  FF      \-          -153.6     as func
+bist     SS      -203.0      -277.7     as func
+bist     FF      \-          -153.6     as func
+=======  ======  ==========  =========  ====================================================
+
+Three things stand out. In func, capture and bist the lockup latch after
+each top share of a chain (open while ``core_clk`` is low, 622 ps of clock
+latency) feeds the partition's first scan flop (241 ps) in half a period,
+and the mode SDCs give this shift-only path no exception, so it reads -203 ps
+on 38 endpoints. The partitions' event outputs miss hold into the top's
+boundary registers by up to 220 ps at SS and 132 ps at FF, with the top's
+wires still missing from the data path. The worst hold at the top's own
+registers is ``scan_in[9]`` into the event collector (-277.7 ps), where the
+capturing flop sees 532 ps of clock latency against a port reference of
+269 ps. No endpoint is unconstrained in any mode, and the four partition
+SPEFs again annotate every driver inside the partitions.
 
 Failing inputs
 ^^^^^^^^^^^^^^
@@ -164,20 +198,20 @@ tool's warnings and on the driver left without parasitics::
 Synthesis of the top
 ^^^^^^^^^^^^^^^^^^^^
 
-The synthesized top merges the four sets of boundary registers that send to
+Synthesis of the top merges the four sets of boundary registers that send to
 the partitions into one: ``in_i``, ``in_q``, ``segment_rst_n``, ``cfg_addr``,
 ``cfg_wdata`` and ``cfg_write`` exist only in ``g_boundary[0]``, and
 ``in_valid``, ``bist_mode`` and ``bist_start_out`` in two sets. One flop then
 drives all four partitions across the L, not one beside each. The registers
-that take the partitions' outputs stay four sets. The flat run of the placed
-top will show what that costs at the channel.
+that take the partitions' outputs stay four sets. The clock-tree database of
+run 4 keeps the merge (``g_boundary[0].in_i[9]`` drives ``u_segment2``), so
+the routed top will show what it costs in the channel.
 
 Not run
 -------
 
 The flat run that signs off needs the top's ``6_final.v`` and
-``6_final.spef``, which do not exist yet. Until then it is not known whether
-the boundary nets come out fully annotated once the top's SPEF is read, and
-the check fails if they do not. The scan crossings between the top and the
-partitions (lockup latches) are not in the stand-in, since its chains are not
-stitched. The four-state check has not been run on a netlist.
+``6_final.spef``, which do not exist yet, and its figures replace those of
+run 4. Until then it is not known whether the boundary nets come out fully
+annotated once the top's SPEF is read, and the check fails if they do not.
+The four-state check has not been run on a netlist.
