@@ -200,6 +200,15 @@ routed run replaces them.
      - \-
      - \-
      - ``top_cts.rst``
+   * - flat timing, partition alone
+     - final (routed)
+     - +4.7
+     - 0
+     - 11.8 (FF)
+     - \-
+     - \-
+     - \-
+     - ``flat_and_xreset.rst``
    * - partition checks
      - global placement
      - \-
