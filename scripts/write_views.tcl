@@ -39,7 +39,15 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name cca_segment_$corner -cell_name cca_segment \
   $::env(VIEW_DIR)/cca_segment_$corner.lib
+# The blanket obstructions stop short of the pin edge, where the exact
+# shapes take over, so that the top's router can reach the pins.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/cca_segment.lef
+  set bloated $::env(VIEW_DIR)/cca_segment_bloated.lef
+  set exact $::env(VIEW_DIR)/cca_segment_exact.lef
+  write_abstract_lef -bloat_occupied_layers $bloated
+  write_abstract_lef $exact
+  exec $::env(PYTHON_EXE) $::env(PROJECT_ROOT)/scripts/trim_abstract.py $bloated $exact \
+    $::env(VIEW_DIR)/cca_segment.lef --strip 2.16 >@ stdout
+  file delete $bloated $exact
 }
 utl::info FLW 917 "Views of [file tail $::env(VIEW_SOURCE)] at the $corner corner in $::env(VIEW_DIR)."

@@ -186,93 +186,52 @@ module cca_top (
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_boundary
-      reg segment_rst_n;
-      reg in_valid;
-      reg [11:0] in_i;
-      reg [11:0] in_q;
-      reg cfg_valid;
-      reg cfg_write;
-      reg [7:0] cfg_addr;
-      reg [31:0] cfg_wdata;
-      reg [3:0] floor_hold;
-      reg bist_mode;
-      reg bist_start_out;
-      reg [31:0] cfg_rdata;
-      reg cfg_rvalid;
-      reg evt_valid;
-      reg [47:0] evt_data;
-      reg sub_valid;
-      reg [1:0] sub_index;
-      reg [11:0] sub_i;
-      reg [11:0] sub_q;
-      reg bist_done_in;
-      reg [3:0] bist_fail_in;
-
-      always @(posedge core_clk) begin
-        segment_rst_n <= core_reset_n;
-        in_i <= broadcast_i;
-        in_q <= broadcast_q;
-        cfg_write <= request_cfg_write;
-        cfg_addr <= request_cfg_addr;
-        cfg_wdata <= request_cfg_wdata;
-        floor_hold <= busy[4*p+3:4*p];
-        cfg_rdata <= port_cfg_rdata[32*p+31:32*p];
-        evt_data <= port_evt_data[48*p+47:48*p];
-        sub_index <= port_sub_index[2*p+1:2*p];
-        sub_i <= port_sub_i[12*p+11:12*p];
-        sub_q <= port_sub_q[12*p+11:12*p];
-        bist_fail_in <= port_bist_fail[4*p+3:4*p];
-      end
-
-      always @(posedge core_clk) begin
-        if (!functional_rst_n) begin
-          in_valid <= 1'b0;
-          cfg_valid <= 1'b0;
-          cfg_rvalid <= 1'b0;
-          evt_valid <= 1'b0;
-          sub_valid <= 1'b0;
-        end else begin
-          in_valid <= broadcast_valid;
-          cfg_valid <= request_cfg_valid[p];
-          cfg_rvalid <= port_cfg_rvalid[p];
-          evt_valid <= port_evt_valid[p];
-          sub_valid <= port_sub_valid[p];
-        end
-      end
-
-      always @(posedge core_clk) begin
-        if (!core_reset_n) begin
-          bist_mode <= 1'b0;
-          bist_start_out <= 1'b0;
-          bist_done_in <= 1'b0;
-        end else begin
-          bist_mode <= bist_select;
-          bist_start_out <= bist_start;
-          bist_done_in <= port_bist_done[p];
-        end
-      end
-
-      assign port_rst_n[p] = segment_rst_n;
-      assign port_in_valid[p] = in_valid;
-      assign port_in_i[12*p+11:12*p] = in_i;
-      assign port_in_q[12*p+11:12*p] = in_q;
-      assign port_cfg_valid[p] = cfg_valid;
-      assign port_cfg_write[p] = cfg_write;
-      assign port_cfg_addr[8*p+7:8*p] = cfg_addr;
-      assign port_cfg_wdata[32*p+31:32*p] = cfg_wdata;
-      assign port_floor_hold[4*p+3:4*p] = floor_hold;
-      assign port_bist_mode[p] = bist_mode;
-      assign port_bist_start[p] = bist_start_out;
-      assign segment_cfg_rvalid[p] = cfg_rvalid;
-      assign segment_cfg_rdata[32*p+31:32*p] = cfg_rdata;
-      assign segment_evt_valid[p] = evt_valid;
-      assign segment_evt_data[48*p+47:48*p] = evt_data;
-      assign segment_sub_valid[p] = sub_valid;
-      assign segment_sub_index[2*p+1:2*p] = sub_index;
-      assign segment_sub_i[12*p+11:12*p] = sub_i;
-      assign segment_sub_q[12*p+11:12*p] = sub_q;
-      assign segment_done[p] = bist_done_in;
-      assign segment_fail[4*p+3:4*p] = bist_fail_in;
+      boundary_registers u_boundary (
+        .clk(core_clk),
+        .core_reset_n(core_reset_n),
+        .functional_rst_n(functional_rst_n),
+        .broadcast_valid(broadcast_valid),
+        .broadcast_i(broadcast_i),
+        .broadcast_q(broadcast_q),
+        .request_cfg_valid(request_cfg_valid[p]),
+        .request_cfg_write(request_cfg_write),
+        .request_cfg_addr(request_cfg_addr),
+        .request_cfg_wdata(request_cfg_wdata),
+        .busy(busy[4*p+3:4*p]),
+        .bist_select(bist_select),
+        .bist_start(bist_start),
+        .segment_rst_n(port_rst_n[p]),
+        .in_valid(port_in_valid[p]),
+        .in_i(port_in_i[12*p+11:12*p]),
+        .in_q(port_in_q[12*p+11:12*p]),
+        .cfg_valid(port_cfg_valid[p]),
+        .cfg_write(port_cfg_write[p]),
+        .cfg_addr(port_cfg_addr[8*p+7:8*p]),
+        .cfg_wdata(port_cfg_wdata[32*p+31:32*p]),
+        .floor_hold(port_floor_hold[4*p+3:4*p]),
+        .bist_mode(port_bist_mode[p]),
+        .bist_start_out(port_bist_start[p]),
+        .port_cfg_rvalid(port_cfg_rvalid[p]),
+        .port_cfg_rdata(port_cfg_rdata[32*p+31:32*p]),
+        .port_evt_valid(port_evt_valid[p]),
+        .port_evt_data(port_evt_data[48*p+47:48*p]),
+        .port_sub_valid(port_sub_valid[p]),
+        .port_sub_index(port_sub_index[2*p+1:2*p]),
+        .port_sub_i(port_sub_i[12*p+11:12*p]),
+        .port_sub_q(port_sub_q[12*p+11:12*p]),
+        .port_bist_done(port_bist_done[p]),
+        .port_bist_fail(port_bist_fail[4*p+3:4*p]),
+        .cfg_rvalid(segment_cfg_rvalid[p]),
+        .cfg_rdata(segment_cfg_rdata[32*p+31:32*p]),
+        .evt_valid(segment_evt_valid[p]),
+        .evt_data(segment_evt_data[48*p+47:48*p]),
+        .sub_valid(segment_sub_valid[p]),
+        .sub_index(segment_sub_index[2*p+1:2*p]),
+        .sub_i(segment_sub_i[12*p+11:12*p]),
+        .sub_q(segment_sub_q[12*p+11:12*p]),
+        .bist_done_in(segment_done[p]),
+        .bist_fail_in(segment_fail[4*p+3:4*p])
+      );
     end
   endgenerate
 
