@@ -103,3 +103,9 @@ set_false_path -hold -from $reset_inputs
 # Outside shift, scan_out carries only the last bit of each chain, which the
 # tester reads only while shifting, so it is not timed in this mode.
 set_false_path -to [get_ports scan_out*]
+
+# Setup into a partition's scan_in is left to the shift mode. The port reaches
+# only the scan input of its segment's first flop, and scan_en is held low
+# above, so nothing it carries is captured here. The lockup latch before it
+# would get half a core period, since it passes the bit at the falling edge.
+set_false_path -setup -from [get_clocks {core_clk sample_clk}] -through [get_pins u_segment*/scan_in*]
