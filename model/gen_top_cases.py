@@ -33,8 +33,10 @@ REMAINING_TOLERANCE = 1
 CLAIM_GUARD = 3
 
 # a PPDU: subchannels, start (20 Msps sample), rate, LENGTH, carrier offset, level,
-# and the options of waveform.legacy_ppdu; held lists the subchannels that must detect
-# below the ED level while the decoder serves another one
+# and the options of waveform.legacy_ppdu; cut drops the first samples of the L-STF, so
+# that the detection comes late; held lists the subchannels that must detect below the
+# ED level while the decoder serves another one, late those whose LTF_TIMING the decoder
+# must refuse, so that they time out
 CASES = {
     "decode_rates_a": dict(length=1300, ppdus=[
         dict(subchannels=[3], start=LEAD_SAMPLES, rate=6, length=1, cfo=0.0),
@@ -71,10 +73,12 @@ CASES = {
         dict(subchannels=[10], start=LEAD_SAMPLES + 440, rate=6, length=33, cfo=50e3, field=0b1100,
              data_symbols=2),
     ]),
-    "decode_errors_b": dict(length=1350, ppdus=[
+    "decode_errors_b": dict(length=1900, late=[15], ppdus=[
         dict(subchannels=[13], start=LEAD_SAMPLES, rate=24, length=5, cfo=-250e3, tail=0b100101,
              data_symbols=2),
         dict(subchannels=[0], start=LEAD_SAMPLES + 440, rate=6, length=1, cfo=0.0, fields="stf"),
+        dict(subchannels=[15], start=LEAD_SAMPLES + 880, rate=12, length=30, cfo=0.0, cut=100,
+             data_symbols=2),
     ]),
     "workload": dict(length=2200, ppdus=[
         dict(subchannels=[g], start=LEAD_SAMPLES + 27 * g + 620 * repeat, rate=54, length=1,
@@ -98,11 +102,12 @@ def build_signals(case):
             parity_error=ppdu.get("parity_error", False), tail=ppdu.get("tail", 0),
             field=ppdu.get("field"), fields=ppdu.get("fields", "all"))
         wide = len(ppdu["subchannels"]) > 1
+        first = ppdu["start"] + ppdu.get("cut", 0)
         for g in ppdu["subchannels"]:
             signal = signals.setdefault(g, np.zeros(length, dtype=complex))
             end = min(length, ppdu["start"] + len(body))
             phase = WIDE_PHASES[g] if wide else 1.0
-            signal[ppdu["start"]:end] += phase * body[:end - ppdu["start"]]
+            signal[first:end] += phase * body[first - ppdu["start"]:end - ppdu["start"]]
     return signals
 
 
@@ -255,10 +260,22 @@ def check_held(name, case, events, results, claims, releases):
             raise SystemExit("%s: subchannel %d is decoded" % (name, g))
 
 
+def check_late(name, case, events, results):
+    """A subchannel listed as late reports its LTF_TIMING too close to the claim, which the
+    decoder refuses, and times out."""
+    for g in case.get("late", []):
+        if not any(event_g == g and kind == segment.LTF_TIMING for _, event_g, kind, _, _ in events):
+            raise SystemExit("%s: subchannel %d reports no LTF_TIMING" % (name, g))
+        statuses = [result.status for result in results if result.subchannel == g]
+        if statuses != [decoder.STATUS_NO_LTF]:
+            raise SystemExit("%s: subchannel %d reports statuses %s, not one time-out" % (name, g, statuses))
+
+
 def write_case(directory, name, case, seed):
     i12, q12, events, results, claims, releases = simulate(case, seed)
     check_unambiguous(name, events, releases)
     check_held(name, case, events, results, claims, releases)
+    check_late(name, case, events, results)
     masks = claim_masks(events, claims)
     check_masks(name, events, results, masks)
     with open(os.path.join(directory, name + ".samples"), "w") as out:
@@ -277,6 +294,8 @@ def write_case(directory, name, case, seed):
             out.write("lsig %d %d %d %d %d %d %d %d\n" % (
                 mask, result.status, result.rate, result.length, result.duration, low, high,
                 result.ltf_timestamp))
+            if result.status != decoder.STATUS_NO_LTF:
+                out.write("pilot_shift %d\n" % result.trace["pilot"][2])
         for _, g, kind, timestamp, metric in events:
             out.write("event %d %d %d %d\n" % (g, kind, timestamp, metric))
     return results, events, masks
