@@ -466,6 +466,7 @@ module tb_top;
     longint cycle;
     realtime time_ns;
     int order;
+    longint present_cycle;
   } packet_t;
 
   logic [31:0] last_response_data;
@@ -479,15 +480,17 @@ module tb_top;
 
   bit out_ready_random;
   bit out_stall;
+  int reports_timed;
   logic out_valid_last;
   logic out_ready_last;
   logic [63:0] out_data_last;
   bit out_hold_exempt;
+  longint out_present_cycle;
 
   always @(negedge core_clk) begin
     if (out_stall)
       mac_out_ready <= 1'b0;
-    else if (out_ready_random)
+    else if (out_ready_random && reports_timed == 0)
       mac_out_ready <= ($urandom_range(0, 3) != 0);
     else
       mac_out_ready <= 1'b1;
@@ -515,6 +518,8 @@ module tb_top;
     if (reset_acted && mac_out_valid && (bist_window || reset_window))
       fail("mac_out_valid high during BIST or its release delay");
     out_hold_exempt = 1'b0;
+    if (mac_out_valid && !(out_valid_last && !out_ready_last))
+      out_present_cycle = core_cycle - 1;
     out_valid_last = mac_out_valid;
     out_ready_last = mac_out_ready;
     out_data_last = mac_out_data;
@@ -525,6 +530,7 @@ module tb_top;
       entry.cycle = core_cycle;
       entry.time_ns = $realtime;
       entry.order = packets_out;
+      entry.present_cycle = out_present_cycle;
       case (packet[63:60])
         PKT_RESPONSE: begin
           check_zero_bits(packet, 64'hffff_80ff_ffff_ffff);
@@ -970,6 +976,11 @@ module tb_top;
     out_ready_last = 1'b0;
     out_data_last = 64'd0;
     out_hold_exempt = 1'b1;
+    out_present_cycle = 0;
+    reports_timed = 0;
+    timelines_running = 0;
+    timeline_checks = 0;
+    case_sent = 1'b0;
     packets_out = 0;
     core_reset_edges = 0;
     reset_acted = 1'b0;
@@ -1493,6 +1504,7 @@ module tb_top;
     int remaining_low;
     int remaining_high;
     int timestamp;
+    int pilot_shift;
   } lsig_t;
 
   lsig_t expected_lsig[$];
@@ -1542,7 +1554,14 @@ module tb_top;
                          entry.duration, entry.remaining_low, entry.remaining_high, entry.timestamp);
         if (fields != 8)
           fail($sformatf("%s.expect: bad record: %s", name, line));
+        entry.pilot_shift = -1;
         expected_lsig.push_back(entry);
+      end else if (word == "pilot_shift") begin
+        fields = $sscanf(line, "pilot_shift %d", g);
+        if (fields != 1 || expected_lsig.size() == 0 || g < 2 || g > 16)
+          fail($sformatf("%s.expect: bad record: %s", name, line));
+        else
+          expected_lsig[$].pilot_shift = g;
       end else if (word == "event") begin
         fields = $sscanf(line, "event %d %d %d %d", g, kind, timestamp, metric);
         if (fields != 4 || g < 0 || g > 15)
@@ -1563,6 +1582,13 @@ module tb_top;
     event_packets.delete();
     lsig_packets.delete();
     case_generation++;
+    case_sent = 1'b0;
+    if (!drops_allowed) begin
+      timelines_running++;
+      fork
+        time_reports(case_generation);
+      join_none
+    end
     for (int p = 0; p < 4; p++)
       mac_write(p, 8'h01, case_nco_step[p]);
     if (report_control != 32'h3 || report_mask != 32'h3e) begin
@@ -1579,8 +1605,10 @@ module tb_top;
     while (sample_position < sample_count)
       @(posedge sample_clk);
     sample_playing = 1'b0;
+    case_sent = 1'b1;
     repeat (3000) @(posedge core_clk);
     wait_requests_done(2000);
+    wait (timelines_running == 0);
   endtask
 
   int case_start_samples;
@@ -1984,6 +2012,105 @@ module tb_top;
         handled++;
       end
     end
+  endtask
+
+  // decode timeline
+  // The report is timed from the capture of channel sample 16 (T + 216), whose beat takes the last
+  // L-SIG sample out of the delay line: one sample period and 4 to 5 core cycles to in_valid (up to
+  // 2 more of pacing), 20 + 12k to the partition's beat, 2 to the decoder, 1,434 to result_valid at
+  // a pilot shift of 4 (one more or less for each place), and 3 through the L-SIG buffer, the report
+  // FIFO and the output register. Every cycle in which mac_out shows another packet may delay it by
+  // one, so mac_out_ready is held high while a report is due.
+  localparam int LSIG_EXIT_ROUND = 216;
+  localparam int FIFO_CYCLES_FIRST = 4;
+  localparam int FIFO_CYCLES_LAST = 7;
+  localparam int FRONT_END_CYCLES = 20;
+  localparam int SLOT_CYCLES = 12;
+  localparam int DECODER_INPUT_CYCLES = 2;
+  localparam int LSIG_RESULT_CYCLES = 1434;
+  localparam int NOMINAL_PILOT_SHIFT = 4;
+  localparam int REPORT_PATH_CYCLES = 3;
+  localparam int TIMELINE_LEAD = 40;
+
+  int timelines_running;
+  int timeline_checks;
+  bit case_sent;
+
+  // one report at a time, because the reports of a case are hundreds of rounds apart
+  task automatic time_reports(input int generation);
+    for (int report = 0; report < expected_lsig.size() && generation == case_generation; report++)
+      if (expected_lsig[report].pilot_shift >= 0)
+        time_report(report, generation);
+    timelines_running--;
+  endtask
+
+  task automatic time_report(input int report, input int generation);
+    lsig_t expected;
+    realtime capture;
+    longint first_edge;
+    longint last_edge;
+    longint path;
+    longint record_start;
+    longint low;
+    longint high;
+    longint presented;
+    int k_first;
+    int k;
+    int blocked;
+    bit shown[$];
+    expected = expected_lsig[report];
+    k_first = 3;
+    for (int g = 15; g >= 0; g--)
+      if (expected.mask[g] && g % 4 < k_first)
+        k_first = g % 4;
+    path = FRONT_END_CYCLES + DECODER_INPUT_CYCLES + LSIG_RESULT_CYCLES
+           + expected.pilot_shift - NOMINAL_PILOT_SHIFT + REPORT_PATH_CYCLES;
+
+    // the cycles in which in_valid can carry the round's first sample
+    wait (round_send_time.size() > expected.timestamp + LSIG_EXIT_ROUND || generation != case_generation
+          || case_sent);
+    if (round_send_time.size() <= expected.timestamp + LSIG_EXIT_ROUND) begin
+      fail($sformatf("%s: report %0d, the case ends before round %0d", case_name, report,
+                     expected.timestamp + LSIG_EXIT_ROUND));
+      return;
+    end
+    capture = round_send_time[expected.timestamp + LSIG_EXIT_ROUND] + $floor(sample_period * 500.0) / 1000.0;
+    if (capture + sample_period + FIFO_CYCLES_FIRST * core_period - 0.001 > $realtime)
+      #(capture + sample_period + FIFO_CYCLES_FIRST * core_period - 0.001 - $realtime);
+    @(posedge core_clk);
+    first_edge = core_cycle - longint'($floor(($realtime - capture - sample_period - FIFO_CYCLES_FIRST * core_period
+                                               + 0.001) / core_period));
+    last_edge = first_edge + longint'($floor((capture + sample_period + FIFO_CYCLES_LAST * core_period + 0.001
+                                              - $realtime) / core_period));
+
+    // mac_out from a little before the earliest report until the report is taken
+    while (core_cycle < first_edge + path + SLOT_CYCLES * k_first - TIMELINE_LEAD)
+      @(posedge core_clk);
+    reports_timed++;
+    record_start = core_cycle;
+    while (lsig_packets.size() <= report && generation == case_generation
+           && core_cycle < last_edge + path + 3 * SLOT_CYCLES + 4000) begin
+      @(posedge core_clk);
+      shown.push_back(mac_out_valid);
+    end
+    reports_timed--;
+    if (lsig_packets.size() <= report)
+      return;
+
+    presented = lsig_packets[report].present_cycle;
+    k = lsig_packets[report].data[57:56];
+    low = first_edge + path + SLOT_CYCLES * k;
+    high = last_edge + path + SLOT_CYCLES * k;
+    blocked = 0;
+    for (longint cycle = low; cycle < presented; cycle++)
+      if (cycle >= record_start && cycle - record_start < shown.size() && shown[cycle - record_start])
+        blocked++;
+    timeline_checks++;
+    $display("%s: L-SIG report %0d on subchannel %0d presented %0d cycles after the earliest cycle, %0d allowed",
+             case_name, report, lsig_packets[report].data[59:56], presented - low, high - low + blocked);
+    if (presented < low || presented > high + blocked)
+      fail($sformatf("%s: L-SIG report %0d presented on mac_out %0d cycles after the earliest cycle of the decode timeline, allowed 0 to %0d",
+                     case_name, report, presented - low, high - low + blocked));
   endtask
 
   // a detection that no decode replaces: exactly one STF_DETECT and its DETECT_END, no energy state
