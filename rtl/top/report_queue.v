@@ -177,6 +177,14 @@ module report_queue (
   wire next_present = response_held || (count != 4'd0);
   wire [63:0] next_word = response_held ? response_word : storage[read_pointer];
 
+  // count after this cycle with and without a pop, so that out_ready from the
+  // far pin only selects
+  wire can_pop = !response_held && (count != 4'd0);
+  wire [3:0] count_with_pop = push ? count : count - 4'd1;
+  wire [3:0] count_without_pop = push ? count + 4'd1 : count;
+  wire [3:0] count_if_ready = can_pop ? count_with_pop : count_without_pop;
+  wire [3:0] count_if_waiting = (can_pop && !presenting) ? count_with_pop : count_without_pop;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
@@ -187,10 +195,7 @@ module report_queue (
         write_pointer <= write_pointer + 3'd1;
       if (pop)
         read_pointer <= read_pointer + 3'd1;
-      if (push && !pop)
-        count <= count + 4'd1;
-      else if (pop && !push)
-        count <= count - 4'd1;
+      count <= out_ready ? count_if_ready : count_if_waiting;
     end
   end
 
