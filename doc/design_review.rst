@@ -118,9 +118,10 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
      - Four cycles a butterfly, two where one buffer is read and the other
        written; the LTF transform's last stage writes the channel-estimate
        buffer. The decoder timeline is given in the specification.
-     - ``tb_top test=decode`` checks only that each report comes within 250
-       samples of the LTF, not the exact cycle of the timeline, so a decoder
-       late by a few cycles passes
+     - ``tb_top test=decode``, ``overlap``, ``workload`` and ``bist_traffic``:
+       every L-SIG report is timed on ``mac_out`` against the decode timeline
+       from the capture of the sample that ends its L-SIG, within the three
+       cycles that the sample FIFO's crossing leaves
    * - R11
      - A PPDU that arrives while the decoder serves another subchannel gets
        no duration from its L-SIG.
@@ -145,10 +146,11 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
      - Every detection holds its subchannel busy until its ``DETECT_END``
        event (power below a level set by the detection's own power), capped
        at 5.484 ms. A valid L-SIG replaces the hold with the decoded duration.
-     - ``tb_top test=overlap``: every L-SIG failure status, a detection
-       without a decoder slot, and a preamble below the ED threshold while
-       the decoder is busy (``decode_weak_overlap``), held to its
-       ``DETECT_END`` with its cap and its ``mac_busy`` edges checked
+     - ``tb_top test=overlap``: every L-SIG failure status, a late detection
+       whose ``LTF_TIMING`` the decoder refuses (``decode_errors_b``), a
+       detection without a decoder slot, and a preamble below the ED
+       threshold while the decoder is busy (``decode_weak_overlap``), held to
+       its ``DETECT_END`` with its cap and its ``mac_busy`` edges checked
    * - S2
      - After mixing, HB1's decimation folds the segment 160 MHz away onto the
        wanted one. A 7-tap HB1 rejects it by only 39 dB, HB3 by 46 dB and a

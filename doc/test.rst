@@ -297,6 +297,54 @@ outlasts the first PPDU's two data symbols, so 8 and 9 stay busy on their
 timers alone for about 12 us. The generator refuses the case if 14 reaches the ED level, detects
 while the decoder is free or is decoded.
 
+``decode_errors_b`` ends with a late detection. A 12 Mb/s PPDU on subchannel
+15 (LENGTH 30, -30 dBFS, two data symbols) starts with only the last 60
+samples of its L-STF, so its ``STF_DETECT`` comes 49 samples before its LTF
+timing *T*. The first long symbol then starts before the first derotated
+sample (*S* = *T* - 3 is less than *c* + 49), and the decoder must refuse the
+``LTF_TIMING`` and report status 4 at the 400th sample after the claim, while
+the detect hold and the energy state keep 15 busy. Subchannel 15 is the last
+of its partition, so its claim reaches the decoder after the next round's
+subchannel-0 beat of partition 0, from which the decoder takes the index *c*
+of its first sample (*Legacy signal decoder*, Sample stream). That beat comes
+while the decoder is idle, in a cycle in which the decoder's clock runs only
+because of the beat. The generator refuses the case unless 15 reports an
+``LTF_TIMING`` and times out.
+
+Report timing
+^^^^^^^^^^^^^
+
+In every run that plays a decode case, except ``stall``, every L-SIG report
+other than a time-out is timed on ``mac_out`` against the decode timeline
+(*Legacy signal decoder*, Decode timeline). The last L-SIG sample leaves the
+delay line at the beat of sample *T* + 216, whose last channel sample,
+16 (*T* + 216), the testbench sends itself. Counted from the ``sample_clk``
+edge that captures that channel sample, the report is presented after these
+steps:
+
+==================================================  =========================================
+step                                                cycles
+==================================================  =========================================
+sample FIFO to ``in_valid``                         one ``sample_clk`` period and 4 to 5,
+                                                    up to 2 more of pacing
+``in_valid`` to ``sub_valid`` of subchannel *k*     20 + 12\ *k*
+boundary and decoder input registers                2
+delay line to ``result_valid``                      1,434 + *s* - 4
+L-SIG buffer, report FIFO, output register          3
+==================================================  =========================================
+
+Here *s* is the pilot shift of the L-SIG, which the generator writes as a
+``pilot_shift`` record after every ``lsig`` record but a time-out. The
+crossing leaves a window of three cycles, the earliest and the two after it.
+Every cycle in which ``mac_out`` presents another packet after the earliest
+cycle widens it by one, and ``mac_out_ready`` is held high from 40 cycles
+before the earliest cycle until the report is taken, so that only packets
+that are really queued count. Every report of the current runs is presented
+in the earliest cycle of its window, so a decoder that is three cycles late
+fails. An expectation whose pilot shift is raised from 4 to 9, which moves the
+expected report five cycles later, fails the ``decode`` run, and so does a
+demapper that waits five cycles too long.
+
 Sample FIFO counts
 ^^^^^^^^^^^^^^^^^^
 
@@ -313,11 +361,37 @@ words delivered.
 Known gaps
 ^^^^^^^^^^
 
-The ports do not show some faults that the partition testbench or the
-decoder's own bench sees: errors below the rounding of a filter output or a
-lowest product bit that change no event metric and no L-SIG decision, a wrong
-first filter output after a reset (absorbed before detection settles), and a
-partition's BIST done that coincides with the other three partitions' done.
-Counter saturation at 65,535 is not reached, and the decoder's report time is
-checked to within the bounds of the event path, not to the cycle of the
-decode timeline.
+Sign-off's mutation check draws 30 mutants over all modules and 20 in
+control logic. The testbench catches 23 of the 30 (the bar is 26) and 18 of
+the 20. The survivors are faults that the ports do not show, or that need
+more traffic than the 40 s of all runs allow:
+
+==================================================  ===================================================
+survivor                                            reason
+==================================================  ===================================================
+lowest bit of the derotator's held Q input at 0     the bit is nonzero only at an input gain of 0, and
+(``decoder_front``)                                 the error of one step in a 16-bit input changes no
+                                                    L-SIG decision
+Booth correction bit of the decoder's second        every product of the second multiplier is one step
+multiplier inverted (``decoder_cmul``)              off in 29 bits, which the normalization, the
+                                                    transform's rounding and the soft levels absorb
+bit 1 of an HB2 partial sum in partition 1 held     two steps in a 33-bit product whose output drops 16
+at 1 (``tap_multiplier``)                           bits, so an output moves only when its sum lies
+                                                    within two steps of a rounding edge
+HB1 product valid and an HB3 partial sum of         the first filter output after a reset is wrong, and
+partition 0 reset to wrong values                   it is absorbed before detection settles
+(``halfband_hb1``, ``halfband_fs8``, control)
+partition 0's BIST done held at the select          the top takes the AND with the other three
+(``segment_bist``)                                  partitions' done, which rise in the same cycle,
+                                                    because all four take the same start
+saturation value of ``DECODES`` (``drop_counter``)  the count saturates only after 65,535 valid
+                                                    decodes, about 1.4 s of traffic
+bit 3 of the transform's write count held at 0      the count is zero in every pair pass, since every
+during the LTF pair pass (``decoder_fft``)          transform ends with it cleared
+demapper wait count cleared in idle cycles          the two differ only if a demapping started in the
+instead of at the start (``decoder_demap``,         cycle after the previous one ended, and a new
+control)                                            demapping needs a whole decode
+==================================================  ===================================================
+
+The last two are reached only from states that the decoder never enters, but
+they are not proved equivalent.
