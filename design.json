@@ -54,6 +54,7 @@
     "rtl/top/report_queue.v",
     "rtl/top/bist_control.v",
     "rtl/top/tap_controller.v",
+    "rtl/top/boundary_registers.v",
     "rtl/top/cca_top.v"
   ],
   "inc": [],
