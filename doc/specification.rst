@@ -206,18 +206,21 @@ shift alone, so the flow's constraints time them, and ``scan_in`` into the
 sample flops, on the shift clocks only. The func, capture and bist
 constraints hold ``scan_en`` at 0 by case analysis, leave ``scan_out``
 untimed and take no setup check from the top's lockup latches into the
-partitions' ``scan_in``, which would otherwise get half a core period. Shift
-times these paths at 10 ns.
+partitions' ``scan_in``, which would otherwise get half a core period, nor
+from ``scan_in`` into the sample flops, which would otherwise get the
+crossing bound. Shift times these paths at 10 ns.
 
 Where the latch is on ``core_clk`` the exception lies within one clock. It
 rests on the structure, not on a testbench assertion. The chain trace
 (``scripts/scan_chains.tcl``) follows each ``scan_in`` to the ``SI`` pin of
 one flop and fails on a fork to a second scan input, in CI on the placed
-partition and in ``make checks`` on the routed one. The trace does not look at functional loads. That nothing else
-reads ``scan_in`` follows from the partition's RTL, which never reads the
-port, and was confirmed on the routed netlist (*Top mode constraints and
-boundary hold*, Shift-only paths). With ``scan_en`` at 0 that one flop takes
-its functional input, so the value on ``scan_in`` is never captured.
+partition and in ``make checks`` on the routed one. The trace does not look
+at functional loads. That nothing else reads ``scan_in`` follows from the
+partition's RTL, which never reads the port, and was confirmed on the routed
+netlist (*Top mode constraints and boundary hold*, Shift-only paths). With
+``scan_en`` at 0 that one flop takes its functional input, so the value on
+``scan_in`` is never captured. The top's ``scan_in`` ports are not read by
+the top's RTL either, and reach the sample flops only at their scan inputs.
 
 Targets
 -------

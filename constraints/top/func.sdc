@@ -109,3 +109,6 @@ set_false_path -to [get_ports scan_out*]
 # above, so nothing it carries is captured here. The lockup latch before it
 # would get half a core period, since it passes the bit at the falling edge.
 set_false_path -setup -from [get_clocks {core_clk sample_clk}] -through [get_pins u_segment*/scan_in*]
+# The same holds for scan_in into the sample flops, which would otherwise get
+# the crossing bound of one core period counted from the mean clock arrival.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks sample_clk]
