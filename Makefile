@@ -10,6 +10,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 SEGMENT_WORK = $(CURDIR)/build/segment
 SEGMENT_RESULTS = $(SEGMENT_WORK)/results/asap7/cca_segment/base
+SEGMENT_BASE = $(SEGMENT_WORK)/results/asap7/cca_segment/base
+# the ECO's router markers, which must be none
+SEGMENT_ECO_DRC = $(SEGMENT_WORK)/reports/asap7/cca_segment/eco/6_eco_drc.rpt
 SEGMENT_VIEWS = $(SEGMENT_WORK)/views
 TOP_WORK = $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cca_top/base
@@ -22,7 +25,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	SEGMENT_VIEWS=$(SEGMENT_VIEWS)
 
 .PHONY: all synth place route gds views handoff signoff checks ci model clean \
-	segment-synth segment-place segment-route segment-gds segment-early segment-check \
+	segment-synth segment-place segment-route segment-gds segment-eco segment-early segment-check \
 	top-synth top-place top-route top-gds synth-sweep
 
 all: gds
@@ -39,6 +42,15 @@ segment-route:
 
 segment-gds:
 	$(SEGMENT_FLOW) finish
+
+# ECO on the routed partition: the slew fix and the chains re-stitched by
+# nearest neighbour, rerouted incrementally, then the flow's final report and
+# GDS of the eco variant
+segment-eco: segment-gds
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(SEGMENT_BASE)
+	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI stops the partition at global placement and holds it to its constraints
 segment-early:
