@@ -36,15 +36,15 @@ value set and the cell counts it gives are recorded in the runs.
 Clocks
 ------
 
-=============  ============  ===========================  ====================================
-clock          port          period                        relation
-=============  ============  ===========================  ====================================
-``core_clk``   ``core_clk``  943 ps (1.06 GHz); 10 ns       asynchronous to the others, except
-                             in scan shift                 in shift
-``sample_clk`` ``sample_clk`` 3.125 ns (320 MHz); 10 ns    timed with ``core_clk`` in shift,
-                             in scan shift                 where the tester drives both
-``tck``        ``tck``       20 ns (50 MHz)                asynchronous in every mode
-=============  ============  ===========================  ====================================
+==============  ==============  ===========================  ====================================
+clock           port            period                       relation
+==============  ==============  ===========================  ====================================
+``core_clk``    ``core_clk``    943 ps (1.06 GHz); 10 ns     asynchronous to the others, except
+                                in scan shift                in shift
+``sample_clk``  ``sample_clk``  3.125 ns (320 MHz); 10 ns    timed with ``core_clk`` in shift,
+                                in scan shift                where the tester drives both
+``tck``         ``tck``         20 ns (50 MHz)               asynchronous in every mode
+==============  ==============  ===========================  ====================================
 
 Setup is signed off at the SS corner (0.63 V, 100 C) and hold at SS and FF,
 with 5% on-chip variation, 30 ps of setup and 8 ps of hold uncertainty on
