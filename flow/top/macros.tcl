@@ -53,6 +53,7 @@ set y [snap_down [expr {$notch_y + ([dict get $plan height] - $notch_y - $stack_
 foreach inst $stack {
   set master [$inst getMaster]
   set x [snap_down [expr {$notch_x - [um [$master getWidth]]}] 0.054]
-  place_fixed $inst $x [expr {$y + $halo_y}] R0
+  # the pins are 24 nm squares on M4 and must sit on its 48 nm tracks
+  place_fixed $inst $x [snap_down [expr {$y + $halo_y}] 0.048] R0
   set y [snap_up [expr {$y + [um [$master getHeight]] + 2 * $halo_y}] [dict get $plan row_height]]
 }
