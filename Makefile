@@ -44,11 +44,16 @@ segment-gds:
 	$(SEGMENT_FLOW) finish
 
 # ECO on the routed partition: the slew fix and the chains re-stitched by
-# nearest neighbour, rerouted incrementally, then the flow's final report and
-# GDS of the eco variant
+# nearest neighbour, rerouted incrementally. A second round, on the first
+# round's own extraction, buffers scan inputs on nets still over the slew
+# limit. Then the flow's final report and GDS of the eco variant.
 segment-eco: segment-gds
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(SEGMENT_BASE)
+	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_repair.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_repair
 	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

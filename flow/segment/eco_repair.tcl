@@ -1,0 +1,105 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SEGMENT_FLOW)/scan_order.tcl
+
+# the first round's result with its own extraction at each corner
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_sdc $::env(RESULTS_DIR)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+proc slew_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set violators [slew_violators]
+puts "before: [llength $violators] pins over the slew limit"
+
+remove_fillers
+global_route -start_incremental
+
+# A scan link that runs far from a weak flop can put the flop's whole output
+# net over the slew limit. The scan input goes behind a buffer beside the
+# driver, which then sees only the short functional net.
+set nets {}
+foreach pin $violators {
+  dict set nets [[sta::sta_to_db_pin [get_pins $pin]] getNet] 1
+}
+set count 0
+set changed {}
+foreach net [dict keys $nets] {
+  set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_scan_input $iterm]} {
+      continue
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [pin_point $driver] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name scan_slew_$count -net_name scan_slew_net_$count
+    utl::info FLW 927 "$pin_name moved behind scan_slew_$count beside [[$driver getInst] getName]."
+    lappend changed $net
+    incr count
+  }
+}
+
+# only the new cells move
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match scan_slew_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
+
+# same retry on DRT-1231 as in the first round
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  foreach {- inst_name pin_name} [regexp -all -inline {(\S+)/(\S+) has no access} $message] {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+puts "after: [llength [slew_violators]] pins over the slew limit (unchanged nets on the first round's parasitics)"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
