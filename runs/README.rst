@@ -200,6 +200,51 @@ routed run replaces them.
      - \-
      - \-
      - ``top_cts.rst``
+   * - top, 6f4022a
+     - clock tree
+     - -124.5
+     - -16,235
+     - 15.2
+     - \-
+     - \-
+     - \-
+     - ``top_route.rst``
+   * - top, cd008f1
+     - detailed placement
+     - -126.3
+     - \-
+     - -1.1
+     - \-
+     - \-
+     - 67,732
+     - ``top_route.rst``
+   * - top, cd008f1
+     - clock tree
+     - -16.6
+     - -19
+     - 15.0
+     - \-
+     - \-
+     - \-
+     - ``top_route.rst``
+   * - top, cd008f1
+     - global route
+     - -0.8
+     - -2.1
+     - 15.0
+     - 0
+     - \-
+     - \-
+     - ``top_route.rst``
+   * - top, modes, flat dry run on the tree database
+     - clock tree
+     - -148.5
+     - \-
+     - -10.2 (FF)
+     - \-
+     - \-
+     - \-
+     - ``top_modes.rst``
    * - flat timing, partition alone
      - final (routed)
      - +4.7

@@ -14,11 +14,12 @@ and an IEEE 1149.1 TAP.
 The design is not signed off. It is at its first full pass: RTL, models and
 testbenches of both levels are complete and pass; the partition of the
 current RTL is routed and has been judged by a whole sign-off run, in which
-every check but one slew limit passes; the top has its clock tree on the
-routed partition's views and is not routed yet. The documents are in `doc/`:
-the specification (`doc/specification.rst`), the interface
-(`doc/interface.rst`), one manual per unit, the design review table and the
-integration notes.
+every check but one slew limit passes; the top is globally routed with no
+overflow on the routed partition's views, and its detailed routing, which
+reached no violation, has not yet been saved (`runs/top_route.rst`). The
+documents are in `doc/`: the specification (`doc/specification.rst`), the
+interface (`doc/interface.rst`), one manual per unit, the design review table
+and the integration notes.
 
 ## Targets and measured results
 
@@ -26,23 +27,24 @@ Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of the commit that carries this table.
 The partition's layout figures come from the RTL of commit `9b889e9` and the
 flow of `d8e8779` (the top's RTL changed after it, the partition's did not);
-the top's from commit `c8822ba`. Figures marked *est.* rest on placement
-parasitics or on the SRAMs' typical-only views.
+the top's from commit `cd008f1`, the SRAM origins moved as in `69d1163`.
+Figures marked *est.* rest on the flow's own analysis with placement or
+global-routing parasitics, or on the SRAMs' typical-only views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.7 ps routed (est., SRAM views); top -136 ps after its tree on two shift-only endpoints since constrained to the shift clocks, the rest met (est.) | `runs/segment_final.rst`, `runs/top_cts.rst` |
-| hold at SS and FF | slack >= 0 | partition +11.8 ps at FF routed | `runs/segment_final.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.7 ps routed (est., SRAM views); top -0.8 ps on three `mac_busy` outputs after global-routing repair (est.) | `runs/segment_final.rst`, `runs/top_route.rst` |
+| hold at SS and FF | slack >= 0 | partition +11.8 ps at FF routed; top +15.0 ps in the flow (est.), which does not see the boundary (flat dry run -10.2 ps at FF) | `runs/segment_final.rst`, `runs/top_route.rst`, `runs/top_modes.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
 | BIST, all 19 macros | <= 40,000 cycles | 2,694 | `tb_top test=bist` |
 | partition size | about 24,000 cells (limit 48,000) | 50,979 synthesized | `runs/segment_final.rst` |
-| top's own size | about 17,000 cells (limit 34,000) | about 46,000 synthesized, partitions aside | `runs/top_cts.rst` |
-| SLVT share | <= 28% of cells | top 18.1% after its tree | `runs/top_cts.rst` |
-| starting utilization | 52% | partition 52.4%, top's region 51.7% | `runs/top_cts.rst` |
+| top's own size | about 17,000 cells (limit 34,000) | 46,275 synthesized, partitions aside | `runs/top_route.rst` |
+| SLVT share | <= 28% of cells | top 18.1% after its tree (previous run) | `runs/top_cts.rst` |
+| starting utilization | 52% | partition 52.4%, top's region 51.7% (previous top run) | `runs/top_cts.rst` |
 | static IR drop | partition 0.4%, top 2.0% | partition 0.35% (sign-off) | `runs/segment_final.rst` |
 | power | | partition 47.0 mW at the workload | `runs/segment_final.rst` |
-| coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.2% / 90.7% | sign-off coverage, in CI |
+| coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.6% | sign-off coverage, in CI |
 | scan | 32 chains, within 2% | 32 chains of 971 to 973 flops at the top; partition segments of 791 to 792 | `runs/top_cts.rst`, `runs/scan_checks.rst` |
 | scan-only wire | <= 4% of routed wire | partition 6.68% | `runs/scan_checks.rst` |
 
@@ -94,12 +96,20 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 - The partition misses the slew limit at 12 pins (327.6 ps against 320 ps),
   which an ECO on the routed database is to mend, and its scan-only wire is
   6.68% against 4% because of the stitching order.
-- The top is not routed. Its first global routing overflowed 1,470 times
-  because the router blocks every layer over a hardened partition; with the
-  flow letting it route over them on M7, 28 overflows remain at the
-  partitions' pin edge (`runs/top_cts.rst`). Its timing, IR drop, DRC and
-  LVS have not been judged, and flat timing and the top's scan shift
-  simulation wait for its final netlist.
-- The top's mutants score 22 of 30 over all modules (bar 26); control logic
+- The top is globally routed with no overflow; its partition abstract keeps
+  the exact shapes along the pin edge (`runs/top_route.rst`). Its first
+  detailed routing reached no violation and crashed while saving; the
+  flow's fix is in, and the second routing had not finished when this table
+  was written. The top's timing at sign-off, IR drop, DRC and LVS have not
+  been judged, and flat timing and the top's scan shift simulation wait for
+  its final netlist.
+- The partition views carry one clock-to-output arc per output, the late
+  one through the reset AND at the partition's outputs, so the top's flow
+  does not see hold across the boundary (a flat dry run reads -10.2 ps at FF,
+  `runs/top_modes.rst`).
+- 45 top cells that are neither buffers nor inverters stand at the bottom of
+  the vertical channels, because global placement sees the south pins before
+  the port buffers move into the channel (`runs/top_route.rst`).
+- The top's mutants score 23 of 30 over all modules (bar 26); control logic
   passes at 18 of 20.
 - The other figures in `signoff/pending`.
