@@ -9,8 +9,9 @@ SIGNOFF ?= signoff
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 SEGMENT_WORK = $(CURDIR)/build/segment
-SEGMENT_RESULTS = $(SEGMENT_WORK)/results/asap7/cca_segment/base
 SEGMENT_BASE = $(SEGMENT_WORK)/results/asap7/cca_segment/base
+# the partition as handed off: the ECO on the routed base
+SEGMENT_RESULTS = $(SEGMENT_WORK)/results/asap7/cca_segment/eco
 # the ECO's router markers, which must be none
 SEGMENT_ECO_DRC = $(SEGMENT_WORK)/reports/asap7/cca_segment/eco/6_eco_drc.rpt
 SEGMENT_VIEWS = $(SEGMENT_WORK)/views
@@ -47,7 +48,9 @@ segment-gds:
 # nearest neighbour, rerouted incrementally. A second round, on the first
 # round's own extraction, buffers scan inputs on nets still over the slew
 # limit. Then the flow's final report and GDS of the eco variant.
-segment-eco: segment-gds
+segment-eco: $(SEGMENT_RESULTS)/6_final.gds
+
+$(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_repair.tcl flow/segment/scan_order.tcl | segment-gds
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(SEGMENT_BASE)
 	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
@@ -59,15 +62,15 @@ segment-eco: segment-gds
 
 # CI stops the partition at global placement and holds it to its constraints
 segment-early:
-	$(SEGMENT_FLOW) $(SEGMENT_RESULTS)/3_3_place_gp.odb
+	$(SEGMENT_FLOW) $(SEGMENT_BASE)/3_3_place_gp.odb
 
 segment-check:
 	$(SEGMENT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
-		CHECK_DB=$(SEGMENT_RESULTS)/3_3_place_gp.odb
+		CHECK_DB=$(SEGMENT_BASE)/3_3_place_gp.odb
 
 # Liberty for each corner in a session of its own, since a session with
 # several corners gives every view the slow clock-to-output
-views: segment-gds
+views: segment-eco
 	mkdir -p $(SEGMENT_VIEWS)
 	for corner in slow typ fast; do \
 		$(SEGMENT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
@@ -91,7 +94,7 @@ top-gds: views
 synth: segment-synth top-synth
 place: segment-place top-place
 route: segment-route top-route
-gds: segment-gds top-gds
+gds: segment-eco top-gds
 
 # hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of every level
 handoff: gds
@@ -116,11 +119,11 @@ signoff:
 	$(MAKE) handoff
 	$(SIGNOFF) run signoff/cca_segment.toml
 	$(SIGNOFF) run signoff/cca_top.toml
-	bash scripts/project_checks.sh
+	SEGMENT_RESULTS=$(SEGMENT_RESULTS) bash scripts/project_checks.sh
 
 # the project's own checks alone, on the databases that stand
 checks:
-	bash scripts/project_checks.sh
+	SEGMENT_RESULTS=$(SEGMENT_RESULTS) bash scripts/project_checks.sh
 
 ci:
 	bash .ci/run

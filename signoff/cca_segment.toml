@@ -3,8 +3,8 @@ design = "designs/cca_segment.json"
 
 [files]
 synth = "build/segment/results/asap7/cca_segment/base/1_2_yosys.v"
-odb = "build/segment/results/asap7/cca_segment/base/6_final.odb"
-gds = "build/segment/results/asap7/cca_segment/base/6_final.gds"
+odb = "build/segment/results/asap7/cca_segment/eco/6_final.odb"
+gds = "build/segment/results/asap7/cca_segment/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -29,7 +29,7 @@ sdc = ["constraints/top/bist.sdc"]
 [[macro]]
 name = "cca_segment"
 lef = "$segment_views/cca_segment.lef"
-gds = "build/segment/results/asap7/cca_segment/base/6_final.gds"
+gds = "build/segment/results/asap7/cca_segment/eco/6_final.gds"
 lib = { slow = "$segment_views/cca_segment_slow.lib", typical = "$segment_views/cca_segment_typ.lib", fast = "$segment_views/cca_segment_fast.lib" }
 
 # SRAMs of the top and, inside the partitions, of every segment
