@@ -451,6 +451,9 @@ record                                                 meaning
 ``lsig MASK STATUS RATE LENGTH DURATION LOW HIGH TS``  an L-SIG report, in order; the subchannel is
                                                        one whose bit is set in MASK; remaining time
                                                        from LOW to HIGH; all others exact
+``pilot_shift S``                                      the pilot-sum shift *s* of the L-SIG report
+                                                       before it, which sets its decode timeline;
+                                                       absent after a time-out
 ``event G KIND TIMESTAMP METRIC``                      a partition event, in order of its sample
 =====================================================  ===========================================
 
