@@ -118,7 +118,9 @@ from global routing, where the partition counts as a core cell. The router
 frees a master's access points when it writes its own, so these references
 were stale. ``route_post.tcl`` now clears them when the partition becomes a
 block again, and the global-routing database was given the same treatment
-for the second detailed routing.
+for a second detailed routing. That routing was stopped after its first pass
+(16,101 violations, as in the first routing), so whether the fix removes the
+crash is not known yet.
 
 Not run
 -------

@@ -100,8 +100,8 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 - The top is globally routed with no overflow; its partition abstract keeps
   the exact shapes along the pin edge (`runs/top_route.rst`). Its first
   detailed routing reached no violation and crashed while saving; the
-  flow's fix is in, and the second routing had not finished when this table
-  was written. The top's timing at sign-off, IR drop, DRC and LVS have not
+  flow's fix is in but untested, since the second routing was stopped after
+  its first pass (16,101 violations, as in the first) to leave time for CI. The top's timing at sign-off, IR drop, DRC and LVS have not
   been judged, and flat timing and the top's scan shift simulation wait for
   its final netlist.
 - The partition views carry one clock-to-output arc per output, the late
