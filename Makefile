@@ -50,7 +50,7 @@ segment-gds:
 # limit. Then the flow's final report and GDS of the eco variant.
 segment-eco: $(SEGMENT_RESULTS)/6_final.gds
 
-$(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_repair.tcl flow/segment/scan_order.tcl | segment-gds
+$(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_repair.tcl flow/segment/scan_order.tcl flow/segment/eco_steps.tcl | segment-gds
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(SEGMENT_BASE)
 	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)

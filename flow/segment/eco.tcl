@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SEGMENT_FLOW)/scan_order.tcl
+source $::env(SEGMENT_FLOW)/eco_steps.tcl
 
 # routed base with its extracted parasitics at each corner
 set base $::env(ECO_BASE)
@@ -14,19 +15,6 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
-
-proc slew_violators {} {
-  with_output_to_variable report {
-    report_check_types -max_slew -violators
-  }
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
 
 proc net_pins {net} {
   set pins {}
@@ -238,20 +226,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 utl::info FLW 925 "$hold_count hold buffers on scan inputs."
 
-# only the new cells move
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_split_* [$inst getName]] \
-      && ![string match scan_hold_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells {slew_split_* scan_hold_*}
 
 # wires of every net whose pins changed
 set rerouted 0
@@ -265,23 +240,7 @@ dict for {name pins} $::original_pins {
 utl::info FLW 926 "$rerouted routed nets changed."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# A pin left without an access point (DRT-1231) stops the router on a net
-# that the edits did not touch. Its wire goes too, and the router runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  foreach {- inst_name pin_name} [regexp -all -inline {(\S+)/(\S+) has no access} $message] {
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+route_eco
 
 filler_placement $::env(FILL_CELLS)
 global_connect

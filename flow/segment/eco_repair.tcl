@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SEGMENT_FLOW)/scan_order.tcl
+source $::env(SEGMENT_FLOW)/eco_steps.tcl
 
 # the first round's result with its own extraction at each corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,19 +14,6 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
-
-proc slew_violators {} {
-  with_output_to_variable report {
-    report_check_types -max_slew -violators
-  }
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
 
 set violators [slew_violators]
 puts "before: [llength $violators] pins over the slew limit"
@@ -59,19 +47,7 @@ foreach net [dict keys $nets] {
   }
 }
 
-# only the new cells move
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match scan_slew_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells {scan_slew_*}
 
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
@@ -80,22 +56,7 @@ foreach net $changed {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 
-# same retry on DRT-1231 as in the first round
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  foreach {- inst_name pin_name} [regexp -all -inline {(\S+)/(\S+) has no access} $message] {
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+route_eco
 
 filler_placement $::env(FILL_CELLS)
 global_connect
