@@ -155,6 +155,15 @@ routed run replaces them.
      - 0
      - 8,326
      - ``segment_final.rst``
+   * - partition ECO (dcf8581), sign-off
+     - final (routed)
+     - +4.3
+     - 0
+     - 3.2 (FF)
+     - 0
+     - 0
+     - \-
+     - ``segment_eco.rst``
    * - top, RTL before c8822ba
      - detailed placement
      - -246.4

@@ -9,7 +9,8 @@ runs on ``base/6_final.odb`` and ``flow/segment/eco_repair.tcl`` on the first
 round's result. Each writes ``6_1_fill.odb`` of the flow variant ``eco``, and
 the flow's own final report and GDS steps then give
 ``results/asap7/cca_segment/eco/6_final.*``. The base flow, including
-``flow/segment/scan_stitch.tcl``, is unchanged.
+``flow/segment/scan_stitch.tcl``, is unchanged. The picture of the result is
+``segment_eco.png``.
 
 Cause
 -----
