@@ -17,12 +17,14 @@ export SEGMENT_VIEWS    ?= $(PROJECT_DIR)/build/segment/views
 export SEGMENT_LEF      ?= $(SEGMENT_VIEWS)/cca_segment.lef
 export SEGMENT_LIB_SLOW ?= $(SEGMENT_VIEWS)/cca_segment_slow.lib
 export SEGMENT_LIB_FAST ?= $(SEGMENT_VIEWS)/cca_segment_fast.lib
+export SEGMENT_GDS      ?= $(PROJECT_DIR)/build/segment/results/asap7/cca_segment/eco/6_final.gds
 
 # macros
 TOP_SRAM_NAMES = fakeram7_64x28 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(SEGMENT_LEF) $(foreach m,$(TOP_SRAM_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 TOP_SRAM_LIBS = $(foreach m,$(TOP_SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LIBS = $(SEGMENT_LIB_SLOW) $(TOP_SRAM_LIBS)
+export ADDITIONAL_GDS  = $(SEGMENT_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # corners
