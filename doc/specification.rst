@@ -214,10 +214,11 @@ Where the latch is on ``core_clk`` the exception lies within one clock. It
 rests on the structure, not on a testbench assertion. The chain trace
 (``scripts/scan_chains.tcl``) follows each ``scan_in`` to the ``SI`` pin of
 one flop and fails on a fork to a second scan input, in CI on the placed
-partition and in ``make checks`` on the routed one. The trace does not look
-at functional loads. That nothing else reads ``scan_in`` follows from the
-partition's RTL, which never reads the port, and was confirmed on the routed
-netlist (*Top mode constraints and boundary hold*, Shift-only paths). With
+partition and in ``make checks`` on the routed one. Its ``scan_only_links``
+check also fails where a net from a ``scan_in`` port or a lockup latch, or
+into a partition's ``scan_in``, reaches any load through repeaters other than
+the next scan input. That nothing else reads ``scan_in`` also follows from
+the partition's RTL, which never reads the port. With
 ``scan_en`` at 0 that one flop takes its functional input, so the value on
 ``scan_in`` is never captured. The top's ``scan_in`` ports are not read by
 the top's RTL either, and reach the sample flops only at their scan inputs.

@@ -62,6 +62,9 @@ check              rule
 =================  =========================================================
 chains             every ``scan_in[i]`` reaches ``scan_out[i]`` with no fork
 coverage           every scan flop and every partition segment is on a chain
+scan_only_links    a net from a ``scan_in`` port or a lockup latch, or into a
+                   partition's ``scan_in``, reaches no load through repeaters
+                   but the next scan input
 balance            the longest boundary chain, partition segment included, is
                    within 2% of the shortest
 lockup             a ``DLL`` latch on the launching tree follows the last flop
@@ -212,8 +215,16 @@ same figures, and still has the 74 misnamed port nets, so its netlist fails
 to build in the same way. The top's final netlist will have the same fault
 until the hook keeps the port's net on the port side.
 
+The ``scan_only_links`` check was added after these runs. On the partition's
+ECO result it passes (16 links, none with a functional load). On a scratch
+copy of that database with one AND2 input moved onto the ``scan_in[3]`` net
+it fails::
+
+    FAIL scan_only_links: 16 links from a scan input or lockup latch, or into a partition, 1 with a functional load: scan_in[3] to _50609_/A
+
 Not run
 -------
 
 - The checks and the simulation on a routed top, which does not exist yet.
-- The scan wire target is missed in the partition (6.68%).
+- The scan wire share of the partition was 6.68% in the base run. The ECO
+  result reads 3.99% (*Partition ECO*).

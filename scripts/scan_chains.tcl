@@ -149,6 +149,40 @@ proc scan_sinks {net} {
   return $found
 }
 
+# Loads of a net, through repeaters, that are not on a chain. The shift-only
+# exceptions from a scan input or lockup latch rest on there being none.
+proc functional_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([is_scan_flop $master] && $pin eq "SI") || ([is_latch $master] && $pin eq "D") ||
+          ($master eq "cca_segment" && [string match scan_in* $pin])} {
+        continue
+      }
+      if {[repeater_polarity $master] >= 0} {
+        lappend queue [[$inst findITerm Y] getNet]
+        continue
+      }
+      lappend found "[$inst getName]/$pin"
+    }
+  }
+  return $found
+}
+
 # partition segments from the partition's own chain order
 set segment_chains {}
 if {$is_top} {
@@ -192,6 +226,8 @@ if {$is_top} {
 set chains {}
 set on_chain {}
 set trace_errors {}
+set link_errors {}
+set links 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start [$block findBTerm "scan_in\[$chain\]"]
   if {$start eq "NULL"} {
@@ -215,6 +251,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     lassign [lindex $sinks 0] kind object polarity
+    if {[lindex $element 0] in {port latch} || $kind eq "segment"} {
+      foreach load [functional_loads $net] {
+        lappend link_errors "$name to $load"
+      }
+      incr links
+    }
     lset element 2 [expr {[lindex $element 2] ^ $polarity}]
     lappend elements $element
     if {$kind eq "port"} {
@@ -319,6 +361,8 @@ verdict [expr {$reached == $chain_count && ![llength $trace_errors]}] chains \
   "$reached of $chain_count chains reach their scan_out[expr {[llength $trace_errors] ? ": [first_items $trace_errors]" : ""}]"
 verdict [expr {![llength $missed] && [dict size $on_chain]}] coverage \
   "[dict size $on_chain] scan elements on chains, [llength $missed] scan flops or segments on none[expr {[llength $missed] ? ": [first_items $missed]" : ""}]"
+verdict [expr {$links > 0 && ![llength $link_errors]}] scan_only_links \
+  "$links links from a scan input or lockup latch, or into a partition, [llength $link_errors] with a functional load[expr {[llength $link_errors] ? ": [first_items $link_errors]" : ""}]"
 
 # balance over the whole boundary chain
 set lengths {}
