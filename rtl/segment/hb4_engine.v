@@ -7,10 +7,10 @@ module hb4_engine (
   input signed [13:0] in_plus_q,
   input signed [13:0] in_minus_i,
   input signed [13:0] in_minus_q,
-  output sub_valid,
-  output [1:0] sub_index,
-  output signed [11:0] sub_i,
-  output signed [11:0] sub_q,
+  output reg sub_valid,
+  output reg [1:0] sub_index,
+  output reg signed [11:0] sub_i,
+  output reg signed [11:0] sub_q,
   output reg bank0_ce,
   output reg bank0_we,
   output reg [5:0] bank0_addr,
@@ -477,34 +477,22 @@ module hb4_engine (
   wire fits_i = (final_sum_i[32:29] == 4'b0000) | (final_sum_i[32:29] == 4'b1111);
   wire fits_q = (final_sum_q[32:29] == 4'b0000) | (final_sum_q[32:29] == 4'b1111);
 
-  reg output_valid;
-  reg [1:0] output_index;
-  reg signed [11:0] output_i;
-  reg signed [11:0] output_q;
-
+  // The output flops take rst_n as well, so the ports clear from the first
+  // cycle of a reset with no gate between the flops and the ports.
   always @(posedge clk) begin
-    if (!delayed_reset_n) begin
-      output_valid <= 1'b0;
-      output_index <= 2'd0;
-      output_i <= 12'sd0;
-      output_q <= 12'sd0;
+    if (!rst_n | !delayed_reset_n) begin
+      sub_valid <= 1'b0;
+      sub_index <= 2'd0;
+      sub_i <= 12'sd0;
+      sub_q <= 12'sd0;
     end else begin
-      output_valid <= final_sum_valid;
+      sub_valid <= final_sum_valid;
       if (final_sum_valid) begin
-        output_index <= final_sum_slot;
-        output_i <= fits_i ? final_sum_i[29:18] : (final_sum_i[32] ? -12'sd2048 : 12'sd2047);
-        output_q <= fits_q ? final_sum_q[29:18] : (final_sum_q[32] ? -12'sd2048 : 12'sd2047);
+        sub_index <= final_sum_slot;
+        sub_i <= fits_i ? final_sum_i[29:18] : (final_sum_i[32] ? -12'sd2048 : 12'sd2047);
+        sub_q <= fits_q ? final_sum_q[29:18] : (final_sum_q[32] ? -12'sd2048 : 12'sd2047);
       end
     end
   end
-
-  // The output registers take the reset a cycle late like the rest, and the
-  // reset register clears the outputs in the first cycle of a reset, as a
-  // reset of the output registers themselves would. That keeps rst_n off
-  // their inputs.
-  assign sub_valid = output_valid & delayed_reset_n;
-  assign sub_index = output_index & {2{delayed_reset_n}};
-  assign sub_i = output_i & {12{delayed_reset_n}};
-  assign sub_q = output_q & {12{delayed_reset_n}};
 
 endmodule
