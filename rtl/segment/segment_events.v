@@ -11,8 +11,8 @@ module segment_events (
   input [15:0] event_ltf_index,
   input [12:0] event_ltf_metric,
   input [23:0] event_power,
-  output evt_valid,
-  output [47:0] evt_data
+  output reg evt_valid,
+  output reg [47:0] evt_data
 );
 
   localparam [3:0] KIND_STF_DETECT = 4'd1;
@@ -29,8 +29,6 @@ module segment_events (
   reg [1:0] queued_subchannel;
   reg [15:0] queued_index;
   reg [23:0] queued_power;
-  reg out_valid;
-  reg [47:0] out_data;
 
   wire [2:0] new_late = {event_detect_end, event_energy_end, event_energy_start};
   wire [2:0] late_set = any_new ? new_late : queued;
@@ -40,8 +38,8 @@ module segment_events (
   wire [15:0] late_index = any_new ? event_index : queued_index;
   wire [23:0] late_power = any_new ? event_power : queued_power;
 
-  // The flops take the reset a cycle late from a register, which keeps rst_n
-  // off their paths.
+  // The queue takes the reset a cycle late from a register, which keeps rst_n
+  // off its paths.
   reg delayed_reset_n;
 
   always @(posedge clk) begin
@@ -67,28 +65,25 @@ module segment_events (
     end
   end
 
+  // The output flops take rst_n as well, so the ports clear from the first
+  // cycle of a reset with no gate between the flops and the ports.
   always @(posedge clk) begin
-    if (!delayed_reset_n) begin
-      out_valid <= 1'b0;
-      out_data <= 48'd0;
+    if (!rst_n | !delayed_reset_n) begin
+      evt_valid <= 1'b0;
+      evt_data <= 48'd0;
     end else if (any_new & ~first_is_late) begin
-      out_valid <= 1'b1;
+      evt_valid <= 1'b1;
       if (event_stf)
-        out_data <= {KIND_STF_DETECT, event_subchannel, 2'b00, event_index, event_power};
+        evt_data <= {KIND_STF_DETECT, event_subchannel, 2'b00, event_index, event_power};
       else
-        out_data <= {KIND_LTF_TIMING, event_subchannel, 2'b00, event_ltf_index, 11'd0, event_ltf_metric};
+        evt_data <= {KIND_LTF_TIMING, event_subchannel, 2'b00, event_ltf_index, 11'd0, event_ltf_metric};
     end else if (late_set != 3'd0) begin
-      out_valid <= 1'b1;
-      out_data <= {late_kind, late_subchannel, 2'b00, late_index, late_power};
+      evt_valid <= 1'b1;
+      evt_data <= {late_kind, late_subchannel, 2'b00, late_index, late_power};
     end else begin
-      out_valid <= 1'b0;
-      out_data <= 48'd0;
+      evt_valid <= 1'b0;
+      evt_data <= 48'd0;
     end
   end
-
-  // The reset register clears the outputs in the first cycle of a reset, as
-  // a reset of the output registers themselves would.
-  assign evt_valid = out_valid & delayed_reset_n;
-  assign evt_data = out_data & {48{delayed_reset_n}};
 
 endmodule
