@@ -6,8 +6,8 @@ module segment_registers (
   input cfg_write,
   input [7:0] cfg_addr,
   input [31:0] cfg_wdata,
-  output [31:0] cfg_rdata,
-  output cfg_rvalid,
+  output reg [31:0] cfg_rdata,
+  output reg cfg_rvalid,
   input [15:0] sample_index,
   input [3:0] detecting,
   input [3:0] energy,
@@ -51,10 +51,11 @@ module segment_registers (
   localparam [7:0] ADDR_STATUS = 8'h0a;
   localparam [7:0] ADDR_COUNT_CLEAR = 8'h0b;
 
-  // The request valid and NCO_STEP take rst_n as it comes, because a request
-  // can arrive in the first cycle after a reset and the mixer's phase reads
-  // the step then. The other registers take the reset a cycle late from a
-  // register, which keeps rst_n off the long paths.
+  // The request valid, NCO_STEP and the response take rst_n as it comes,
+  // because a request can arrive in the first cycle after a reset, the
+  // mixer's phase reads the step then, and the response must clear in the
+  // first cycle of a reset. The other registers take the reset a cycle late
+  // from a register, which keeps rst_n off the long paths.
   reg delayed_reset_n;
 
   always @(posedge clk) begin
@@ -200,23 +201,17 @@ module segment_registers (
     endcase
   end
 
-  reg [31:0] rdata_reg;
-  reg rvalid_reg;
-
+  // No request is registered while delayed_reset_n is low, so rst_n alone
+  // clears the response.
   always @(posedge clk) begin
-    if (!delayed_reset_n) begin
-      rdata_reg <= 32'd0;
-      rvalid_reg <= 1'b0;
+    if (!rst_n) begin
+      cfg_rdata <= 32'd0;
+      cfg_rvalid <= 1'b0;
     end else begin
-      rdata_reg <= read_now ? read_value : 32'd0;
-      rvalid_reg <= read_now;
+      cfg_rdata <= read_now ? read_value : 32'd0;
+      cfg_rvalid <= read_now;
     end
   end
-
-  // The reset register clears the response in the first cycle of a reset,
-  // as a reset of the response registers themselves would.
-  assign cfg_rdata = rdata_reg & {32{delayed_reset_n}};
-  assign cfg_rvalid = rvalid_reg & delayed_reset_n;
 
   assign nco_step = nco_step_reg;
   assign sub_enable = control_reg[3:0];
