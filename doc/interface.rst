@@ -86,6 +86,16 @@ The top registers every signal that it sends to or takes from a partition,
 on both sides of the channel, so each partition port has a full cycle less the
 channel wire.
 
+Every partition output but ``scan_out`` is driven directly by a flop, with no
+logic between the flop and the port, so the partition's timing view gives
+each output the flop's own clock-to-output path for setup and for hold.
+``scan_out`` is tied to zero in the RTL and is driven by the scan chains after
+stitching. If ``rst_n`` is first low in cycle *c*, every output is zero from
+cycle *c* + 1 while ``rst_n`` stays low and in the first two cycles after it
+rises. ``cfg_rdata``, ``cfg_rvalid``, ``evt_valid``, ``evt_data`` and the
+``sub_*`` outputs behave the same way while the functional logic is held in
+reset for BIST (*Partition back end*, Reset and BIST).
+
 Partition macro index for ``bist_fail``: 0 is HB4 bank 0 (64x28), 1 is HB4
 bank 1 (64x28), 2 is the sample history (128x64), 3 is the metric store
 (256x64).

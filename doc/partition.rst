@@ -477,6 +477,17 @@ described above: floors at 511, no detection, sample index 0, history not
 full, settling counter 0. Detection is held off for the settling time after
 every reset and every BIST run.
 
+Inside each unit most flops take the functional reset a cycle late, from a
+register, which keeps the reset off the long paths. The flops that drive the
+partition's outputs take the functional reset as it comes as well, so the
+first clock edge of a reset clears the outputs with no gate after the flops,
+as *Interface*, Partition ports requires. The response flops of the register
+block need only the reset as it comes, because no request is registered while
+the delayed copy is low. A gate after an output flop would matter to the top.
+The partition's timing view keeps one clock-to-output arc per output, the
+latest, so the top would time hold across the boundary against the path
+through the gate, which is later than the flop's own.
+
 Model and test cases
 --------------------
 
