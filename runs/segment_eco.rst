@@ -204,3 +204,19 @@ Failed and unchecked
 
 The stage is in commits ``890a03d`` (first round) and ``3cd5b38`` (second
 round and the ``segment-eco`` target).
+
+Recorded run
+------------
+
+A whole ``signoff run signoff/cca_segment.toml --record`` on this result,
+from the RTL of commit ``cda59a4`` (before the partition's outputs were
+driven straight from registers), wrote ``runs/signoff.csv``. Every check
+passed but ``record`` itself, which failed only because the pending row for
+the missing record was still in place; that row is now removed. The lock
+check was not applicable in that run, because it ran from a second checkout
+that has no locked limits beside it; it passes in the main checkout::
+
+    PASS  slack        72 of 72 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    figures: ... setup_slack_ns=0.004296 hold_slack_ns=0.003232 timed_endpoints=51964 ...
