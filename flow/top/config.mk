@@ -64,6 +64,7 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M7
 export PLACE_DENSITY        = 0.62
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 # gpl leaves the odd cell on the notch, which lies beyond the legaliser's default reach
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 110}
