@@ -106,3 +106,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and are stitched by placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches after the last flop before each change of clock tree on a chain (top to partition and sample to core), transparent while the launching clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["mac_in_data[40]", "mac_in_data[41]", "mac_in_data[42]", "mac_in_data[43]", "mac_in_data[44]", "mac_in_data[45]", "mac_in_data[46]", "mac_in_data[47]"]
+reason = "reserved bits 47:40 of a MAC request, which the design ignores"

@@ -76,3 +76,9 @@ report_clock_skew -setup -include_internal_latency
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# The repair can stall on one shift-mode synchronizer endpoint (RSZ-0064 at -202 ps
+# with most hold misses left). A second pass on hold alone finishes them.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
