@@ -70,8 +70,8 @@ reason = "Gray read pointer and the reader's running flag into the sample domain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo*drop_code*"]
-reason = "Gray count of dropped samples into the core domain"
+from = ["u_sample_fifo*drop_code*", "u_sample_fifo.drop_binary[7]"]
+reason = "Gray count of dropped samples into the core domain; synthesis merges its top bit with the binary count's, which is equal"
 
 [[crossing]]
 scheme = "qualified"
@@ -101,11 +101,24 @@ scheme = "reset"
 from = ["core_rst_n", "sample_rst_n", "trst_n"]
 reason = "asynchronous reset inputs, asserted asynchronously and released by a synchronizer in each domain"
 
+# partition outputs that the partition ties low, so that its view gives them no arc
+[[crossing]]
+scheme = "static"
+from = ["u_segment*.cfg_rdata[27]", "u_segment*.cfg_rdata[29]", "u_segment*.cfg_rdata[31]", "u_segment*.evt_data[47]"]
+reason = "constant zero: read data bits above every partition register and the top bit of the event kind"
+
+# scan links from the sample tree's lockup latches into partition 3
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_30_segment", "scan_lockup_31_segment"]
+to = ["u_segment3.scan_in"]
+reason = "scan only: the partition's scan_in reaches only the scan input of one flop, which takes it only with scan_en high; shift times both clocks together"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_segment*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after synthesis and are stitched by placement"
+reason = "scan flops replace the plain ones after synthesis and are stitched by placement. The partitions' scan inputs, which synthesis ties low, are held at 0 in the comparison, since a partition reads them only at the scan input of one flop, which takes it only with scan_en high (chain check scan_only_links)"
 
 [[allow]]
 what = "latch"
