@@ -168,6 +168,49 @@ logic: the two 64x28 beside the HB4 engine, the 128x64 and 256x64 beside the
 correlator and metric logic. Starting utilization is 52% in each partition and
 in the top's region; the plain channels are left out of the top's figure.
 
+Outline
+^^^^^^^
+
+The outline follows from synthesis of the frozen RTL at 52% starting
+utilization, counted as standard-cell area over the rows that the SRAMs and
+their halos leave free.
+
+=========================================  ==========================
+partition                                  value
+=========================================  ==========================
+synthesized cells                          50,737
+standard-cell area with scan flops         6,823 um2
+SRAMs (two 64x28, 128x64, 256x64)          1,239 um2
+core at 52%: 6,823 / 0.52 + 1,239          14,360 um2
+core as built (0.432 um columns, 2.16 um   120.096 x 118.8 um,
+row pairs)                                 52.4%
+die (2.16 um margin for the pins)          124.416 x 123.12 um
+=========================================  ==========================
+
+The top's own logic then sets its region. With *w* = 124.416 um and
+*h* = 123.12 um, the lower arm is *h* + 12 um tall, snapped down to the row
+pitch (135.0 um), and the bounding box is twice that, 270.0 um. The region
+east of P0 needs the top's cells at 52% plus its three SRAMs with their 2 um
+halos.
+
+=========================================  ==========================
+top                                        value
+=========================================  ==========================
+synthesized cells, partitions aside        46,042
+standard-cell area with scan flops         6,034.5 um2
+SRAMs with halos                           768.1 um2
+region at 52%: 6,034.5 / 0.52 + 768.1      12,373 um2
+region width at 135.0 um                   91.692 um
+notch edge (*w* + region width)            216.108 um
+bounding box (twice the notch edge by      432.216 x 270.0 um
+twice the arm)
+=========================================  ==========================
+
+The planned box of 3\ *w* + 24 um by 2\ *h* + 24 um (397.2 by 270.2 um)
+is widened to 432.216 um, because the top's region of *w*/2 + 12 um could
+not hold its logic at 52%. The east end of the lower arm beyond P3 carries
+only filler cells.
+
 Power
 -----
 

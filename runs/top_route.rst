@@ -122,12 +122,44 @@ for a second detailed routing. That routing was stopped after its first pass
 (16,101 violations, as in the first routing), so whether the fix removes the
 crash is not known yet.
 
+A third detailed routing, on the same cleared database at 10 threads next to
+other runs, reached no violation in 72 minutes and saved its database, so
+clearing the access points removed the crash::
+
+    [INFO DRT-0199]   Number of violations = 16101.
+    [INFO DRT-0199]   Number of violations = 1774.
+    [INFO DRT-0199]   Number of violations = 1303.
+    [INFO DRT-0199]   Number of violations = 49.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 354237 um.
+    Total number of vias = 513315.
+
+Final report and GDS
+--------------------
+
+The stock final report then stopped before writing the DEF::
+
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+OpenDB reserves 30 obstructions of its own over the notch of the L outline,
+and the stock report deletes every obstruction before it writes the DEF.
+The final hook (``flow/top/final_rc.tcl``) now releases them first; the DEF's
+die polygon leaves the notch out anyway. The report then wrote the final
+database, DEF, netlist and SPEF, and the GDS merge took the routed
+partition's GDS (``ADDITIONAL_GDS``, which the top's configuration lacked).
+The flow's own final analysis with the extracted SPEF and the partition views
+reads setup -21.8 ps (TNS -67.9 ps) at the slow corner.
+
+The partition views in this analysis, and in the top's sign-off, are those
+of the partition's ECO result. The top was routed on the base result's
+abstract. The two abstracts have the same shapes above the blanket
+obstruction's edge (y = 120.96 um on M2 and M3); they differ only inside it,
+where the top cannot route.
+
+
 Not run
 -------
 
-No GDS of the top exists yet, so sign-off has not judged the top, and flat
-timing, the top's scan shift simulation and the scan wire share of the top
-have not been run. The timing figures above come from the flow's own
-analysis with the partition views, which carry only the late clock-to-output
-arc of each partition output (*Top mode constraints and boundary hold*), so
-hold across the boundary is not shown by them.
+Sign-off, flat timing, the scan checks and the scan shift simulation of the
+routed top are recorded in *Top sign-off*.

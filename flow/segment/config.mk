@@ -39,9 +39,9 @@ export SYNTH_HIERARCHICAL ?= 0
 export POST_SYNTH_TCL = $(COMMON_FLOW)/scan_swap.tcl
 
 # floorplan
-# Synthesis gives 6,437 um2 of standard cells, 6,889 with scan flops. At
-# 52% of the core less the SRAMs (1,182 um2) the core is 14,430 um2, taken
-# as 120.096 by 118.8 um (52.6%): a whole number of 0.432 um columns and
+# Synthesis gives 6,823 um2 of standard cells with scan flops. At 52% of
+# the core less the SRAMs (1,239 um2) the core is 14,360 um2, taken as
+# 120.096 by 118.8 um (52.4%): a whole number of 0.432 um columns and
 # 2.16 um row pairs. The margin of 2.16 um keeps the pins clear of the rows.
 export DIE_AREA = 0 0 124.416 123.12
 export CORE_AREA = 2.16 2.16 122.256 120.96
