@@ -16,7 +16,10 @@ SEGMENT_RESULTS = $(SEGMENT_WORK)/results/asap7/cca_segment/eco
 SEGMENT_ECO_DRC = $(SEGMENT_WORK)/reports/asap7/cca_segment/eco/6_eco_drc.rpt
 SEGMENT_VIEWS = $(SEGMENT_WORK)/views
 TOP_WORK = $(CURDIR)/build/top
-TOP_RESULTS = $(TOP_WORK)/results/asap7/cca_top/base
+TOP_BASE = $(TOP_WORK)/results/asap7/cca_top/base
+# the top as handed off: the ECO on the routed base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/cca_top/eco
+TOP_ECO_DRC = $(TOP_WORK)/reports/asap7/cca_top/eco/6_eco_drc.rpt
 HANDOFF = $(CURDIR)/build/handoff
 
 SEGMENT_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/segment/config.mk \
@@ -27,7 +30,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 
 .PHONY: all synth place route gds views handoff signoff checks ci model clean \
 	segment-synth segment-place segment-route segment-gds segment-eco segment-early segment-check \
-	top-synth top-place top-route top-gds synth-sweep
+	top-synth top-place top-route top-gds top-eco synth-sweep
 
 all: gds
 
@@ -91,10 +94,20 @@ top-route: views
 top-gds: views
 	$(TOP_FLOW) finish
 
+# ECO on the routed top: slew, the MAC output budgets and hold with margin
+# for sign-off's extraction, rerouted incrementally
+top-eco: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: flow/top/eco.tcl flow/segment/eco_steps.tcl | top-gds
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE)
+	test -f $(TOP_ECO_DRC) && test ! -s $(TOP_ECO_DRC)
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 synth: segment-synth top-synth
 place: segment-place top-place
 route: segment-route top-route
-gds: segment-eco top-gds
+gds: segment-eco top-eco
 
 # hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of every level
 handoff: gds

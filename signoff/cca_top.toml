@@ -6,8 +6,8 @@ segment_views = "build/segment/views"
 
 [files]
 synth = "build/top/results/asap7/cca_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/cca_top/base/6_final.odb"
-gds = "build/top/results/asap7/cca_top/base/6_final.gds"
+odb = "build/top/results/asap7/cca_top/eco/6_final.odb"
+gds = "build/top/results/asap7/cca_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -129,3 +129,7 @@ reason = "lockup latches after the last flop before each change of clock tree on
 what = "unread_input"
 names = ["mac_in_data[40]", "mac_in_data[41]", "mac_in_data[42]", "mac_in_data[43]", "mac_in_data[44]", "mac_in_data[45]", "mac_in_data[46]", "mac_in_data[47]"]
 reason = "reserved bits 47:40 of a MAC request, which the design ignores"
+
+[[retimed]]
+registers = ["u_decoder.u_viterbi.pending_address", "u_report_queue.lsig_word"]
+reason = "synthesis drops the bits that hold a constant (the report type in lsig_word, the fixed bit of pending_address) and merges the other pending_address bits with the equal bits of the block registers"
