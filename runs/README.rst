@@ -254,6 +254,33 @@ routed run replaces them.
      - \-
      - \-
      - ``top_modes.rst``
+   * - top, cd008f1, routed, sign-off
+     - final (routed)
+     - -28.8 (MAC outputs)
+     - -120
+     - -15.6 (FF)
+     - 0
+     - 0
+     - 68,327
+     - ``top_signoff.rst``
+   * - top, port buffers before placement (0fa9b7b)
+     - detailed placement
+     - -24.6
+     - -1,189
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top_signoff.rst``
+   * - top, port buffers before placement, second hold pass
+     - global route
+     - +1.3
+     - 0
+     - 15.0
+     - 0
+     - \-
+     - \-
+     - ``top_signoff.rst``
    * - flat timing, partition alone
      - final (routed)
      - +4.7

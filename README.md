@@ -9,45 +9,49 @@ clock: an L-shaped top, `cca_top`, holding four copies of one hardened
 partition, `cca_segment`, with 19 SRAM macros, full scan, March C- memory BIST
 and an IEEE 1149.1 TAP.
 
-![placed top](runs/cca_top_placed.png)
+![routed top](runs/cca_top_routed.png)
 
-The design is not signed off. It is at its first full pass: RTL, models and
-testbenches of both levels are complete and pass; the partition of the
-current RTL is routed and has been judged by a whole sign-off run, in which
-every check passes after an ECO stage on the routed database; the top is globally routed with no
-overflow on the routed partition's views, and its detailed routing, which
-reached no violation, has not yet been saved (`runs/top_route.rst`). The
-documents are in `doc/`: the specification (`doc/specification.rst`), the
-interface (`doc/interface.rst`), one manual per unit, the design review table
-and the integration notes.
+The design is not signed off. It is at the end of its first full pass. RTL,
+models and testbenches of both levels are complete and pass, and the RTL is
+frozen at commit `3b9d8f6` (the outline it gives is derived in the
+specification, *Floorplan*, Outline). Both levels are routed with GDS and
+have been judged by a whole sign-off run each (`runs/segment_eco.rst`,
+`runs/top_signoff.rst`), and the project's own checks have run on both.
+These layouts were built from the RTL before the freeze: the last change
+drives the partition's outputs straight from registers, which the routed
+partition does not have yet. The documents are in `doc/`: the specification
+(`doc/specification.rst`), the interface (`doc/interface.rst`), one manual
+per unit, the design review table and the integration notes.
 
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of the commit that carries this table.
-The partition's layout figures come from the RTL of commit `9b889e9`, the
-flow of `d8e8779` and the ECO stage of `dcf8581` (the top's RTL changed after
-it, the partition's did not);
-the top's from commit `cd008f1`, the SRAM origins moved as in `69d1163`.
-Figures marked *est.* rest on the flow's own analysis with placement or
-global-routing parasitics, or on the SRAMs' typical-only views.
+The partition's layout figures come from its RTL before commit `41f07f8`,
+the flow of `d8e8779` and the ECO stage of `dcf8581`. The top's come from
+the top RTL and flow of `cd008f1` (SRAM origins as in `69d1163`, final
+report as in `e1410aa`), on the partition's ECO result. Figures marked
+*est.* rest on the SRAMs' typical-only views or on the flow's own analysis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.3 ps after its ECO (est., SRAM views); top -0.8 ps on three `mac_busy` outputs after global-routing repair (est.) | `runs/segment_eco.rst`, `runs/top_route.rst` |
-| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF after its ECO; top +15.0 ps in the flow (est.), which does not see the boundary (flat dry run -10.2 ps at FF) | `runs/segment_eco.rst`, `runs/top_route.rst`, `runs/top_modes.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.3 ps (sign-off, est.); top: every register path met, `mac_busy` outputs -28.8 ps on 9 of 84 output paths (sign-off, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
+| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF; top -7.7 ps at FF in func (17 endpoints), -15.6 ps in shift (41) | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
+| flat timing, both levels | slack >= 0 | setup -29.6 ps (`mac_busy`), hold -15.6 ps at FF in shift; boundary hold +5.8 ps | `runs/top_signoff.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
 | BIST, all 19 macros | <= 40,000 cycles | 2,694 | `tb_top test=bist` |
-| partition size | about 24,000 cells (limit 48,000) | 50,979 synthesized | `runs/segment_final.rst` |
-| top's own size | about 17,000 cells (limit 34,000) | 46,275 synthesized, partitions aside | `runs/top_route.rst` |
-| SLVT share | <= 28% of cells | top 18.1% after its tree (previous run) | `runs/top_cts.rst` |
-| starting utilization | 52% | partition 52.4%, top's region 51.7% (previous top run) | `runs/top_cts.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35% (sign-off, after the ECO) | `runs/segment_eco.rst` |
-| power | | partition 46.9 mW at the workload, after the ECO | `runs/segment_eco.rst` |
+| partition size | about 24,000 cells (limit 48,000) | 50,737 synthesized (frozen RTL) | specification, Outline |
+| top's own size | about 17,000 cells (limit 34,000) | 46,042 synthesized, partitions aside | specification, Outline |
+| SLVT share | <= 28% of cells | top 18.3%, partition 9.1% (routed) | `runs/top_signoff.rst` |
+| starting utilization | 52% | partition 52.4%, top's region 52.0% | specification, Outline |
+| slew | <= 320 ps | partition met; top 25 pins over at SS, worst 409 ps | `runs/top_signoff.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35%; top 5.64% at one SRAM | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
+| power | | partition 46.9 mW at the workload | `runs/segment_eco.rst` |
 | coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.6% | sign-off coverage, in CI |
-| scan | 32 chains, within 2% | 32 chains of 971 to 973 flops at the top; partition segments of 791 to 792 | `runs/top_cts.rst`, `runs/scan_checks.rst` |
-| scan-only wire | <= 4% of routed wire | partition 3.99% after its ECO (6.68% before) | `runs/segment_eco.rst` |
+| scan | 32 chains, within 2% | 32 chains of 977 to 979 flops (0.20%), shift simulation passes on every chain of both levels | `runs/top_signoff.rst`, `runs/scan_checks.rst` |
+| scan-only wire | <= 4% of routed wire | partition 3.99%; top 10.20% of its own wire | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
+| DRC, LVS | clean | partition passes; top LVS passes | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
 
 ## Building
 
@@ -76,41 +80,43 @@ and `model/gen_top_cases.py`.
   test or run for every finding.
 - Bit-accurate Python models of the partition and the decoder, and the cases
   generated from them.
-- RTL of both levels at full size, `CORR_TAPS` = 8.
+- RTL of both levels at full size, `CORR_TAPS` = 8, frozen at `3b9d8f6`.
 - Testbenches: partition 11 runs and top 12 runs, all passing on the RTL,
   with throughput, latency and BIST figures within their targets; coverage
   and mutants of both levels in CI.
 - Constraints for the four modes at both levels.
 - The partition routed, with GDS, an ECO stage on the routed database, and a
-  whole sign-off run of the result in which every check passes but `record`
-  (`runs/segment_eco.rst`).
-- The partition's chain checks and its scan shift simulation on the final
-  netlist; the four-state reset check of the top's RTL; flat timing of the
-  routed partition alone (`runs/flat_and_xreset.rst`).
+  whole recorded sign-off run in which every check passes
+  (`runs/segment_eco.rst`, `runs/signoff.csv`).
+- The top routed with no violation, with GDS, and judged by a whole sign-off
+  run and the project's checks (`runs/top_route.rst`, `runs/top_signoff.rst`).
+- Scan at both levels: 32 balanced chains with lockup latches at every change
+  of tree, the chain order as a hand-off file, and the shift simulation
+  through every chain on both final netlists.
 
 ## Open
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- The partition and the top are about twice their planned cell counts (within
-  the limits); the bounding box grows accordingly.
-- The partition's ECO (slew fix and scan re-order, `runs/segment_eco.rst`)
-  leaves its scan-only wire 11 um under the 4% limit and its hold at FF at
-  +3.2 ps, and the top has not yet been timed on the ECO's views.
-- The top is globally routed with no overflow; its partition abstract keeps
-  the exact shapes along the pin edge (`runs/top_route.rst`). Its first
-  detailed routing reached no violation and crashed while saving; the
-  flow's fix is in but untested, since the second routing was stopped after
-  its first pass (16,101 violations, as in the first) to leave time for CI. The top's timing at sign-off, IR drop, DRC and LVS have not
-  been judged, and flat timing and the top's scan shift simulation wait for
-  its final netlist.
-- The partition views carry one clock-to-output arc per output, the late
-  one through the reset AND at the partition's outputs, so the top's flow
-  does not see hold across the boundary (a flat dry run reads -10.2 ps at FF,
-  `runs/top_modes.rst`).
-- 45 top cells that are neither buffers nor inverters stand at the bottom of
-  the vertical channels, because global placement sees the south pins before
-  the port buffers move into the channel (`runs/top_route.rst`).
+- The layouts predate the frozen RTL. Both levels must be rebuilt from it:
+  the partition now drives its outputs straight from registers, which gives
+  its views the right hold arcs.
+- The top's next build carries two flow changes tried on placement and global
+  routing only: the south port buffers placed before global placement, which
+  takes the 45 logic cells out of the vertical channels and left setup at
+  +1.3 ps and no overflow at global routing, and a second hold pass after the
+  tree (`runs/top_signoff.rst`). About 100 logic cells still stand in the
+  horizontal channel under the notch.
+- Top timing at sign-off: the `mac_busy` output budget, hold at FF, and slew
+  over 320 ps on 25 pins. The ECO stage (`make top-eco`) repairs them on the
+  routed database (`runs/top_signoff.rst`).
+- Top IR drop 5.64% at one of its SRAMs, against 2.0%.
+- Top scan-only wire 10.20% of its own wire, mostly the long links that the
+  chain plan and the south-edge ports make.
+- Top constraints: unconstrained boundary registers behind constant partition
+  outputs, unbounded scan links between trees, one false path that matches
+  nothing, port skew and clock slew a few ps over.
 - The top's mutants score 23 of 30 over all modules (bar 26); control logic
   passes at 18 of 20.
-- The other figures in `signoff/pending`.
+- The partition and the top are about twice their planned cell counts
+  (within the limits).
