@@ -4,7 +4,7 @@ Top sign-off
 The routed top of ``runs/top_route.rst`` (top RTL and flow of commit
 ``cd008f1`` with the SRAM origins of ``69d1163``; partitions from the ECO
 result of the partition RTL before commit ``41f07f8``) was judged by a whole
-``signoff run signoff/cca_top.toml``, six cores, 77 minutes, and by the
+``signoff run signoff/cca_top.toml``, six cores, 123 minutes next to other runs, and by the
 project's own checks (``scripts/project_checks.sh``). The run was made from
 a second checkout at ``cda59a4``, so that the RTL it read is the RTL the
 layout was built from; the lock check is not applicable there and passes in
@@ -54,7 +54,22 @@ exceptions   fail    the setup false path through ``u_segment*/scan_in*``
                      matches no path in func, capture and bist
 ir           fail    5.64% on VDD and 4.49% on VSS at ``u_sym_ram`` (208.8,
                      191.7 um), against 2%
+drc          fail    1,792 M4.W.3 markers at the M4 enclosures of the
+                     partitions' grid vias on SRAM power pins (238 of 1,188
+                     windows run)
+mutants      open    23 of 30 (bar 26), listed
+levels       fail    the partition's last whole run failed its record check
+record       error   no row for the top in ``runs/signoff.csv``
 ===========  ======  ==========================================================
+
+The DRC markers sit on the partitions' M4 pads of the M4-to-M5 grid vias
+over each SRAM power pin: each pad is 216 by 96 nm, and 96 nm is an even
+multiple of M4's minimum width. The checked layout holds no SRAM pin metal,
+since the SRAMs have no layout, so each pad stands alone there. In an SRAM
+with layout the 96 nm pin runs through the pad. The partition's own run
+sampled 36 of its 169 windows and met none of them. A one-row via does not
+help, since the grid tool sizes its pad to the whole overlap (tried on the
+partition's floorplan: ``via4_5_216_96_1_1``).
 
 The structure, equiv and crossings failures were faults of the
 configuration. It now lists the lockup latches and the reserved request
@@ -102,10 +117,13 @@ Flat timing, with both levels' final netlists and SPEF in OpenSTA:
 mode        corner    setup (ps)    hold (ps)    worst hold path
 ==========  ========  ============  ===========  ==========================================
 func        slow      -29.6         -8.8         inside ``u_segment1`` (correlator)
-func        fast      \-            -13.0
-shift       slow      \-            -8.8
-shift       fast      \-            -15.6
-capture     slow      -29.2         -8.8
+func        fast      \-            -13.0        inside ``u_segment1`` (correlator)
+shift       slow      \-            -8.8         inside ``u_segment1``
+shift       fast      \-            -15.6        sample FIFO word into ``output_word``
+capture     slow      -29.2         -8.8         inside ``u_segment1``
+capture     fast      \-            -13.0        inside ``u_segment1``
+bist        slow      -29.6         -8.8         inside ``u_segment1``
+bist        fast      \-            -13.0        inside ``u_segment1``
 ==========  ========  ============  ===========  ==========================================
 
 The setup misses are the ``mac_busy`` outputs, as in sign-off. The worst
