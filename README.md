@@ -47,11 +47,11 @@ report as in `e1410aa`), on the partition's ECO result. Figures marked
 | starting utilization | 52% | partition 52.4%, top's region 52.0% | specification, Outline |
 | slew | <= 320 ps | partition met; top 25 pins over at SS, worst 409 ps | `runs/top_signoff.rst` |
 | static IR drop | partition 0.4%, top 2.0% | partition 0.35%; top 5.64% at one SRAM | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
-| power | | partition 46.9 mW at the workload | `runs/segment_eco.rst` |
+| power | | partition 46.9 mW at the workload; whole design 220.0 mW (est., typical-only SRAM views) | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
 | coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.6% | sign-off coverage, in CI |
 | scan | 32 chains, within 2% | 32 chains of 977 to 979 flops (0.20%), shift simulation passes on every chain of both levels | `runs/top_signoff.rst`, `runs/scan_checks.rst` |
 | scan-only wire | <= 4% of routed wire | partition 3.99%; top 10.20% of its own wire | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
-| DRC, LVS | clean | partition passes; top LVS passes | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
+| DRC, LVS | clean | partition passes; top LVS passes, DRC 1,792 markers of one rule at grid-via pads over SRAM pins | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
 
 ## Building
 
@@ -66,6 +66,7 @@ project's sign-off and is not part of this repository.
 | `make segment-place`, `make segment-route`, `make segment-gds` | the partition's flow |
 | `make views` | the partition's LEF and Liberty, one corner a session |
 | `make top-place`, `make top-gds` | the top's flow on the partition's views |
+| `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database, which the hand-off takes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 | `make checks` | the project's own checks alone (`scripts/project_checks.sh`): floorplan rules, Vt share, scan chains and shift simulation, four-state reset check, flat timing |
 | `make model` | the reference models' self-checks |
