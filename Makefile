@@ -17,8 +17,9 @@ SEGMENT_ECO_DRC = $(SEGMENT_WORK)/reports/asap7/cca_segment/eco/6_eco_drc.rpt
 SEGMENT_VIEWS = $(SEGMENT_WORK)/views
 TOP_WORK = $(CURDIR)/build/top
 TOP_BASE = $(TOP_WORK)/results/asap7/cca_top/base
-# the top as handed off: the ECO on the routed base
-TOP_RESULTS = $(TOP_WORK)/results/asap7/cca_top/eco
+# the top as handed off; its ECO stage (top-eco) is not yet taken
+TOP_RESULTS = $(TOP_BASE)
+TOP_ECO = $(TOP_WORK)/results/asap7/cca_top/eco
 TOP_ECO_DRC = $(TOP_WORK)/reports/asap7/cca_top/eco/6_eco_drc.rpt
 HANDOFF = $(CURDIR)/build/handoff
 
@@ -96,9 +97,9 @@ top-gds: views
 
 # ECO on the routed top: slew, the MAC output budgets and hold with margin
 # for sign-off's extraction, rerouted incrementally
-top-eco: $(TOP_RESULTS)/6_final.gds
+top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: flow/top/eco.tcl flow/segment/eco_steps.tcl | top-gds
+$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/segment/eco_steps.tcl | top-gds
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE)
 	test -f $(TOP_ECO_DRC) && test ! -s $(TOP_ECO_DRC)
@@ -107,7 +108,7 @@ $(TOP_RESULTS)/6_final.gds: flow/top/eco.tcl flow/segment/eco_steps.tcl | top-gd
 synth: segment-synth top-synth
 place: segment-place top-place
 route: segment-route top-route
-gds: segment-eco top-eco
+gds: segment-eco top-gds
 
 # hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of every level
 handoff: gds

@@ -263,6 +263,15 @@ routed run replaces them.
      - 0
      - 68,327
      - ``top_signoff.rst``
+   * - top ECO (d1b79e7), sign-off timing
+     - ECO (routed)
+     - -485.5
+     - -4,968
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``top_signoff.rst``
    * - top, port buffers before placement (0fa9b7b)
      - detailed placement
      - -24.6

@@ -169,3 +169,51 @@ overflow, setup +1.3 ps and hold +15.0 ps after its repair. Neither change
 has been through detailed routing. The horizontal channel still holds about
 100 logic cells under the notch (the sample FIFO and boundary registers),
 against 38 in the routed top.
+
+ECO on the routed top
+---------------------
+
+``make top-eco`` (``flow/top/eco.tcl``) takes the routed top with its
+extraction at both corners, holds every pin to sign-off's 320 ps, and
+repairs in order slew, setup and hold (20 ps of hold margin, for sign-off's
+own extraction at FF). Only new and resized cells are legalised, and the
+nets whose pins changed or moved lose their wire. The partition counts as a
+core cell for the incremental global routing, as in the flow, and as a block
+again for detailed routing.
+
+::
+
+    before: 104 pins over the slew limit
+    [INFO RSZ-0038] Inserted 92 buffers in 65 nets.
+    [INFO RSZ-0032] Inserted 2824 hold buffers.
+    [INFO FLW-9045] 2995 nets to route again
+    [INFO DRT-0199]   Number of violations = 6611.
+    [INFO DRT-0199]   Number of violations = 301.
+    [INFO DRT-0199]   Number of violations = 231.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    after: 18 pins over the slew limit (unchanged nets on the base's parasitics)
+
+Detailed routing took 62 minutes on eight threads. A first attempt was
+stopped by the kernel's out-of-memory killer at 20.6 GB, next to a partition
+run that was then stopped.
+
+Sign-off's timing and slew checks of the ECO result (``--only`` slack,
+electrical, clocks and the layout checks) read it much worse than the base:
+
+=====================================  =========  ==========
+figure at SS, func                     base       ECO
+=====================================  =========  ==========
+register setup (ps)                    met        -485.5
+``mac_busy`` output setup (ps)         -28.8      -213.1
+pins over 320 ps slew                  25         109
+worst slew (ps)                        409        608
+=====================================  =========  ==========
+
+The worst path runs from ``mac_in_data[49]`` through two ``HB4xp67`` delay
+cells and an ``HB1xp67`` repeater, which the flow bars. The ECO reads the
+database without the flow's loader, and so without its list of cells not to
+use: its netlist holds 3,008 ``HB4xp67`` and 85 ``HB1xp67`` cells, the base
+none. The script now sets that list before any repair. It has not been run
+again, so the hand-off, sign-off and the project checks stay on the base
+result, and ``make top-eco`` is not part of ``make gds``.

@@ -15,6 +15,10 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
+# The design is read without the flow's own loader, which is what bars the weak
+# cells; without this the repairs took HB4xp67 delay cells and HB1xp67 repeaters.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Sign-off holds every pin to 320 ps, below the kit's own limits.
 set_max_transition 320 [current_design]
 

@@ -66,7 +66,7 @@ project's sign-off and is not part of this repository.
 | `make segment-place`, `make segment-route`, `make segment-gds` | the partition's flow |
 | `make views` | the partition's LEF and Liberty, one corner a session |
 | `make top-place`, `make top-gds` | the top's flow on the partition's views |
-| `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database, which the hand-off takes |
+| `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database; the hand-off takes the partition's, not yet the top's |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 | `make checks` | the project's own checks alone (`scripts/project_checks.sh`): floorplan rules, Vt share, scan chains and shift simulation, four-state reset check, flat timing |
 | `make model` | the reference models' self-checks |
@@ -109,8 +109,9 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   tree (`runs/top_signoff.rst`). About 100 logic cells still stand in the
   horizontal channel under the notch.
 - Top timing at sign-off: the `mac_busy` output budget, hold at FF, and slew
-  over 320 ps on 25 pins. The ECO stage (`make top-eco`) repairs them on the
-  routed database (`runs/top_signoff.rst`).
+  over 320 ps on 25 pins. The first run of the top's ECO stage
+  (`make top-eco`) used cells that the flow bars and came out worse; the
+  script is mended but has not been run again (`runs/top_signoff.rst`).
 - Top IR drop 5.64% at one of its SRAMs, against 2.0%.
 - Top scan-only wire 10.20% of its own wire, mostly the long links that the
   chain plan and the south-edge ports make.
