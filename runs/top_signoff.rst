@@ -27,7 +27,9 @@ routing      pass
 lvs          pass    metal and vias traced to the cells' and partitions' pins
 parasitics   pass
 corners      pass
-power        pass
+power        pass    220.0 mW for the whole design at the workload, each
+                     partition at its own run's 46.9 mW (estimate: the SRAMs'
+                     views are typical only)
 sdc          pass
 structure    fail    33 lockup latches and ``mac_in_data[47:40]`` not listed
 equiv        fail    the partitions' ``scan_in`` pins, which synthesis ties

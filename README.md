@@ -113,6 +113,8 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   (`make top-eco`) used cells that the flow bars and came out worse; the
   script is mended but has not been run again (`runs/top_signoff.rst`).
 - Top IR drop 5.64% at one of its SRAMs, against 2.0%.
+- Top DRC: 1,792 markers of one rule (M4.W.3) on the partitions' grid-via
+  pads over SRAM power pins, which the partition's own sampled run missed.
 - Top scan-only wire 10.20% of its own wire, mostly the long links that the
   chain plan and the south-edge ports make.
 - Top constraints: unconstrained boundary registers behind constant partition
