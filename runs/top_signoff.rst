@@ -86,6 +86,11 @@ its synchronizer. A run of these three checks alone then passed::
     PASS  equiv        6 of 6 items passed
     PASS  crossings    16 of 16 items passed
 
+The rtl check then listed the registers that synthesis drops or merges
+(``lsig_word[61:60]``, which hold the report type, and ``pending_address``)
+under ``[[retimed]]``. A run of rtl alone passed, with 65 of 18,863 compare
+points resting on 20,000 random cycles, as its note says.
+
 Project checks
 --------------
 
