@@ -24,14 +24,38 @@ Levels
 =========  ===============  =========  ==============  =====================================================
 level      module           copies     planned cells   macros
 =========  ===============  =========  ==============  =====================================================
-top        ``cca_top``      1          17,000 own      2 x fakeram7_64x28, 1 x fakeregfile_64x64 (1R1W)
-partition  ``cca_segment``  4          24,000 each     2 x fakeram7_64x28, 1 x fakeram7_128x64, 1 x fakeram_256x64
+top        ``cca_top``      1          46,000 own      2 x fakeram7_64x28, 1 x fakeregfile_64x64 (1R1W)
+partition  ``cca_segment``  4          51,000 each     2 x fakeram7_64x28, 1 x fakeram7_128x64, 1 x fakeram_256x64
 =========  ===============  =========  ==============  =====================================================
 
-The whole design is about 113,000 placed cells and 19 macros. The number of
-correlator taps evaluated per cycle, ``CORR_TAPS``, moves the partition's size
-most and may lie between 8 and 16; the throughput holds over that range. The
-value set and the cell counts it gives are recorded in the runs.
+The first estimate was 24,000 cells a partition and 17,000 at the top, about
+113,000 placed cells in all. The sizes above are the corrected ones, taken
+from the synthesis of the frozen RTL with ``CORR_TAPS`` at 8: about 250,000
+synthesized cells and 19 macros. Nothing was added or removed to move them.
+The correlator width (8 to 16 taps, over which the throughput holds) moves a
+partition by only 5%. The front end holds most of it, with its halfband
+filters lengthened for 60 dB of alias rejection (*Partition front end*).
+
+=======================================  ======
+partition unit (hierarchical synthesis)   cells
+=======================================  ======
+NCO mixer                                 5,673
+HB1                                       5,283
+HB2                                       6,069
+HB3                                       8,552
+HB4 engine                               10,805
+correlator                                5,796
+noise floor and detection                 7,078
+history, metric store, quantizer,         4,548
+events and glue
+configuration registers                   1,717
+memory BIST                               1,100
+SRAM wrappers                               487
+=======================================  ======
+
+The unit counts come from a hierarchical synthesis of the partition at 8
+taps, which keeps every module's boundary and so gives 57,120 cells, 10%
+more than the flat synthesis that the flow uses.
 
 Clocks
 ------
@@ -56,6 +80,12 @@ the partitions' clock pins against the insertion delay that the partition
 timing views give, and clocks the top's SRAMs on the register tree rather than
 on a separate macro tree. The ``sample_clk`` and ``tck`` trees stay inside the
 top's region at the elbow.
+
+The transition at each partition's ``core_clk`` pin must lie between 10 and
+60 ps at every corner. The partition buffers the clock at its pin, so that the
+pin's load is one buffer input, and its constraints time every mode at both
+ends of that range. The top drives each of the four pins from a buffer placed
+beside it, and the flat timing run reports the transition at each pin.
 
 Modes
 -----
