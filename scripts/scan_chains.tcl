@@ -2,6 +2,8 @@
 #   CHECK_DB        the level's database
 #   CHAIN_ORDER     the chain order file to write
 #   SEGMENT_CHAINS  at the top, the partition's own chain order file
+#   ROUTE_GUIDE     before detailed routing, the global route's guides, for an
+#                   estimate of the scan wire
 # Each check prints one PASS or FAIL line; any failure exits with 1.
 
 set failures 0
@@ -677,6 +679,41 @@ proc scan_branch {net} {
   return $removed
 }
 
+# Where a scan input hangs on a functional net, the wire that serves it alone
+# is taken before routing as its distance to the nearest other pin.
+proc branch_estimate {net} {
+  set scan_points {}
+  set other_points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if {[$iterm isInputSignal] && [scan_load $iterm]} {
+      lappend scan_points [list $x $y]
+    } else {
+      lappend other_points [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend other_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set total 0
+  foreach point $scan_points {
+    lassign $point x y
+    set nearest -1
+    foreach other $other_points {
+      set distance [expr {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    incr total [expr {max($nearest, 0)}]
+  }
+  return $total
+}
+
 set routed 0
 set unrouted {}
 foreach net [$block getNets] {
@@ -691,16 +728,29 @@ foreach net [$block getNets] {
 }
 set base [file tail $database]
 
-# routed length of every net, in um, from the router's own report
-set wire_lengths {}
+# Lengths come from the detailed route, or before it from the global route
+# when its guides are given (ROUTE_GUIDE); the latter is an estimate.
+set source ""
 if {$routed} {
+  set source routed
+} elseif {[info exists ::env(ROUTE_GUIDE)]} {
+  if {![file readable $::env(ROUTE_GUIDE)] || [catch {read_guides $::env(ROUTE_GUIDE)} message]} {
+    stop "cannot read the route guides $::env(ROUTE_GUIDE)"
+  }
+  set source global
+}
+
+# length of every net, in um, from the router's own report
+set wire_lengths {}
+if {$source ne ""} {
   close [file tempfile wire_report]
   suppress_message GRT 239
   suppress_message GRT 240
-  report_wire_length -net * -detailed_route -file $wire_report
+  suppress_message GRT 241
+  report_wire_length -net * [expr {$source eq "routed" ? "-detailed_route" : "-global_route"}] -file $wire_report
   set report [open $wire_report]
   while {[gets $report line] >= 0} {
-    if {[regexp {^drt: (\S+) ([0-9.eE+-]+) } $line -> net_name length]} {
+    if {[regexp {^(drt|grt): (\S+) ([0-9.eE+-]+) } $line -> tool net_name length]} {
       dict set wire_lengths $net_name $length
     }
   }
@@ -715,16 +765,24 @@ set scan_nets 0
 set branch_length 0.0
 set branch_nets 0
 set unread {}
+set local_nets 0
 foreach net [$block getNets] {
   set type [$net getSigType]
-  if {$type in {POWER GROUND} || [$net getWire] eq "NULL"} {
+  if {$type in {POWER GROUND} || $source eq "" || ($source eq "routed" && [$net getWire] eq "NULL")} {
     continue
   }
-  if {![dict exists $wire_lengths [$net getName]]} {
+  if {[dict exists $wire_lengths [$net getName]]} {
+    set length [dict get $wire_lengths [$net getName]]
+  } elseif {$source eq "global" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    # a net inside one routing cell has no global route
+    set length 0.0
+    incr local_nets
+  } elseif {$source eq "global"} {
+    continue
+  } else {
     lappend unread [$net getName]
     continue
   }
-  set length [dict get $wire_lengths [$net getName]]
   if {$type eq "CLOCK"} {
     set clock_length [expr {$clock_length + $length}]
     continue
@@ -744,7 +802,7 @@ foreach net [$block getNets] {
   if {!$has_scan} {
     continue
   }
-  set branch [scan_branch $net]
+  set branch [expr {$source eq "routed" ? [scan_branch $net] : [branch_estimate $net]}]
   if {$branch < 0} {
     lappend unread [$net getName]
     continue
@@ -753,19 +811,57 @@ foreach net [$block getNets] {
   incr branch_nets
 }
 
-if {$routed == 0} {
-  if {[regexp {^(5_2|5_3|5_route|6_)} $base]} {
-    verdict 0 wire_length "$base holds no routed wire"
-  } else {
-    puts "N/A wire_length: $base is not routed"
-  }
-} elseif {[llength $unrouted] || [llength $unread] || $signal_length <= 0} {
+proc share {scan signal} {
+  return [expr {$signal > 0 ? 100.0 * $scan / $signal : 0.0}]
+}
+set level_text [format \
+  "%s: scan-only nets %.0f um (%d nets) and scan branches of shared nets %.0f um (%d nets) of %.0f um of signal wire, %.2f%%; clock wire %.0f um aside" \
+  $design $scan_length $scan_nets $branch_length $branch_nets $signal_length \
+  [share [expr {$scan_length + $branch_length}] $signal_length] $clock_length]
+if {$source eq "global"} {
+  append level_text [format "; global route, with branches estimated from placement and %d nets inside one routing cell counted as 0" $local_nets]
+}
+
+# The 4% target holds over the whole design, each partition instance counted
+# with its own wire. The partition's figures travel in its chain order file.
+set measured [expr {$source ne "" && ![llength $unread] && $signal_length > 0 && ($source eq "global" || ![llength $unrouted])}]
+if {$source eq "" && [regexp {^(5_2|5_3|5_route|6_)} $base]} {
+  verdict 0 wire_length "$base holds no routed wire"
+} elseif {$source eq ""} {
+  puts "N/A wire_length: $base is not routed"
+} elseif {!$measured} {
   verdict 0 wire_length "[llength $unrouted] nets without a routed wire ([first_items $unrouted]), [llength $unread] not measured ([first_items $unread])"
+} elseif {!$is_top} {
+  set file [open $::env(CHAIN_ORDER) a]
+  puts $file [format "# wire %s signal %.1f scan_only %.1f branches %.1f" $source $signal_length $scan_length $branch_length]
+  close $file
+  puts "INFO wire_length: $level_text; judged over the whole design at the top"
 } else {
-  set share [expr {100.0 * ($scan_length + $branch_length) / $signal_length}]
-  verdict [expr {$share <= 4.0}] wire_length [format \
-    "scan-only nets %.0f um (%d nets) and scan branches of shared nets %.0f um (%d nets) of %.0f um of signal wire, %.2f%% (limit 4%%); scan-only nets alone %.2f%%; clock wire %.0f um aside" \
-    $scan_length $scan_nets $branch_length $branch_nets $signal_length $share [expr {100.0 * $scan_length / $signal_length}] $clock_length]
+  set partition_wire {}
+  set file [open $::env(SEGMENT_CHAINS)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^# wire (\S+) signal ([0-9.]+) scan_only ([0-9.]+) branches ([0-9.]+)$} $line -> stage signal scan branches]} {
+      set partition_wire [list $stage $signal $scan $branches]
+    }
+  }
+  close $file
+  puts "INFO wire_length: $level_text"
+  if {![llength $partition_wire]} {
+    verdict 0 wire_length "$::env(SEGMENT_CHAINS) holds no wire figures of the partition, so the whole design cannot be judged"
+  } else {
+    lassign $partition_wire stage signal scan branches
+    set copies [dict size $segments]
+    puts [format "INFO wire_length: cca_segment (%s): scan-only nets %.0f um and scan branches %.0f um of %.0f um of signal wire, %.2f%%, counted %d times" \
+      $stage $scan $branches $signal [share [expr {$scan + $branches}] $signal] $copies]
+    set whole_scan [expr {$scan_length + $branch_length + $copies * ($scan + $branches)}]
+    set whole_signal [expr {$signal_length + $copies * $signal}]
+    set whole [share $whole_scan $whole_signal]
+    set text [format "whole design: %.0f um of scan wire in %.0f um of signal wire, %.2f%% (limit 4%%)" $whole_scan $whole_signal $whole]
+    if {$source ne "routed" || $stage ne "routed"} {
+      append text ", not both routed"
+    }
+    verdict [expr {$whole <= 4.0}] wire_length $text
+  }
 }
 
 puts "chain order of $design written to $::env(CHAIN_ORDER)"
