@@ -265,12 +265,21 @@ Test
 There are 32 scan chains at the boundary. Chain *i* passes through a balanced
 share of the top's flops and then through segment *i* mod 8 of partition
 *i* div 8, each partition having eight balanced segments. The longest chain is
-within 2% of the shortest, chains are stitched by placement, and scan-only
-nets stay within 4% of the routed wire length. Wherever a chain passes from
-one clock tree to another (top to partition, partition to top, core to sample,
-sample to core) the last flop before the crossing is followed by a lockup
-latch that is transparent while the launching clock is low. The TAP and the
-reset synchronizers are not scanned. Details are in *Test structure*.
+within 2% of the shortest and chains are stitched by placement. Wherever a
+chain passes from one clock tree to another (top to partition, partition to
+top, core to sample, sample to core) the last flop before the crossing is
+followed by a lockup latch that is transparent while the launching clock is
+low. The TAP and the reset synchronizers are not scanned. Details are in
+*Test structure*.
+
+Scan wire is limited over the whole design. It is the routed wire of the nets
+that carry only scan data (scan ports, links into and out of lockup latches
+and partitions, and shift hold buffers), together with the routed branches of
+functional nets that reach only a scan input. It must be at most 4% of the
+design's routed signal wire, clock nets left out. Each partition's wire is
+counted once for every instance and the top's once, so a level may exceed 4%
+of its own wire as long as the whole stays within it. The chain check
+reports each level and the whole, and judges the whole.
 
 A partition's ``scan_in`` reaches only the scan input of its segment's first
 flop, through hold buffers at most, and its ``scan_out`` leaves a lockup
