@@ -93,6 +93,7 @@ rows=()
 crossings=()
 unconstrained=()
 annotation=()
+clock_pins=()
 declare -A notes=()
 for mode in $modes; do
   for corner in $corners; do
@@ -145,6 +146,16 @@ for mode in $modes; do
             fail "$mode $corner: ${field[2]} slack ${field[3]} ps"
           fi ;;
         "flat boundary_pins "*) ;;
+        "flat clock_pin "*)
+          if [[ ${#field[@]} -ne 5 || ! ${field[3]} =~ $number || ! ${field[4]} =~ $number ]]; then
+            fail "$mode $corner: unparsed line: $line"
+            continue
+          fi
+          clock_pins+=("$(printf '%-8s %-6s %-12s %8s %8s' "$mode" "$corner" "${field[2]}" "${field[3]}" "${field[4]}")")
+          # the partition's constraints take 10 to 60 ps at its clock pin
+          if awk -v low="${field[3]}" -v high="${field[4]}" 'BEGIN { exit !(low < 10 || high > 60) }'; then
+            fail "$mode $corner: ${field[2]} clock pin transition ${field[3]} to ${field[4]} ps, outside 10 to 60 ps"
+          fi ;;
         "flat crossing "*)
           if [[ ${#field[@]} -ne 7 || ! ${field[4]} =~ $number ]]; then
             fail "$mode $corner: unparsed line: $line"
@@ -201,6 +212,7 @@ table() {
 table "$(printf '%-8s %-6s %-6s %10s %12s %8s' mode corner check "WNS (ps)" "TNS (ps)" violating)" "${rows[@]}"
 table "$(printf '%-8s %-6s %12s %10s %14s %10s' mode corner unannotated partial "in partitions" "no load")" "${annotation[@]}"
 table "$(printf '%-8s %-6s %8s' mode corner unconstrained)" "${unconstrained[@]}"
+table "$(printf '%-8s %-6s %-12s %8s %8s' mode corner "clock pin" "min (ps)" "max (ps)")" "${clock_pins[@]}"
 table "worst paths across the partition boundary (slack in ps)" "${crossings[@]}"
 if [ ${#notes[@]} -gt 0 ]; then
   echo

@@ -139,6 +139,28 @@ foreach line [split [read $stream] \n] {
 close $stream
 puts "flat annotation $unannotated $partial $inside $unloaded"
 
+# transition at each partition's clock pin, at the loads that the pin's net
+# reaches inside the partition
+foreach instance $instances {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $instance/core_clk] -filter "direction == input"] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend loads $pin
+    }
+  }
+  if {$loads eq ""} {
+    puts "flat missing clock_pin_load $instance"
+    continue
+  }
+  set fastest 1e9
+  set slowest 0
+  foreach pin $loads {
+    set fastest [expr {min($fastest, [get_property $pin slew_min_rise], [get_property $pin slew_min_fall])}]
+    set slowest [expr {max($slowest, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  puts "flat clock_pin $instance [format %.1f $fastest] [format %.1f $slowest]"
+}
+
 # worst slack, total negative slack and violating endpoints
 proc ps {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
