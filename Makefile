@@ -110,20 +110,79 @@ place: segment-place top-place
 route: segment-route top-route
 gds: segment-eco top-gds
 
-# hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of every level
+# hand-off: GDS, LEF, Liberty, netlist, SPEF, SDC, pin and chain order of
+# both levels from their final databases, with a manifest
+HANDOFF_WORK = $(HANDOFF)-work
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift capture bist
+HANDOFF_SEGMENT = $(HANDOFF)/cca_segment
+HANDOFF_TOP = $(HANDOFF)/cca_top
+HANDOFF_SEGMENT_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/segment/config.mk \
+	WORK_HOME=$(HANDOFF_WORK)/segment NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+HANDOFF_TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(HANDOFF_WORK)/top NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+	SEGMENT_VIEWS=$(HANDOFF_SEGMENT)
+
 handoff: gds
-	mkdir -p $(HANDOFF)/cca_segment $(HANDOFF)/cca_top
-	cp $(SEGMENT_RESULTS)/6_final.gds $(SEGMENT_VIEWS)/cca_segment.lef $(SEGMENT_VIEWS)/cca_segment_*.lib \
-		$(SEGMENT_RESULTS)/6_final.v $(SEGMENT_RESULTS)/6_final.spef constraints/segment/*.sdc $(HANDOFF)/cca_segment/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-		constraints/top/*.sdc $(HANDOFF)/cca_top/
-	# chain order of each level; the checks that the tracer also prints are
-	# judged by scripts/project_checks.sh, so here only the file must appear
-	CHECK_DB=$(SEGMENT_RESULTS)/6_final.odb CHAIN_ORDER=$(HANDOFF)/cca_segment/cca_segment.chains \
-		$(OPENROAD) -exit -no_init scripts/scan_chains.tcl || test -s $(HANDOFF)/cca_segment/cca_segment.chains
-	CHECK_DB=$(TOP_RESULTS)/6_final.odb CHAIN_ORDER=$(HANDOFF)/cca_top/cca_top.chains \
-		SEGMENT_CHAINS=$(HANDOFF)/cca_segment/cca_segment.chains $(OPENROAD) -exit -no_init scripts/scan_chains.tcl \
-		|| test -s $(HANDOFF)/cca_top/cca_top.chains
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_SEGMENT) $(HANDOFF_TOP) $(HANDOFF_WORK)
+	for file in $(SEGMENT_RESULTS)/6_final.odb $(SEGMENT_RESULTS)/6_final.gds $(SEGMENT_RESULTS)/6_final.v \
+		$(SEGMENT_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
+		$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef; do \
+		test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+
+	# Liberty, one corner a session, and the abstract with the slow corner.
+	# The top's models load the partition's from this hand-off.
+	for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_SEGMENT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_handoff.tcl \
+			RUN_LOG_NAME_STEM=handoff_$$corner HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_SEGMENT) \
+			HANDOFF_DB=$(SEGMENT_RESULTS)/6_final.odb HANDOFF_SPEF=$(SEGMENT_RESULTS)/6_final.spef || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_handoff.tcl \
+			RUN_LOG_NAME_STEM=handoff_$$corner HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_TOP) \
+			HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
+			HANDOFF_SEGMENT_LIB=$(HANDOFF_SEGMENT)/cca_segment_$$corner.lib || exit 1; \
+	done
+
+	# pin order
+	PIN_DB=$(SEGMENT_RESULTS)/6_final.odb PIN_TABLE=$(HANDOFF_SEGMENT)/cca_segment.pins \
+		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl
+	PIN_DB=$(TOP_RESULTS)/6_final.odb PIN_TABLE=$(HANDOFF_TOP)/cca_top.pins \
+		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl
+
+	# GDS, the top's with the partition cell checked against the partition's own
+	cp $(SEGMENT_RESULTS)/6_final.gds $(HANDOFF_SEGMENT)/cca_segment.gds
+	$(PYTHON_EXE) scripts/merge_gds.py $(TOP_RESULTS)/6_final.gds $(SEGMENT_RESULTS)/6_final.gds \
+		$(HANDOFF_TOP)/cca_top.gds > $(HANDOFF_WORK)/merge_gds.log
+	cat $(HANDOFF_WORK)/merge_gds.log
+
+	# netlists, parasitics and constraints by mode
+	cp $(SEGMENT_RESULTS)/6_final.v $(HANDOFF_SEGMENT)/cca_segment.v
+	cp $(SEGMENT_RESULTS)/6_final.spef $(HANDOFF_SEGMENT)/cca_segment.spef
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_TOP)/cca_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/cca_top.spef
+	for mode in $(HANDOFF_MODES); do \
+		cp constraints/segment/$$mode.sdc $(HANDOFF_SEGMENT)/cca_segment_$$mode.sdc && \
+		cp constraints/top/$$mode.sdc $(HANDOFF_TOP)/cca_top_$$mode.sdc || exit 1; \
+	done
+
+	# Chain order of each level and of the whole design. The tracer exits 1
+	# when one of its checks fails, which the project checks judge, so here
+	# a run counts once it has reached its verdict.
+	CHECK_DB=$(SEGMENT_RESULTS)/6_final.odb CHAIN_ORDER=$(HANDOFF_SEGMENT)/cca_segment.chains \
+		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/scan_chains.tcl > $(HANDOFF_WORK)/chains_cca_segment.log 2>&1 \
+		|| grep -q '^scan_chains: [0-9]* checks fail' $(HANDOFF_WORK)/chains_cca_segment.log
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb CHAIN_ORDER=$(HANDOFF_TOP)/cca_top.chains \
+		SEGMENT_CHAINS=$(HANDOFF_SEGMENT)/cca_segment.chains \
+		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/scan_chains.tcl > $(HANDOFF_WORK)/chains_cca_top.log 2>&1 \
+		|| grep -q '^scan_chains: [0-9]* checks fail' $(HANDOFF_WORK)/chains_cca_top.log
+	$(PYTHON_EXE) scripts/flat_chains.py $(HANDOFF_TOP)/cca_top.chains $(HANDOFF_SEGMENT)/cca_segment.chains \
+		$(HANDOFF_TOP)/cca_top_flat.chains
+
+	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
+		--segment $(SEGMENT_RESULTS) --top $(TOP_RESULTS) --rules $(wildcard $(FLOW_HOME)/platforms/asap7/*.rules)
 
 # Every level from a clean build, then the sign-off of each and the
 # project's own checks. The partition must pass before the top is judged.
