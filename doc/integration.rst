@@ -9,24 +9,62 @@ test. This page lists what integration must provide and what it receives.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff``:
+``make handoff`` writes the views of both levels from their final databases,
+the results folders named by ``SEGMENT_RESULTS`` and ``TOP_RESULTS``, into
+``build/handoff`` with one folder a level. A ``MANIFEST`` in that folder names
+the database and commit of each file and carries the notes below that apply.
+The target fails if any view cannot be written.
 
-==================  ==========================================================
-view                content
-==================  ==========================================================
-GDS                 ``cca_top`` with the four partitions, and ``cca_segment``
-LEF                 abstracts of both levels, pins and obstructions
-Liberty             one file per corner (slow, typical, fast) for each level,
-                    each written in a session with only that corner loaded
-netlist             scan-inserted netlists of both levels
-chain order         the scan chain order of each level, flop by flop
-SPEF                extracted parasitics of both levels at each corner
-SDC                 the constraints of each mode (func, shift, capture, bist)
-==================  ==========================================================
+===========  =====================================  ==============================================
+view         files (``cca_top``, ``cca_segment``)   content
+===========  =====================================  ==============================================
+GDS          ``.gds``                               the top with its four partitions, and the
+                                                    partition alone
+LEF          ``.lef``                               abstracts from ``write_abstract_lef``, with the
+                                                    pins and each layer's shapes as obstructions
+Liberty      ``_slow.lib``, ``_typ.lib``,           timing models, one corner a session
+             ``_fast.lib``
+netlist      ``.v``                                 scan-inserted netlists
+chain order  ``.chains``, ``cca_top_flat.chains``   each level's chains, and the 32 chains of the
+                                                    whole design flop by flop
+SPEF         ``.spef``                              extracted parasitics
+SDC          ``_func.sdc``, ``_shift.sdc``,         the constraints of each mode
+             ``_capture.sdc``, ``_bist.sdc``
+pin order    ``.pins``                              pin, edge, layer and position of every signal
+                                                    pin
+===========  =====================================  ==============================================
 
-The status of each view, and which runs have produced it, is kept in the
-README.
+The top's GDS contains the partition cell from the partition's own GDS. If
+the cell in the top's database differs from it, the partition's version
+replaces it, and the manifest says which was the case.
+
+The LEF macro of the top has the size of the L's bounding box. Its notch is
+one obstruction on every layer, in addition to the merged shapes of the
+abstract.
+
+The Liberty models are written from each level's flow constraints with the
+clock tree propagated and without port driving cells, because a timing model
+would count the clock port's driver into every arc. The top's models load the
+partition's models of the same corner from the same hand-off. The slow and
+fast models are estimates, since the SRAMs have typical views only, and say so
+in the ``comment`` attribute of the library header.
+
+The PDK's extraction has one rule set, so each level has one SPEF, which
+serves the slow, typical and fast corners.
+
+A chain file has one line for each element: chain, position, instance, cell,
+clock net, clock tree, inverting output and flop count. In ``cca_top.chains``
+a partition segment is one line with its flop count. ``cca_top_flat.chains``
+lists that segment's elements in its place, with the partition instance as a
+prefix of each name.
+
+A pin's position is the centre of its shape along its edge, in um from the
+block's origin (x on the north and south edges, y on the east and west
+edges). The edges of the notch are named ``notch_north`` and ``notch_east``.
+
+The SDC files take their port budgets from ``at_mean_arrival``, which the
+sign-off's SDC procedures provide. A receiving flow must provide the same
+procedure.
 
 Placement
 ---------
