@@ -75,6 +75,8 @@ module tb_top;
 
   // run control; nothing at the ports is judged before the core reset has acted
   bit reset_acted;
+  bit reset_at_last_edge;
+  wire reset_closed = !core_rst_n && reset_at_last_edge;
   string test;
   int unsigned seed;
   real core_period;
@@ -421,9 +423,9 @@ module tb_top;
     logic [3:0] target;
     response_t expected;
     mac_in_taken = mac_in_valid && mac_in_ready;
-    if (reset_acted && mac_in_ready && !core_rst_n)
+    if (reset_acted && mac_in_ready && reset_closed)
       fail("mac_in_ready high while core_rst_n is asserted");
-    if (reset_acted && mac_out_valid && !core_rst_n)
+    if (reset_acted && mac_out_valid && reset_closed)
       fail("mac_out_valid high while core_rst_n is asserted");
     if (mac_in_ready && (bist_window || reset_window))
       fail("mac_in_ready high during BIST or its release delay");
@@ -523,7 +525,7 @@ module tb_top;
     out_valid_last = mac_out_valid;
     out_ready_last = mac_out_ready;
     out_data_last = mac_out_data;
-    if (reset_acted && mac_out_valid && mac_out_ready) begin
+    if (reset_acted && core_rst_n && mac_out_valid && mac_out_ready) begin
       packet = mac_out_data;
       packets_out = packets_out + 1;
       entry.data = packet;
@@ -579,15 +581,21 @@ module tb_top;
 
   // ---------------------------------------------------------------- mac_busy monitor
 
-  // the core reset closes the ports at once; power-up values are judged only after the reset has acted
+  // The core reset closes the ports at the first core_clk edge after it falls, so they are judged
+  // from the edge after that. Power-up values are judged only after the reset has acted.
   int core_reset_edges;
   logic [15:0] busy_last;
   longint busy_changes;
 
+  always @(posedge core_clk)
+    reset_at_last_edge <= !core_rst_n;
+
   always @(negedge core_rst_n) begin
+    @(posedge core_clk);
     #0.001;
-    if (reset_acted && (mac_busy !== 16'hffff || mac_in_ready !== 1'b0))
-      fail($sformatf("mac_busy %04h, mac_in_ready %b just after core_rst_n fell", mac_busy, mac_in_ready));
+    if (reset_acted && !core_rst_n && (mac_busy !== 16'hffff || mac_in_ready !== 1'b0 || mac_out_valid !== 1'b0))
+      fail($sformatf("mac_busy %04h, mac_in_ready %b, mac_out_valid %b after the first edge of a core reset",
+                     mac_busy, mac_in_ready, mac_out_valid));
   end
 
   // every functional change of mac_busy is reported once, in order, unless it was held back
@@ -612,7 +620,7 @@ module tb_top;
 
   always @(posedge core_clk) begin
     busy_change_t change;
-    if (reset_acted && !core_rst_n && mac_busy !== 16'hffff)
+    if (reset_acted && reset_closed && mac_busy !== 16'hffff)
       fail($sformatf("mac_busy %04h during core reset", mac_busy));
     if ((bist_window || reset_window) && mac_busy !== 16'hffff)
       fail($sformatf("mac_busy %04h during BIST or its release delay", mac_busy));
