@@ -2643,7 +2643,7 @@ module tb_top;
         start_following();
         run_stall();
       end
-      "decode": run_cases('{"decode_rates_a", "decode_rates_b", "decode_rates_c", "decode_rates_d"});
+      "decode": run_cases('{"decode_rates_a", "decode_rates_b", "decode_rates_c", "decode_rates_d", "decode_edges"});
       "overlap": begin
         run_cases('{"decode_wide", "decode_overlap", "decode_weak_overlap", "decode_errors_a"});
         report_control = 32'h1;
