@@ -24,6 +24,12 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *select_register*] -f
   set_case_analysis [expr {$inverted ? 1 : 0}] $pin
 }
 
+# Partition outputs tied low in every mode, to which the partition's timing
+# view gives no arc: read data bits above every partition register, the
+# event's reserved bits 41:40 and the top bit of its kind. Case analysis makes
+# the boundary registers behind them constant instead of untimed.
+set_case_analysis 0 [get_pins {u_segment*/cfg_rdata[27] u_segment*/cfg_rdata[29] u_segment*/cfg_rdata[31] u_segment*/evt_data[40] u_segment*/evt_data[41] u_segment*/evt_data[47]}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -74,6 +80,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # and the BIST fail bits, is read only once a synchronized pointer or done
 # says it is stable. One core period bounds every crossing, so that the bits
 # of a Gray pointer reach their synchronizer within one cycle of each other.
+# The scan links between the trees (the sample lockup latches into partition 3
+# and the core lockup latch into a sample flop) carry data only in shift, and
+# take the same bound here.
 set crossing_bound $core_period
 
 # sample FIFO: write pointer, words and drop count into the core domain
@@ -104,11 +113,19 @@ set_false_path -hold -from $reset_inputs
 # tester reads only while shifting, so it is not timed in this mode.
 set_false_path -to [get_ports scan_out*]
 
-# Setup into a partition's scan_in is left to the shift mode. The port reaches
-# only the scan input of its segment's first flop, and scan_en is held low
-# above, so nothing it carries is captured here. The lockup latch before it
-# would get half a core period, since it passes the bit at the falling edge.
-set_false_path -setup -from [get_clocks {core_clk sample_clk}] -through [get_pins u_segment*/scan_in*]
-# The same holds for scan_in into the sample flops, which would otherwise get
-# the crossing bound of one core period counted from the mean clock arrival.
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks sample_clk]
+# Setup from the core lockup latches into a partition's scan_in is left to the
+# shift mode. The port reaches only the scan input of its segment's first flop
+# (scan_only_links of the chain check), and scan_en is held low above, so
+# nothing it carries is captured here. The latch would get half a core period,
+# since it passes the bit at the falling edge. The pin ends the path in the
+# partition's view, and a search from a clock finds no path through the pin
+# that ends it, so the pin is named with -to.
+set_false_path -setup -from [get_clocks core_clk] -to [get_pins u_segment*/scan_in*]
+
+# scan_in into the sample flops reaches only their scan inputs (scan_only_links)
+# and carries data only in shift, where it is timed at 10 ns. Its input delay
+# counts from the core tree's mean arrival, which the crossing bound does not
+# credit, so the shift period bounds this link instead of one core period.
+set shift_period 10000
+# scan link from scan_in into the sample flops
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks sample_clk]

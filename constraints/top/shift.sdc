@@ -15,6 +15,12 @@ set_case_analysis 1 [get_ports test_mode]
 # scan shift: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# Partition outputs tied low in every mode, to which the partition's timing
+# view gives no arc: read data bits above every partition register, the
+# event's reserved bits 41:40 and the top bit of its kind. Case analysis makes
+# the boundary registers behind them constant instead of untimed.
+set_case_analysis 0 [get_pins {u_segment*/cfg_rdata[27] u_segment*/cfg_rdata[29] u_segment*/cfg_rdata[31] u_segment*/evt_data[40] u_segment*/evt_data[41] u_segment*/evt_data[47]}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
