@@ -71,8 +71,11 @@ Placement
 
 The block's outline is an L. The northeast quarter of its bounding box is left
 for the receiver's FFT memory array: the block has no cell, pin, wire, via or
-grid shape there, and its LEF covers that quarter with no obstruction so that
-the array can be placed in it. The sample input pins are on the west edge; the
+grid shape there. LEF describes a macro by a rectangle, and the kit's
+technology LEF defines no overlap layer that could give the L, so the block's
+LEF has the bounding box's size with the notch as one obstruction on every
+layer. The chip floorplan must allow the array's macro over that obstruction.
+The sample input pins are on the west edge; the
 MAC link, busy bitmap, TAP, scan, reset and clock pins are on the south edge.
 Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh.
 
