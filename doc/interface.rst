@@ -26,11 +26,11 @@ port                      dir    clock      function
 ``core_rst_n``            in     async      core-domain reset, active low
 ``mac_in_valid``          in     core       request packet valid
 ``mac_in_data[63:0]``     in     core       request packet
-``mac_in_ready``          out    core       request accepted in a cycle with ``mac_in_valid``
-``mac_out_valid``         out    core       report packet valid
-``mac_out_data[63:0]``    out    core       report packet
+``mac_in_ready``          out    core       request accepted in a cycle with ``mac_in_valid``, driven by a flop
+``mac_out_valid``         out    core       report packet valid, driven by a flop
+``mac_out_data[63:0]``    out    core       report packet, driven by flops
 ``mac_out_ready``         in     core       report taken in a cycle with ``mac_out_valid``
-``mac_busy[15:0]``        out    core       busy bitmap, bit *g* for subchannel *g*
+``mac_busy[15:0]``        out    core       busy bitmap, bit *g* for subchannel *g*, driven by flops
 ``tck``                   in     \-         test clock, up to 50 MHz
 ``tms``                   in     tck        test mode select
 ``tdi``                   in     tck        test data in
@@ -175,11 +175,11 @@ bits       field      meaning
 31:0       data       write data; zero for a read
 =========  =========  ====================================================
 
-``mac_in_ready`` is low while ``core_rst_n`` or its synchronized copy is
-asserted, while the BIST select is high and for the release delay after it,
-while a partition access is in progress, while the one read response slot
-of the output FIFO is in use, and for the two cycles after each accepted
-request, so at most one request is accepted every three cycles. Writes are posted and give no response. A read
+``mac_in_ready`` is low while the link is closed for a core reset or for BIST
+(`MAC ports in reset and BIST`_), while a partition access is in progress,
+while the one read response slot of the output FIFO is in use, and for the
+two cycles after each accepted request, so at most one request is accepted
+every three cycles. Writes are posted and give no response. A read
 gives exactly one read-response packet. A read of an unknown target returns a
 response with the error bit set and data zero; a write to it is ignored.
 Requests are carried out in the order accepted.
@@ -214,8 +214,60 @@ valid L-SIG, 1 for a parity failure, 2 for a RATE field outside the table and
 Busy bitmap
 -----------
 
-``mac_busy`` is registered. While the BIST select is high and for the release
-delay after it, and while the core domain is in reset, it is all ones.
+``mac_busy`` is registered. It is all ones while the link is closed for a core
+reset or for BIST (`MAC ports in reset and BIST`_).
+
+MAC ports in reset and BIST
+---------------------------
+
+``mac_in_ready``, ``mac_out_valid``, ``mac_out_data`` and ``mac_busy`` are
+each driven directly by a flop on ``core_clk``, with no logic between the flop
+and the pin, so they change only at rising edges of ``core_clk``. A core reset
+and the BIST hold close the link through the D inputs of these flops. While
+the link is closed, ``mac_in_ready`` and ``mac_out_valid`` are low and
+``mac_busy`` is all ones.
+
+``core_rst_n`` is asserted asynchronously, but the ports close only at the
+next rising edge of ``core_clk``. Edges are counted from the change of
+``core_rst_n``: *E*\ :sub:`0` is the first rising edge after it falls, and
+*E*\ :sub:`n` is the *n*-th rising edge after it rises. A change that comes
+too close to an edge to meet its setup time is counted from the next edge.
+The BIST hold closes the link from the cycle in which the BIST select rises
+(cycle *S*), with no delay, because the flops take the hold of the next cycle
+at their D inputs. Cycle *F* is the first cycle in which the select reads low
+again after the enable was cleared through the TAP or by a TAP reset
+(*Test structure*, BIST control). A port changes at the edge named in the
+table, or at the edge that starts the cycle named.
+
+==================  ================  ===============  ===============  ==========================
+port                closed from       reopens after a  reopens after    first value when open
+                                      core reset       BIST
+==================  ================  ===============  ===============  ==========================
+``mac_in_ready``    *E*\ :sub:`0`     *E*\ :sub:`4`    *F* + 17         1
+                    or *S*
+``mac_out_valid``   *E*\ :sub:`0`     *E*\ :sub:`7`    *F* + 20         1, with the bitmap change
+                    or *S*                                              packet of the zero bitmap
+                                                                        (0x4000000000000000)
+``mac_busy``        *E*\ :sub:`0`     *E*\ :sub:`4`    *F* + 17         0x0000
+                    or *S*
+==================  ================  ===============  ===============  ==========================
+
+Before *E*\ :sub:`0`, and before *S*, every port keeps the value that function
+gives it. After it reopens, each port follows its rules in function. The
+first reports are the same after either event, because the BIST hold also
+resets ``CONTROL``, whose bit 1 enables bitmap change reports. A transfer at
+*E*\ :sub:`0` still takes place at the ports: a request accepted there is
+discarded, and a report packet taken there is delivered to the MAC. A core
+reset during BIST clears the select and the release delay, and the ports
+then reopen as after any core reset. If the BIST enable is still set when the
+reset ends, the select rises again at *E*\ :sub:`3`, so the link stays closed
+and reopens as after BIST.
+
+``mac_out_data`` is not reset and carries no packet while ``mac_out_valid`` is
+low. It is unknown after power-up until the first packet is presented. It
+takes at most one new word at *E*\ :sub:`0` or *E*\ :sub:`1` of a core reset,
+and at most one in cycle *S*, *S* + 1 or *S* + 2 of a BIST hold, and keeps it
+until the next packet is presented.
 
 TAP
 ---

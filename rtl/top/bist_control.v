@@ -10,6 +10,7 @@ module bist_control (
   output select,
   output start,
   output functional_hold,
+  output functional_hold_next,
   output done,
   output [18:0] fail
 );
@@ -32,6 +33,9 @@ module bist_control (
   reg [18:0] all_fail;
   wire gated_select = select_register && !test_mode;
 
+  // the hold of the next cycle, which the MAC port registers take as their own
+  wire hold_next = (enable_core && !test_mode) || gated_select || (release_count > 4'd1);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       select_register <= 1'b0;
@@ -47,8 +51,7 @@ module bist_control (
         release_count <= 4'd15;
       else if (release_count != 4'd0)
         release_count <= release_count - 4'd1;
-      // the hold of the next cycle, so that the MAC outputs start from a register
-      hold_register <= (enable_core && !test_mode) || gated_select || (release_count > 4'd1);
+      hold_register <= hold_next;
     end
   end
 
@@ -65,6 +68,7 @@ module bist_control (
   assign select = gated_select;
   assign start = start_pulse;
   assign functional_hold = hold_register && !test_mode;
+  assign functional_hold_next = hold_next && !test_mode;
   assign done = all_done;
   assign fail = all_fail;
 

@@ -12,7 +12,9 @@ module busy_timers (
   input [12:0] result_remaining_us,
   input [15:0] result_ltf_timestamp,
   input [3:0] select,
+  input port_close,
   output [15:0] busy,
+  output [15:0] port_busy,
   output busy_change,
   output [15:0] detect_hold,
   output [15:0] energy,
@@ -142,7 +144,18 @@ module busy_timers (
     end
   end
 
+  // port register of the bitmap
+  reg [15:0] port_bitmap;
+
+  always @(posedge clk) begin
+    if (!rst_n || port_close)
+      port_bitmap <= 16'hffff;
+    else
+      port_bitmap <= busy_now;
+  end
+
   assign busy = busy_bitmap;
+  assign port_busy = port_bitmap;
   assign busy_change = changed;
   assign selected_timer = timers[13*select+:13];
   assign selected_cap = caps[13*select+:13];

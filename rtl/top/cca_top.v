@@ -75,6 +75,7 @@ module cca_top (
   wire bist_select;
   wire bist_start;
   wire functional_hold;
+  wire functional_hold_next;
   wire bist_done;
   wire [18:0] bist_fail;
   wire [3:0] segment_done;
@@ -96,6 +97,7 @@ module cca_top (
     .select(bist_select),
     .start(bist_start),
     .functional_hold(functional_hold),
+    .functional_hold_next(functional_hold_next),
     .done(bist_done),
     .fail(bist_fail)
   );
@@ -605,6 +607,11 @@ module cca_top (
     .mem_rdata(surv_rdata)
   );
 
+  // The MAC output registers take the closed value one cycle ahead, from the
+  // next cycle's BIST hold. A core reset asserts asynchronously, so it closes
+  // them only at the next clock edge.
+  wire port_close = !core_reset_n || functional_hold_next;
+
   // busy timers
   wire [3:0] timer_select;
   wire busy_change;
@@ -627,7 +634,9 @@ module cca_top (
     .result_remaining_us(result_remaining_us),
     .result_ltf_timestamp(result_ltf_timestamp),
     .select(timer_select),
+    .port_close(port_close),
     .busy(busy),
+    .port_busy(mac_busy),
     .busy_change(busy_change),
     .detect_hold(detect_hold),
     .energy(energy),
@@ -637,7 +646,6 @@ module cca_top (
 
   // MAC link, refused while in reset or held for BIST
   wire link_active = core_reset_n && !functional_hold;
-  wire request_ready;
   wire register_write;
   wire [7:0] register_address;
   wire [31:0] register_wdata;
@@ -645,8 +653,6 @@ module cca_top (
   wire response_valid;
   wire [63:0] response_data;
   wire response_sent;
-  wire report_valid;
-  wire [63:0] report_data;
   wire event_dropped;
   wire lsig_dropped;
   wire bitmap_held;
@@ -660,7 +666,8 @@ module cca_top (
     .rst_n(functional_rst_n),
     .in_valid(mac_in_valid),
     .in_data(mac_in_data),
-    .in_ready(request_ready),
+    .port_close(port_close),
+    .in_ready(mac_in_ready),
     .register_write(register_write),
     .register_address(register_address),
     .register_wdata(register_wdata),
@@ -733,20 +740,15 @@ module cca_top (
     .response_valid(response_valid),
     .response_data(response_data),
     .response_sent(response_sent),
-    .out_valid(report_valid),
-    .out_data(report_data),
+    .out_valid(mac_out_valid),
+    .out_data(mac_out_data),
     .out_ready(mac_out_ready && link_active),
+    .port_close(port_close),
     .event_dropped(event_dropped),
     .lsig_dropped(lsig_dropped),
     .bitmap_held(bitmap_held),
     .queue_words(queue_words)
   );
-
-  // outputs forced by a core reset or the BIST hold without waiting for a clock edge
-  assign mac_in_ready = request_ready && link_active;
-  assign mac_out_valid = report_valid && link_active;
-  assign mac_out_data = report_data;
-  assign mac_busy = busy | {16{!link_active}};
 
   // chains are stitched by scan insertion
   assign scan_out = 32'd0;

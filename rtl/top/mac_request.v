@@ -3,6 +3,7 @@ module mac_request (
   input rst_n,
   input in_valid,
   input [63:0] in_data,
+  input port_close,
   output in_ready,
   output register_write,
   output [7:0] register_address,
@@ -107,14 +108,25 @@ module mac_request (
       slot_busy <= 1'b0;
   end
 
+  // ready and its port register
+  wire ready_next = !accept && !request_valid && !access_active && !slot_busy;
+  reg port_ready;
+
   always @(posedge clk) begin
     if (!rst_n)
       ready <= 1'b0;
     else
-      ready <= !accept && !request_valid && !access_active && !slot_busy;
+      ready <= ready_next;
   end
 
-  assign in_ready = ready;
+  always @(posedge clk) begin
+    if (!rst_n || port_close)
+      port_ready <= 1'b0;
+    else
+      port_ready <= ready_next;
+  end
+
+  assign in_ready = port_ready;
 
   assign register_write = is_write && to_top;
   assign register_address = request_address;

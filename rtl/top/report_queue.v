@@ -25,6 +25,7 @@ module report_queue (
   output out_valid,
   output [63:0] out_data,
   input out_ready,
+  input port_close,
   output event_dropped,
   output lsig_dropped,
   output bitmap_held,
@@ -227,8 +228,20 @@ module report_queue (
       presented <= next_word;
   end
 
+  // port register of presenting
+  reg port_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n || port_close)
+      port_valid <= 1'b0;
+    else if (advance)
+      port_valid <= load_response || pop;
+    else
+      port_valid <= presenting;
+  end
+
   assign response_sent = presenting && presenting_response && out_ready;
-  assign out_valid = presenting;
+  assign out_valid = port_valid;
   assign out_data = presented;
   assign event_dropped = event_lost;
   assign lsig_dropped = report_lost;
