@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: ordinary operation, limits, errors and mode
-changes, and the budgets. A second reading of the plan added cases S1 to S4.
+changes, and the budgets. A second reading of the plan added cases S1 to S4,
+and sign-off of the routed top added T1.
 Each row gives the failing case, its severity, the fix that the specification
 now carries, and the testbench run or script that covers it. Runs are named as
 the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
@@ -178,3 +179,19 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
        output budget counts from the falling edge.
      - ``tb_top``: every run that uses the TAP checks that ``tdo`` changes
        only after a falling edge; the ``tdo`` output delay in every mode
+   * - T1
+     - At the slow corner the routed top misses the 470 ps output budget by
+       28.8 ps on 9 of its 84 output paths, all on ``mac_busy``. The OR that
+       forced the bitmap to all ones in reset and BIST sat between the flops
+       and the route of about 135 um to the south pins, and ``mac_in_ready``
+       and ``mac_out_valid`` had an AND in the same place.
+     - medium
+     - Every MAC output is driven directly by a flop, with the forcing at its
+       D input. The flops take the next cycle's BIST hold, so BIST closes and
+       reopens the ports in the same cycles as before. A core reset, which is
+       asserted asynchronously, now closes them at the next rising edge of
+       ``core_clk``.
+     - ``tb_top``: every run checks the closed ports from the first edge of
+       a core reset, and ``bist`` and ``bist_traffic`` their closing and
+       reopening around BIST; output setup in the top's sign-off, from the
+       next routed build
