@@ -158,9 +158,10 @@ cycle of a result sets the hold again.
 ``mac_busy`` is the registered busy vector. An event changes it at the fourth
 rising edge after the edge that samples the partition's ``evt_valid`` (with an
 idle collector); a result changes it at the third rising edge after the edge
-that samples ``result_valid``. ``mac_busy`` is all ones while the core reset
-is asserted (from the assertion, without waiting for a clock) and while the
-functional logic is held for BIST. ``floor_hold`` of partition *p* is
+that samples ``result_valid``. ``mac_busy`` comes from a port register. It is
+all ones from the first ``core_clk`` edge after the core reset is asserted and
+while the functional logic is held for BIST (*Interface*, MAC ports in reset
+and BIST). ``floor_hold`` of partition *p* is
 ``mac_busy[4p+3:4p]`` registered once more at the partition boundary.
 
 MAC link
@@ -172,8 +173,8 @@ Requests
 ``mac_in_ready`` is a register. It is high in a cycle only if, in the cycle
 before, no request was accepted, no request was being decoded, no partition
 access was in progress, the read response slot was free and the functional
-logic was out of reset. It is also forced low, without waiting for a clock
-edge, while the core reset or the BIST hold is asserted. A request is accepted
+logic was out of reset. It is also low from the first ``core_clk`` edge after
+the core reset is asserted and while the BIST hold is asserted. A request is accepted
 in a cycle with ``mac_in_valid`` and ``mac_in_ready`` high, registered, and
 decoded in the next cycle (the decode cycle). At most one request is accepted
 every three cycles.
