@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. A second reading of the plan added cases S1 to S4,
-and sign-off of the routed top added T1.
+and sign-off and flat timing of the routed top added T1 to T3.
 Each row gives the failing case, its severity, the fix that the specification
 now carries, and the testbench run or script that covers it. Runs are named as
 the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
@@ -195,3 +195,29 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
        a core reset, and ``bist`` and ``bist_traffic`` their closing and
        reopening around BIST; output setup in the top's sign-off, from the
        next routed build
+   * - T2
+     - Flat timing of the routed top misses hold inside partitions 0 and 1
+       (-8.8 ps at SS, -13.0 ps at FF) where the partition alone passes.
+       The partition's ``core_clk`` pin carried about 200 um of wire to two
+       root buffers (18 fF), so the top's tree reached the pins with 402,
+       411, 42 and 239 ps of transition, while the partition had been timed
+       with a BUFx4 driving its pin.
+     - medium
+     - The partition buffers ``core_clk`` at its pin (a BUFx12f), and every
+       mode's constraints take 10 to 60 ps of transition there, which the
+       top's tree must deliver at each of the four pins. The partition
+       repairs hold with 20 ps of margin.
+     - ``scripts/flat_timing.sh``, which reports the transition at each
+       partition's clock pin in every mode and corner and fails outside 10
+       to 60 ps, and flat hold inside the partitions
+   * - T3
+     - The partition's grid joins the SRAMs' 96 nm M4 power pins with M4 to
+       M5 vias whose M4 pads are 216 by 96 nm. The SRAMs have no layout, so
+       each pad stands alone in the GDS, and the deck's M4.W.3 rule bars an
+       M4 shape whose height is an even multiple of 24 nm: 1,792 markers in
+       the top's sign-off.
+     - medium
+     - Each such pad is widened to 120 nm by an M4 shape over it, after the
+       grid is built, at both levels.
+     - the drc check of each level's sign-off, with the partition's sampled
+       windows drawn again until the SRAM strip is covered

@@ -26,6 +26,10 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# transition range that the top's tree delivers at the clock pin
+set_input_transition -min 10 [get_ports core_clk]
+set_input_transition -max 60 [get_ports core_clk]
+
 # The top launches every input from a register beside the channel and takes
 # every output into one, with up to 12 um of channel and 90 um of route
 # between. That side gets 60% of the period, the partition the rest.

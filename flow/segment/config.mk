@@ -51,6 +51,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export FOOTPRINT_TCL = $(SEGMENT_FLOW)/pins.tcl
 export PDN_TCL = $(SEGMENT_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_FLOW)/sram_pads.tcl
 
 # Repair aims 20% under Liberty's slew and capacitance limits, since routed
 # wires add to what placement estimates.
@@ -66,7 +67,10 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(SEGMENT_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(SEGMENT_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# Flat timing read hold inside a partition up to 16 ps worse than the
+# partition alone, most of it from a slow clock pin that is now buffered;
+# 20 ps leaves room for the rest.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing

@@ -55,6 +55,31 @@ foreach entry $::sram_clock_roots {
   utl::info FLW 909 "[$sram getName] clocked from [$best_net getName]."
 }
 
+# clock port buffer
+# The tree's root buffers sit near the middle of the partition, so the
+# core_clk pin saw about 200 um of wire and two BUFx24 inputs (18 fF), and
+# the top's tree reached it with up to 400 ps of slew. A buffer at the pin
+# keeps the pin's load to one input and its slew within the range that the
+# constraints give the top.
+set clock_port [$block findBTerm core_clk]
+set port_box [$clock_port getBBox]
+set core_box [$block getCoreArea]
+set port_net [$block findNet core_clk]
+set tree_net [odb::dbNet_create $block core_clk_port]
+$tree_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_port_core_clk]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $tree_net
+$port_buffer setLocation [expr {min(max([$port_box xCenter], [$core_box xMin]), [$core_box xMax] - 2000)}] \
+  [expr {min(max([$port_box yCenter], [$core_box yMin]), [$core_box yMax] - 1000)}]
+$port_buffer setPlacementStatus PLACED
+global_connect
+utl::info FLW 910 "core_clk buffered at its pin."
+
 # port budgets against the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
