@@ -287,10 +287,16 @@ latch. These paths carry data only while ``scan_en`` is high, which is in
 shift alone, so the flow's constraints time them, and ``scan_in`` into the
 sample flops, on the shift clocks only. The func, capture and bist
 constraints hold ``scan_en`` at 0 by case analysis, leave ``scan_out``
-untimed and take no setup check from the top's lockup latches into the
-partitions' ``scan_in``, which would otherwise get half a core period, nor
-from ``scan_in`` into the sample flops, which would otherwise get the
-crossing bound. Shift times these paths at 10 ns.
+untimed and take no setup check from the top's core lockup latches into the
+partitions' ``scan_in``, which would otherwise get half a core period. The
+sample lockup latches into partition 3 and the core lockup latch into a
+sample flop keep the crossing bound of one core period. ``scan_in`` into the
+sample flops is bounded by the 10 ns shift period, because its input delay
+counts from the core tree's mean arrival, which the crossing bound does not
+credit. Shift times these paths at 10 ns. The six partition outputs that the
+partition ties low (``cfg_rdata[27]``, ``[29]``, ``[31]`` and
+``evt_data[40]``, ``[41]``, ``[47]``) are held at 0 by case analysis in every
+mode of the top, since the partition's timing view gives them no arc.
 
 Where the latch is on ``core_clk`` the exception lies within one clock. It
 rests on the structure, not on a testbench assertion. The chain trace
