@@ -218,7 +218,7 @@ run               stimulus and main checks
 ``workload``      case ``workload``: events, L-SIG reports, bitmap changes and ``mac_busy``
                   against the model
 ``decode``        cases ``decode_rates_a`` to ``decode_rates_d``: every RATE, carrier offsets
-                  of 0, ±50 and ±250 kHz
+                  of 0, ±50 and ±250 kHz; then ``decode_edges``
 ``overlap``       cases ``decode_wide``, ``decode_overlap``, ``decode_weak_overlap``,
                   ``decode_errors_a``, then ``decode_errors_b`` with bitmap reports off and
                   an event mask of 0x26
@@ -243,7 +243,9 @@ run               stimulus and main checks
 Every run checks the link rules (``mac_in_ready`` independent of the request,
 ``mac_out`` held until taken, unused packet bits zero, read responses in
 order), ``mac_busy`` all ones in reset and during BIST and its release, and
-``tdo`` moving only after a falling edge of ``tck``. Every bitmap change must
+``tdo`` moving only after a falling edge of ``tck``. In a core reset the
+MAC ports are judged closed from the first rising edge of ``core_clk`` after
+``core_rst_n`` falls. Every bitmap change must
 match a change of ``mac_busy``, and in the decode cases also the sample index
 that it carries.
 
@@ -345,6 +347,36 @@ fails. An expectation whose pilot shift is raised from 4 to 9, which moves the
 expected report five cycles later, fails the ``decode`` run, and so does a
 demapper that waits five cycles too long.
 
+Pilot-shift edges
+^^^^^^^^^^^^^^^^^
+
+The report timing also checks the low bits of the decoder's arithmetic,
+because the pilot shift *s* of each report sets its cycle. The case
+``decode_edges`` is written by ``tb/top/gen_edge_cases.py`` with the models
+of ``model/gen_top_cases.py`` (``python3 tb/top/gen_edge_cases.py``). It holds
+two PPDUs whose pilot sums have their larger part just above 2\ :sup:`16`,
+where *s* steps from 3 to 4:
+
+==========  =======  ======  ========  ===========  ================
+subchannel  RATE     LENGTH  offset    level        pilot sum
+==========  =======  ======  ========  ===========  ================
+5           12 Mb/s  20      +50 kHz   -8.224 dBFS  (65,686, 191)
+10          24 Mb/s  40      -50 kHz   -44.32 dBFS  (66,192, 3,712)
+==========  =======  ======  ========  ===========  ================
+
+Subchannel 5 is strong enough for an input gain *G* of 0, so the lowest bit
+of every derotator input counts. Subchannel 10 is weak enough that
+*C*\ :sub:`16` loses no bits in its normalization, so an error of one step
+in any of its products turns the coarse angle and with it the derotation of
+every later sample. A pilot sum that falls below 2\ :sup:`16` presents its
+report one cycle before the earliest cycle of its window, which fails. The
+channel noise (seed 6) and the two levels were chosen by running the
+bit-accurate model with each fault put in. With the lowest bit of the
+derotator's Q input held at 0, subchannel 5 gives (65,528, 219), and with
+every product of the multiplier's second half one step off, subchannel 10
+gives (65,445, 3,942). The generator refuses the case unless both
+reports keep *s* = 4.
+
 Sample FIFO counts
 ^^^^^^^^^^^^^^^^^^
 
@@ -362,36 +394,45 @@ Known gaps
 ^^^^^^^^^^
 
 Sign-off's mutation check draws 30 mutants over all modules and 20 in
-control logic. The testbench catches 23 of the 30 (the bar is 26) and 18 of
-the 20. The survivors are faults that the ports do not show, or that need
-more traffic than the 40 s of all runs allow:
+control logic. The testbench catches 25 of the 30 (the bar is 26) and 18 of
+the 20. The case ``decode_edges`` catches the two that were low bits of the
+decoder's arithmetic. Of the survivors below, the first three do not reach
+the ports for the reasons given, the fourth needs far more traffic than a run
+allows, and the last three act only in decoder or filter states that the
+ports do not lead to. The two decoder states are argued from the decode
+sequence and have not been proved with a formal tool.
 
 ==================================================  ===================================================
 survivor                                            reason
 ==================================================  ===================================================
-lowest bit of the derotator's held Q input at 0     the bit is nonzero only at an input gain of 0, and
-(``decoder_front``)                                 the error of one step in a 16-bit input changes no
-                                                    L-SIG decision
-Booth correction bit of the decoder's second        every product of the second multiplier is one step
-multiplier inverted (``decoder_cmul``)              off in 29 bits, which the normalization, the
-                                                    transform's rounding and the soft levels absorb
-bit 1 of an HB2 partial sum in partition 1 held     two steps in a 33-bit product whose output drops 16
-at 1 (``tap_multiplier``)                           bits, so an output moves only when its sum lies
-                                                    within two steps of a rounding edge
-HB1 product valid and an HB3 partial sum of         the first filter output after a reset is wrong, and
-partition 0 reset to wrong values                   it is absorbed before detection settles
-(``halfband_hb1``, ``halfband_fs8``, control)
-partition 0's BIST done held at the select          the top takes the AND with the other three
-(``segment_bist``)                                  partitions' done, which rise in the same cycle,
-                                                    because all four take the same start
+partition 0's BIST done held at the select          every partition takes the same reset, start and
+(``segment_bist``)                                  test mode, and March C- takes the same number of
+                                                    cycles whatever a macro returns, so the four done
+                                                    flags rise in the same cycle and the top reads
+                                                    only their AND. A macro fault in partition 0 sets
+                                                    its fail bit but does not move its done.
+bit 1 of a partial sum of partition 1's HB2 Q       the added step cancels within each output sum.
+multiplier held at 1 (``tap_multiplier``)           The front end simulated with and without it gives
+                                                    the same HB2 outputs for 600,000 random full-scale
+                                                    samples, 4,096 single-sample impulses on a silent
+                                                    channel and tones at the four subchannel centres.
+                                                    Only the first sum after a reset differs, by two
+                                                    steps in 34 bits.
+HB1 product valid of partition 0 reset to 2         the extra accumulation when the reset ends adds
+(``halfband_hb1``)                                  the product of the mixer output, which the same
+                                                    reset holds at zero
 saturation value of ``DECODES`` (``drop_counter``)  the count saturates only after 65,535 valid
-                                                    decodes, about 1.4 s of traffic
-bit 3 of the transform's write count held at 0      the count is zero in every pair pass, since every
-during the LTF pair pass (``decoder_fft``)          transform ends with it cleared
-demapper wait count cleared in idle cycles          the two differ only if a demapping started in the
+                                                    decodes. A decode engages the decoder for about
+                                                    22 us, so that is about 1.4 s of traffic, and a
+                                                    write can only clear the counter, not preload it.
+bit 3 of the transform's write count held at 0      the count is cleared when the pass ends and is
+during the LTF pair pass (``decoder_fft``)          used during it only while a transform is also
+                                                    running, which would need a new LTF before the
+                                                    previous decode's transforms had ended
+demapper wait count cleared in idle cycles          the two differ only if a demapping starts in the
 instead of at the start (``decoder_demap``,         cycle after the previous one ended, and a new
-control)                                            demapping needs a whole decode
+control)                                            demapping needs a new claim and a whole preamble
+HB3 partial sum of partition 0 reset to 0 instead   the first HB3 output after a reset can lose its
+of the rounding term (``halfband_fs8``, control)    rounding. Detection reports are held off for the
+                                                    settling time after a reset, which absorbs it.
 ==================================================  ===================================================
-
-The last two are reached only from states that the decoder never enters, but
-they are not proved equivalent.
