@@ -417,7 +417,8 @@ multiplier held at 1 (``tap_multiplier``)           The front end simulated with
                                                     samples, 4,096 single-sample impulses on a silent
                                                     channel and tones at the four subchannel centres.
                                                     Only the first sum after a reset differs, by two
-                                                    steps in 34 bits.
+                                                    steps in 34 bits, and none of 16,384 first
+                                                    samples after a reset moved that output.
 HB1 product valid of partition 0 reset to 2         the extra accumulation when the reset ends adds
 (``halfband_hb1``)                                  the product of the mixer output, which the same
                                                     reset holds at zero
