@@ -1,10 +1,4 @@
-# Chain i runs from scan_in[i] through a share of the top's scan flops, then through
-# segment i mod 8 of partition i div 8, and leaves on scan_out[i]. Each core share is a
-# vertical stripe of the top's region, west to east in chain order, toured up one half and
-# down the other, so that it starts beside the scan_in buffers and ends at the foot of the
-# region nearest its partition. The sample-domain flops fill the last chains, as the mode
-# constraints expect. Every change of tree gets a lockup latch on the launching clock.
-
+# link costs and order improvement, shared with the partition's ECO
 source $::env(TOP_FLOW_DIR)/../segment/scan_order.tcl
 
 set block [ord::get_db_block]
@@ -88,8 +82,7 @@ proc add_lockup {name data_net clock_net near} {
   return $output
 }
 
-# Swaps the positions of a group of ports, with their buffers, so that the k-th port
-# from the west takes the k-th target from the west.
+# port positions, with their buffers, handed out in the order of the targets
 proc reorder_ports {names targets} {
   set block [ord::get_db_block]
   set slots {}
@@ -148,7 +141,9 @@ if {[dict size $segments] != 4} {
   utl::error FLW 9022 "found [dict size $segments] partitions"
 }
 
-# shares: the sample flops in the last chains, the core flops in stripes from west to east
+# Sample flops fill the last chains, so that chain 31 starts on a sample flop and chains 30
+# and 31 enter partition 3 from sample-tree latches. The mode constraints and the sign-off
+# crossing list name exactly these links.
 set sizes {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend sizes [expr {(($chain + 1) * $total) / $chain_count - ($chain * $total) / $chain_count}]
@@ -160,6 +155,8 @@ for {set chain [expr {$chain_count - 1}]} {[llength $sample]} {incr chain -1} {
   lset shares $chain [list sample_clk [lrange $sample end-[expr {$taken - 1}] end]]
   set sample [lrange $sample 0 end-$taken]
 }
+
+# core flops in vertical stripes from west to east, one a chain
 set core [lsort -integer -index 1 [dict get $domains core_clk]]
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -173,9 +170,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr first $count
 }
 
-# The scan_out pins go in the order of the partition pins that feed them, and the scan_in
-# pins in the order of the stripes, so that no chain crosses another between the pins and
-# the channel.
+# Pins move within their group, with their buffers: scan_out into the order of the
+# partition pins that feed them, scan_in into the order of the stripes.
 set stripe_centres {}
 set segment_outputs {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
