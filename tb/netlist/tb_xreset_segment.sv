@@ -1,0 +1,250 @@
+`timescale 1ns/1ps
+
+module tb_xreset_segment;
+
+  localparam real CORE_PERIOD = 0.943;
+  localparam integer RESET_CYCLES = 2;
+  localparam integer TRAFFIC_CYCLES = 2500;
+
+  // Inputs are unknown while rst_n is low, so that a port that takes a value
+  // in reset leaves an unknown behind it.
+  reg core_clk = 1'b0;
+  reg rst_n;
+  reg in_valid;
+  reg [11:0] in_i;
+  reg [11:0] in_q;
+  reg cfg_valid;
+  reg cfg_write;
+  reg [7:0] cfg_addr;
+  reg [31:0] cfg_wdata;
+  wire [31:0] cfg_rdata;
+  wire cfg_rvalid;
+  wire evt_valid;
+  wire [47:0] evt_data;
+  reg [3:0] floor_hold;
+  wire sub_valid;
+  wire [1:0] sub_index;
+  wire [11:0] sub_i;
+  wire [11:0] sub_q;
+  reg bist_mode;
+  reg bist_start;
+  wire bist_done;
+  wire [3:0] bist_fail;
+  reg test_mode = 1'b0;
+  reg scan_en = 1'b0;
+  reg [7:0] scan_in = 8'd0;
+  wire [7:0] scan_out;
+
+  cca_segment dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_i(in_i),
+    .in_q(in_q),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata),
+    .cfg_rvalid(cfg_rvalid),
+    .evt_valid(evt_valid),
+    .evt_data(evt_data),
+    .floor_hold(floor_hold),
+    .sub_valid(sub_valid),
+    .sub_index(sub_index),
+    .sub_i(sub_i),
+    .sub_q(sub_q),
+    .bist_mode(bist_mode),
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  reg [8*16-1:0] sequence_name;
+  initial begin
+    if (!$value$plusargs("reset=%s", sequence_name))
+      sequence_name = "all";
+  end
+
+  // progress lines for long gate-level runs
+  real progress_ns;
+  initial begin
+    if ($value$plusargs("progress_ns=%f", progress_ns))
+      forever begin
+        #(progress_ns);
+        $display("progress %0.0f ns", $realtime);
+        $fflush;
+      end
+  end
+
+  // 471 and 472 ps halves, since the time step is 1 ps
+  initial begin
+    #0.2;
+    forever begin
+      #0.471 core_clk = 1'b1;
+      #0.472 core_clk = 1'b0;
+    end
+  end
+
+  // Icarus finds an unknown in a concatenation of nets where there is none,
+  // so unknown bits are found by reduction
+  function unknown(input [63:0] value);
+    unknown = (^value) === 1'bx;
+  endfunction
+
+  // samples at the line rate, one every three cycles, and a register read every 16 cycles
+  reg [15:0] lfsr = 16'hace1;
+  integer cycle = 0;
+  integer requests = 0;
+  always @(negedge core_clk) begin
+    cycle <= cycle + 1;
+    if (rst_n !== 1'b1) begin
+      in_valid <= 1'bx;
+      in_i <= 12'hxxx;
+      in_q <= 12'hxxx;
+      cfg_valid <= 1'bx;
+      cfg_write <= 1'bx;
+      cfg_addr <= 8'hxx;
+      cfg_wdata <= 32'hxxxxxxxx;
+      floor_hold <= 4'hx;
+      bist_mode <= 1'bx;
+      bist_start <= 1'bx;
+    end else begin
+      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+      in_valid <= cycle % 3 == 0;
+      in_i <= {{2{lfsr[9]}}, lfsr[9:0]};
+      in_q <= {{2{lfsr[15]}}, lfsr[15:6]};
+      cfg_valid <= cycle % 16 == 0;
+      cfg_write <= 1'b0;
+      cfg_addr <= (cycle / 16) % 2 == 0 ? 8'h00 : 8'h09;
+      cfg_wdata <= 32'd0;
+      floor_hold <= 4'd0;
+      bist_mode <= 1'b0;
+      bist_start <= 1'b0;
+      if (cycle % 16 == 0)
+        requests <= requests + 1;
+    end
+  end
+
+  // control outputs just before each rising edge, from the first cycle after the release
+  localparam integer SIGNALS = 6;
+  integer unknown_count [0:SIGNALS-1];
+  integer samples [0:SIGNALS-1];
+  real first_unknown [0:SIGNALS-1];
+  reg [8*32-1:0] signal_name [0:SIGNALS-1];
+  reg checking = 1'b0;
+  integer index;
+  integer sub_beats = 0;
+  integer responses = 0;
+  integer wrong_id = 0;
+  integer data_unknown = 0;
+
+  initial begin
+    for (index = 0; index < SIGNALS; index = index + 1) begin
+      unknown_count[index] = 0;
+      samples[index] = 0;
+      first_unknown[index] = 0.0;
+    end
+    signal_name[0] = "evt_valid";
+    signal_name[1] = "sub_valid";
+    signal_name[2] = "cfg_rvalid";
+    signal_name[3] = "bist_done";
+    signal_name[4] = "bist_fail";
+    signal_name[5] = "cfg_rdata with cfg_rvalid";
+  end
+
+  task judge(input integer which, input is_unknown);
+    begin
+      samples[which] = samples[which] + 1;
+      if (is_unknown) begin
+        if (unknown_count[which] == 0)
+          first_unknown[which] = $realtime;
+        unknown_count[which] = unknown_count[which] + 1;
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    #(CORE_PERIOD - 0.05);
+    if (checking) begin
+      judge(0, unknown(evt_valid));
+      judge(1, unknown(sub_valid));
+      judge(2, unknown(cfg_rvalid));
+      judge(3, unknown(bist_done));
+      judge(4, unknown(bist_fail));
+      if (cfg_rvalid === 1'b1) begin
+        judge(5, unknown(cfg_rdata));
+        responses = responses + 1;
+        if (cfg_rdata !== 32'h53470100 && cfg_rdata[31:16] !== 16'd0)
+          wrong_id = wrong_id + 1;
+      end
+      if (sub_valid === 1'b1) begin
+        sub_beats = sub_beats + 1;
+        if (unknown({sub_index, sub_i, sub_q}))
+          data_unknown = data_unknown + 1;
+      end
+      if (evt_valid === 1'b1 && unknown(evt_data))
+        data_unknown = data_unknown + 1;
+    end
+  end
+
+  task pulse_reset;
+    begin
+      @(negedge core_clk);
+      rst_n = 1'b0;
+      repeat (RESET_CYCLES) @(negedge core_clk);
+      rst_n = 1'b1;
+      checking = 1'b1;
+    end
+  endtask
+
+  integer failures;
+
+  initial begin
+    $display("tb_xreset_segment %0s: core %0.3f ns, rst_n low for %0d cycles", sequence_name, CORE_PERIOD, RESET_CYCLES);
+    rst_n = 1'b0;
+    #3;
+    pulse_reset;
+    repeat (TRAFFIC_CYCLES) @(posedge core_clk);
+    case (sequence_name)
+      "all": ;
+      "reset": begin
+        pulse_reset;
+        repeat (TRAFFIC_CYCLES) @(posedge core_clk);
+      end
+      default: $display("FAIL unknown reset sequence %0s", sequence_name);
+    endcase
+
+    failures = 0;
+    for (index = 0; index < SIGNALS; index = index + 1) begin
+      if (samples[index] == 0) begin
+        $display("FAIL %0s was never sampled", signal_name[index]);
+        failures = failures + 1;
+      end else if (unknown_count[index] != 0) begin
+        $display("FAIL %0s unknown in %0d of %0d samples, first at %0.3f ns",
+          signal_name[index], unknown_count[index], samples[index], first_unknown[index]);
+        failures = failures + 1;
+      end else begin
+        $display("PASS %0s known in all %0d samples", signal_name[index], samples[index]);
+      end
+    end
+    if (sub_beats == 0 || responses == 0 || wrong_id != 0) begin
+      $display("FAIL activity: %0d subchannel samples, %0d read responses, %0d with a wrong ID",
+        sub_beats, responses, wrong_id);
+      failures = failures + 1;
+    end
+    $display("FIGURE xreset_segment_%0s_sub_beats %0d", sequence_name, sub_beats);
+    $display("FIGURE xreset_segment_%0s_responses %0d", sequence_name, responses);
+    $display("FIGURE xreset_segment_%0s_data_unknown %0d", sequence_name, data_unknown);
+    if (failures == 0)
+      $display("XRESET PASS %0s", sequence_name);
+    else
+      $display("XRESET FAIL %0s: %0d checks", sequence_name, failures);
+    $finish;
+  end
+
+endmodule
