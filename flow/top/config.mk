@@ -79,6 +79,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+# cts_post.tcl: register clock pin slew in ps at the slow corner before routing, and the
+# largest offset in ps of a MAC link register from the links' mean arrival, moved in um
+export CTS_SEGMENT_CLOCK_INVERTER = INVx1_ASAP7_75t_R
+export CTS_CLOCK_SLEW_TARGET      = 60
+export CTS_LINK_SKEW_LIMIT        = 25
+export CTS_LINK_REACH             = 25
 
 # route
 export MIN_ROUTING_LAYER     = M2
