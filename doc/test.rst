@@ -400,7 +400,9 @@ decoder's arithmetic. Of the survivors below, the first three do not reach
 the ports for the reasons given, the fourth needs far more traffic than a run
 allows, and the last three act only in decoder or filter states that the
 ports do not lead to. The two decoder states are argued from the decode
-sequence and have not been proved with a formal tool.
+sequence and are not proved. A property check of both conditions on
+``lsig_decoder`` (SBY, ``abc pdr``) did not converge in 25 minutes, with or
+without its multipliers and shifters cut to free values.
 
 ==================================================  ===================================================
 survivor                                            reason
