@@ -151,6 +151,7 @@ class Delays:
 
         def single(pin_path, expression, pin):
             if "'" in expression:
+                self.used_wires.add(f"{path}.{pin_path}")
                 return expression
             if pin in self.outputs[cell_type]:
                 delay = self.cells.get((path, pin_path))
@@ -261,8 +262,9 @@ def main():
         port_wires = [load for load in delays.wires if "." not in load]
         # a dummy load of the clock tree has no output connection
         lost_cells = len([key for key in delays.cells if key[0] not in delays.seen])
-        lost_wires = len(delays.wires) - len(delays.used_wires) - len(port_wires)
-        print(f"netlist_copy: {args.output}, {len(delays.used_cells)} cell outputs and {len(delays.used_wires)} wires"
+        lost_wires = len(set(delays.wires) - delays.used_wires - set(port_wires))
+        print(f"netlist_copy: {args.output}, {len(delays.used_cells)} cell outputs and"
+              f" {len(delays.used_wires & set(delays.wires))} wires"
               f" delayed, {len(port_wires)} wires into output ports left out")
         if lost_cells or lost_wires:
             missing = sorted(key for key in delays.cells if key[0] not in delays.seen)[:3] + sorted(
