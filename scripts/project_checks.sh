@@ -38,8 +38,13 @@ check scan_top env CHECK_DB="$top_results/6_final.odb" CHAIN_ORDER=build/scan/cc
   SEGMENT_CHAINS=build/scan/cca_segment.chains openroad -exit -no_init scripts/scan_chains.tcl
 check scan_shift bash scripts/sim_scan.sh segment top
 
-# no control output unknown after reset, four-state
+# no control output unknown after reset, four-state, on the RTL and on both final netlists
 check xreset bash scripts/sim_xreset.sh
+check xreset_segment env SEGMENT_RESULTS="$segment_results" bash scripts/sim_xreset.sh segment
+check xreset_top env SEGMENT_RESULTS="$segment_results" TOP_RESULTS="$top_results" bash scripts/sim_xreset.sh top
+
+# BIST of all 19 macros through the TAP on the final netlists
+check bist_netlist env SEGMENT_RESULTS="$segment_results" TOP_RESULTS="$top_results" bash scripts/sim_bist_netlist.sh
 
 # timing across the hierarchy
 check flat_timing bash scripts/flat_timing.sh
