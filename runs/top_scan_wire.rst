@@ -1,0 +1,155 @@
+Top: scan wire of the chains' top shares
+=========================================
+
+The routed top of ``top_signoff.rst`` spent 10.20% of its own routed signal
+wire on scan: 24,916 um of scan-only nets and 9,865 um of scan branches in
+341,076 um. With each partition counted once per instance (3.99% of
+181,354 um), the whole design was at 5.98%, against the 4% that the
+specification now sets over the whole design's routed signal wire. This run
+changed the top's stitching (``flow/top/scan_stitch.tcl``) and judged it at
+global routing, on the same placement as the committed stitching.
+
+Both runs are in ``build/h_scan2``: the flow of commit ``75e04af`` exported
+to ``build/h_scan2/src``, with the new stitching as committed in
+``f7574be``, on the partition views in ``build/segment/views`` and with 3
+threads. Synthesis, floorplan and global placement ran once. The
+database from global placement, before the stitching hook, was then taken
+through the rest of the flow twice, as the flow variant ``base`` with the
+committed stitching and as ``stitch`` with the new one, each to
+``5_1_grt.odb``. Detailed routing was not run.
+
+Cause
+-----
+
+The committed stitching cut the top's flops into 32 vertical stripes and
+toured each stripe down its west half from the top of the region and up its
+east half. Each chain therefore left its ``scan_in`` buffer in the channel
+for the top of the region, about 135 um away, and left its last flop
+wherever the stripe ended for its partition's ``scan_in``. Inside a
+half-stripe the flops were sorted by height alone, so consecutive flops
+zig-zagged across it and every link added a branch to the previous flop's
+``QN`` net. The ``scan_out`` pins lay in no relation to the partition pins
+that fed them.
+
+Fix
+---
+
+The stripes stay, since every chain starts and ends at the foot of the
+region, but each run is toured from its entry to its exit: up one half of
+the stripe and down the other, finishing on the side of the partition. The
+order is then improved by two-opt and or-opt on the wire that each link adds
+to the previous flop's ``QN`` net, the cost that the partition's ECO
+re-stitch uses. The ``scan_in`` pins, with their buffers, take the order of
+the stripes, and the ``scan_out`` pins the order of the partition
+``scan_out`` pins that feed them. The sample flops stay on chains 30 and 31,
+so chain 31 still starts on a sample flop and chains 30 and 31 still enter
+partition 3 from sample-tree latches, as the mode constraints and the
+sign-off crossing list expect. Every lockup latch sits beside the flop that
+launches into it. The stitch reports its own link estimate::
+
+    [INFO FLW-9023] Scan: 32 chains with 186 to 187 top flops each, 33 lockup latches.
+    [INFO FLW-9024] Scan: 14389 um of links estimated from each scan_in buffer to its partition's scan_in.
+
+The chain check passes on the new stitch at global routing: 32 chains of
+977 to 979 flops (0.20%), 33 changes of tree, each after a lockup latch on
+the launching tree, 65 scan-only links without a functional load, no run
+ending on a synchronizer's first stage.
+
+Results
+-------
+
+The top's wire is global-route wire and its branches are estimated from
+placement (``scripts/scan_chains.tcl`` with ``ROUTE_GUIDE``). The partition's
+figures are those of its routed ECO result. The whole design counts the
+partition four times.
+
+==================================  =======================  =======================
+figure                              base                     stitch
+==================================  =======================  =======================
+top signal wire (global route)      416,079 um               403,738 um
+scan_in pin to its buffer           4,220 um                 4,233 um
+scan_in buffer to the first flop    3,090 um                 1,360 um
+lockup latch to partition scan_in   5,492 um                 3,731 um
+partition scan_out to its buffer    3,475 um                 2,985 um
+scan_out buffer to its pin          4,350 um                 4,318 um
+shift hold buffers on flop links    7,197 um (1,674 nets)    3,640 um (1,597 nets)
+other scan-only nets                75 um                    118 um
+scan branches (placement estimate)  12,469 um                9,375 um
+top's share of its own wire         9.70%                    7.37%
+whole design                        6.07%                    5.20%
+hold-buffered links, other leaf     1,402 of 3,022           1,385 of 2,975
+hold-buffered links, same leaf      27 of 2,912              26 of 2,959
+==================================  =======================  =======================
+
+The check's lines on the new stitch::
+
+    INFO wire_length: cca_top: scan-only nets 20385 um (1798 nets) and scan branches
+    of shared nets 9375 um (5967 nets) of 403738 um of signal wire, 7.37%; clock wire
+    18121 um aside; global route, with branches estimated from placement and 0 nets
+    inside one routing cell counted as 0
+    INFO wire_length: cca_segment (routed): scan-only nets 1077 um and scan branches
+    6166 um of 181354 um of signal wire, 3.99%, counted 4 times
+    FAIL wire_length: whole design: 58732 um of scan wire in 1129155 um of signal
+    wire, 5.20% (limit 4%), not both routed
+
+Global routing reads the top's wire longer than the detailed router does. On
+the routed top of ``top_signoff.rst`` the same check gave 9.19% at its global
+routing and 10.20% after detailed routing (scan wire 0.90 and signal wire 0.81
+times the global figures). Scaled the same way, the new stitch would route to
+about 8.2% of the top's own wire and 5.3% of the whole design.
+
+What limits it
+--------------
+
+The whole design stays over 4%, and no stitching of the present floorplan
+can bring it under. With the partition at 3.99%, the top must stay within
+about 4% of its own wire, 16,150 um of the 403,738 um at global routing. The
+wire that the floorplan and the chain plan fix already exceeds that:
+
+- the 64 scan pins lie on the south edge under P2, about 123 um from the
+  nearest row, which costs 8,551 um whatever the order;
+- 16 chains end at the west end of P0 and P1, about 120 um west of the
+  region, and 8 at the west end of P3, about 60 um east of it, which with
+  the way from the buffers to the stripes costs about 5,100 um;
+- each partition's ``scan_out`` must reach its ``scan_out`` pin, about
+  190 um from P3 and 80 um from P2, which costs about 3,000 um.
+
+That is about 16,600 um before any flop-to-flop link. The rest is the tours
+(9,375 um of branches) and the shift hold buffers (3,640 um).
+
+Half of the links join flops on different leaves of the built tree, and 47%
+of those get a hold buffer, against 1% of the links within one leaf (2,975
+and 2,959 links). The nearest placed neighbour of a flop is on another leaf
+for a third of the flops, so an order chosen before the tree exists cannot
+keep the links inside leaves. The committed stitching gave the same split
+(3,022 and 2,912 links). The new order shortens the hold buffers' nets
+(3,640 um against 7,197 um) but does not remove them.
+
+Checks
+------
+
+The scan shift simulation (``scripts/sim_scan.sh top`` with ``TOP_RESULTS``
+on the ``stitch`` variant) shifted a flush and a random pattern through
+every chain of that netlist with the partition's ECO netlist::
+
+    FIGURE scan_chains 32
+    FIGURE scan_longest 979
+    FIGURE scan_cycles 2969
+    top: SCAN PASS: 32 chains
+
+The whole-design verdict was also run on a copy of the partition's chain
+order file without its wire line, and failed as it should::
+
+    FAIL wire_length: build/h_scan2/chk/no_wire.chains holds no wire figures of
+    the partition, so the whole design cannot be judged
+
+Not done
+--------
+
+- Detailed routing, extraction and timing in shift after the tree were not
+  run on the new stitch, so the routed figure is the scaled estimate above.
+- The scan shift simulation ran on a netlist written from the new stitch's
+  ``5_1_grt.odb``, not on a final one.
+- A re-order of each chain after the tree is built, with a cost for every
+  change of leaf, is the remaining lever on the hold buffers. It needs the
+  clock tree's hook and was not tried.
