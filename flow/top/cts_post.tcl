@@ -98,12 +98,13 @@ dict for {key clock_pins} $sram_groups {
   }
 }
 
-# Each partition's core_clk pin is driven from two INVx1 beside it, just outside the
-# partition. The partition takes 10 to 60 ps of transition at the pin, and its load is
-# one buffer input: every buffer that the flow may use gives under 10 ps there at the
-# fast corner. The tree leaves these pins on long nets near its root.
+# Each partition's core_clk pin is driven from two INVx1 in the channel beside it. The
+# partition takes 10 to 60 ps of transition at the pin, and its load is one buffer input:
+# every buffer that the flow may use gives under 10 ps there at the fast corner. The
+# 5 um of wire from the inverters to the pin keeps the fast edge over 10 ps; at 1 um it
+# fell to 9.1 ps at global routing. The tree leaves these pins on long nets near its root.
 set inverter $::env(CTS_SEGMENT_CLOCK_INVERTER)
-set gap [ord::microns_to_dbu 1.0]
+set gap [ord::microns_to_dbu 5.0]
 set pitch [ord::microns_to_dbu 0.5]
 set segment_pins {}
 foreach inst [$block getInsts] {
