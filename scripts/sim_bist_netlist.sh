@@ -1,12 +1,9 @@
 #!/usr/bin/env bash
-# BIST through the TAP on the top's final netlist with the partition's final
-# netlist under each of its four instances, in Icarus Verilog with the delays
-# of the routed layouts. The testbench drives the top's ports only.
-#   scripts/sim_bist_netlist.sh [run ...]
-# Runs: pass, fault_segment, fault_top, traffic and reset at the slow corner,
-# pass_fast at the fast one; all by default. Inputs as in tb/netlist/prepare.sh.
-# NETSIM_OUT (build/netsim) takes the work files, NETSIM_JOBS (2) runs at once,
-# and NETSIM_PLUSARGS are added to every run (+stop_on_fail ends a run at its first failure).
+# BIST through the TAP on the top's final netlist, with the partition's under
+# each instance and the delays of the routed layouts, in Icarus Verilog.
+#   scripts/sim_bist_netlist.sh [pass|fault_segment|fault_top|traffic|reset|pass_fast ...]
+# Inputs as in tb/netlist/prepare.sh; work files in $NETSIM_OUT (build/netsim).
+# NETSIM_PLUSARGS go to every run, for example +stop_on_fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -17,9 +17,9 @@ IOPATH = re.compile(r"\(IOPATH \(?(?:posedge |negedge )?([\w\[\]]+)\)? ([\w\[\]]
 WIRE = re.compile(r"\(INTERCONNECT (\S+) (\S+) ((?:\([^()]*\)\s*)+)\)")
 
 
-# Icarus reads an SDF path split at every divider, escaped or not, so escaped
-# names (u_metric.u_macro, u_ce_ram/u_macro) become plain in the copy. The copy
-# fails where two names would meet.
+# Escaped names (u_metric.u_macro, u_ce_ram/u_macro) become plain in the copy
+# and in the SDF's paths alike, so that both are matched without escapes. The
+# copy fails where two names would meet.
 def plain(raw):
     return re.sub(r"[^A-Za-z0-9_]", "_", raw)
 
@@ -38,7 +38,7 @@ class Names:
         return name
 
     def check(self):
-        clash = sorted(set(self.escaped) & (self.words - set(self.escaped)))
+        clash = sorted(set(self.escaped) & self.words)
         if clash:
             sys.exit(f"netlist_copy: {len(clash)} escaped names meet plain ones, first {clash[0]}")
 
@@ -50,8 +50,8 @@ def read_netlists(sources):
         with open(path) as netlist:
             for line in netlist:
                 line = VT_SUFFIX.sub(r"\1R", line)
+                names.words.update(PLAIN_WORD.findall(ESCAPED.sub(" ", line)))
                 line = ESCAPED.sub(lambda match: names.add(match.group(1)), line)
-                names.words.update(PLAIN_WORD.findall(line))
                 text.append(line)
     names.check()
     print(f"netlist_copy: {len(names.escaped)} escaped names made plain")
@@ -186,8 +186,8 @@ def write_copy(text, output, delays, instances, block, tie):
     tied = 0
     target = pin = value = None
     if tie:
-        target, _, rest = tie.partition("/")
-        pin, _, value = rest.partition("=")
+        path, _, value = tie.partition("=")
+        target, _, pin = path.rpartition("/")
         target = plain(target)
 
     def emit(name, body, prefix):

@@ -72,43 +72,48 @@ for file in $model_files; do
   sed 's#^`timescale 1ns/10ps#`timescale 1ns/1ps#' "$file" > "$out/models/$(basename "$file")"
 done
 
-# a copy newer than every input is taken as it is, unless a pin is to be tied
-copy=$out/${level}_$corner.v
+# SDF from the routed netlists and parasitics, written again when an input is newer
+sdf=$out/${level}_$corner.sdf
 fresh=1
-for file in $netlists $spef $block_spef $cell_libs $sram_libs tb/netlist/write_sdf.tcl tb/netlist/netlist_copy.py; do
-  [ -s "$copy" ] && [ "$copy" -nt "$file" ] || fresh=0
+for file in $netlists $spef $block_spef $cell_libs $sram_libs tb/netlist/write_sdf.tcl; do
+  [ -s "$sdf" ] && [ "$sdf" -nt "$file" ] || fresh=0
 done
-if [ $fresh -eq 1 ] && [ -z "${NETSIM_TIE:-}" ] && [ -s "$out/${level}_$corner.arrival" ] \
-    && [ "$(cat "$out/${level}_$corner.tie" 2>/dev/null)" = none ]; then
+[ -s "$out/${level}_$corner.arrival" ] || fresh=0
+if [ $fresh -eq 1 ]; then
+  echo "$level $corner: $sdf is newer than its inputs"
+else
+  rm -f "$sdf" "$out/${level}_$corner.arrival"
+  SDF_DESIGN=$design SDF_INSTANCES="$instances" SDF_OUTPUT="$sdf" \
+    SDF_CELL_LIBS="$cell_libs" SDF_SRAM_LIBS="$sram_libs" SDF_NETLISTS="$netlists" \
+    SDF_SPEF="$spef" SDF_BLOCK_SPEF="$block_spef" \
+    sta -no_init -no_splash -threads "$threads" -exit tb/netlist/write_sdf.tcl > "$out/${level}_$corner.sta.log" 2>&1
+  status=$?
+  grep -E '^sdf ' "$out/${level}_$corner.sta.log"
+  read -r -a annotation <<< "$(grep '^sdf annotation ' "$out/${level}_$corner.sta.log")"
+  read -r -a arrival <<< "$(grep '^sdf clock_arrival ' "$out/${level}_$corner.sta.log")"
+  if [ $status -ne 0 ] || ! grep -q '^sdf written' "$out/${level}_$corner.sta.log"; then
+    echo "FAIL the SDF session did not finish (log $out/${level}_$corner.sta.log)"
+    exit 1
+  fi
+  if [ "${annotation[2]:-x}" != 0 ] || [ "${annotation[3]:-x}" != 0 ]; then
+    echo "FAIL drivers without parasitics: ${annotation[2]:-?} unannotated, ${annotation[3]:-?} partly"
+    exit 1
+  fi
+  [[ ${arrival[3]:-} =~ ^[0-9]+(\.[0-9]+)?$ ]] || { echo "FAIL no clock arrival in the SDF session"; exit 1; }
+  awk -v ps="${arrival[3]}" 'BEGIN { printf "%.3f\n", ps / 1000.0 }' > "$out/${level}_$corner.arrival"
+fi
+
+# the netlist copy, written again when the SDF or the copy script is newer or a pin is to be tied
+copy=$out/${level}_$corner.v
+if [ -s "$copy" ] && [ "$copy" -nt "$sdf" ] && [ "$copy" -nt tb/netlist/netlist_copy.py ] \
+    && [ -z "${NETSIM_TIE:-}" ] && [ "$(cat "$out/${level}_$corner.tie" 2>/dev/null)" = none ]; then
   echo "$level $corner: netlist $copy is newer than its inputs, clock arrival $(cat "$out/${level}_$corner.arrival") ns"
   exit 0
 fi
 rm -f "$copy" "$out/${level}_$corner.tie"
 
-# SDF from the routed netlists and parasitics
-sdf=$out/${level}_$corner.sdf
-rm -f "$sdf" "$out/${level}_$corner.arrival"
-SDF_DESIGN=$design SDF_INSTANCES="$instances" SDF_OUTPUT="$sdf" \
-  SDF_CELL_LIBS="$cell_libs" SDF_SRAM_LIBS="$sram_libs" SDF_NETLISTS="$netlists" \
-  SDF_SPEF="$spef" SDF_BLOCK_SPEF="$block_spef" \
-  sta -no_init -no_splash -threads "$threads" -exit tb/netlist/write_sdf.tcl > "$out/${level}_$corner.sta.log" 2>&1
-status=$?
-grep -E '^sdf ' "$out/${level}_$corner.sta.log"
-read -r -a annotation <<< "$(grep '^sdf annotation ' "$out/${level}_$corner.sta.log")"
-read -r -a arrival <<< "$(grep '^sdf clock_arrival ' "$out/${level}_$corner.sta.log")"
-if [ $status -ne 0 ] || ! grep -q '^sdf written' "$out/${level}_$corner.sta.log"; then
-  echo "FAIL the SDF session did not finish (log $out/${level}_$corner.sta.log)"
-  exit 1
-fi
-if [ "${annotation[2]:-x}" != 0 ] || [ "${annotation[3]:-x}" != 0 ]; then
-  echo "FAIL drivers without parasitics: ${annotation[2]:-?} unannotated, ${annotation[3]:-?} partly"
-  exit 1
-fi
-[[ ${arrival[3]:-} =~ ^[0-9]+(\.[0-9]+)?$ ]] || { echo "FAIL no clock arrival in the SDF session"; exit 1; }
-awk -v ps="${arrival[3]}" 'BEGIN { printf "%.3f\n", ps / 1000.0 }' > "$out/${level}_$corner.arrival"
-
-# Annotating this SDF in Icarus searches every scope linearly for each cell and
-# had not finished after 20 minutes on the partition alone, so its delays are
+# Icarus's own annotation of this SDF takes far longer than the run at this
+# size and drops the wires across the partition boundary, so the delays are
 # written into the netlist copy instead, as delayed assignments at every cell
 # output and every load pin.
 python3 tb/netlist/netlist_copy.py $netlists --output "$copy.part" --sdf "$sdf" \

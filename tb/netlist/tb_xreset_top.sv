@@ -11,7 +11,7 @@ module tb_xreset_top;
   localparam real TAP_RESET_NS = TCK_PERIOD;
 
   // The gate-level run stops well short of the partitions' settling time
-  // (16 us at the line rate), because Icarus takes about six minutes a
+  // (16 us at the line rate), because Icarus takes several minutes a
   // microsecond here. +settled_ns sets how long traffic runs after the reset.
   real settled_ns;
   real arrival;
@@ -141,9 +141,6 @@ module tb_xreset_top;
   reg tester_clk = 1'b0;
   always @(core_clk)
     tester_clk <= #(arrival) core_clk;
-
-  reg in_taken = 1'b0;
-  reg out_taken = 1'b0;
 
   always @(posedge tester_clk) begin
     #0.2;
