@@ -96,6 +96,7 @@ sequence  core samples  tdo_en samples  requests  reports  subchannel      resul
                                                            samples (P0)
 ========  ============  ==============  ========  =======  ==============  ======
 all       2,169         102             2         3        161             PASS
+core      2,186         103             4         6        160             PASS
 ========  ============  ==============  ========  =======  ==============  ======
 
 Four subchannel samples leave with unknown data (``sub_i``, ``sub_q``) after
@@ -253,7 +254,7 @@ Not run
 The fast corner was not simulated, so hold at FF, where the top's sign-off
 shows misses, is not covered here; ``scripts/sim_bist_netlist.sh`` runs
 ``pass_fast`` by default and ``make signoff`` will. Of the top's reset
-sequences, ``core``, ``sample`` and ``tck`` were not completed for lack of time, and ``make checks``
+sequences, ``sample`` and ``tck`` were not run for lack of time, and ``make checks``
 runs all four. The top's reset check stops short of the partitions' settling
 time, so the check that the RTL run makes after it (energy events from a
 datapath whose SRAM history began unknown) is left to the RTL. Icarus
