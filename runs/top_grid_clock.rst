@@ -107,10 +107,13 @@ the pins::
 Each pin is now driven by two INVx1 (RVT) in the channel, 5 um from the pin.
 With the new load of one buffer input, every buffer that the flow may use
 drives the pin faster than 10 ps at the fast corner (BUFx2 gave 7.8 ps on
-partition 2), and INVx1 is the weakest cell allowed. With the pair 1 um from
-the pin, the first run read 9.05 ps on the falling edge of three pins at the
-fast corner once globally routed, so the pair moved out to 5 um, where the
-wire to the pin adds its load.
+partition 2), and INVx1 is the weakest cell allowed. The pair stands 5 um
+away so that the wire adds load. At global routing the estimate found no
+route to three of the pins (``EST-0026 Missing route to pin
+u_segment0/core_clk``) and read the pair driving the pin alone, 9.05 ps on
+the falling edge at the fast corner, in both runs. Partition 2, whose route
+was found, read 15.5 ps with the pair 5 um away. The first run's 1 um had
+been moved to 5 um on the strength of that 9.05 ps before this was seen.
 
 The two synchronizer clock pins over 60 ps at TT sat on a sample tree leaf
 at 85 and 79 ps (SS, placement parasitics, previous tree database). The tree
@@ -131,33 +134,32 @@ the new trees had nothing to move.
 
 The figures below are at the slow corner unless marked, after each stage's
 repair, with placement parasitics at the tree and global-route parasitics at
-global routing (``build/h_phys/scratch/clock_report.tcl``). The tree column
-is ``build/h_phys/final``. Its global routing had not finished when this was
-written, so that column is the first run's, with the pair 1 um from the pin.
+global routing (``build/h_phys/scratch/clock_report.tcl``), all of
+``build/h_phys/final``.
 
 =========================================  =====================  ===============  ===============
-figure                                     before                 tree             global routing,
-                                                                                   first run
+figure                                     before                 tree             global routing
 =========================================  =====================  ===============  ===============
-partition clock pins (ps)                  402, 411, 42, 239      29.9 to 43.3     18.4 to 34.4
+partition clock pins (ps)                  402, 411, 42, 239      29.9 to 43.3     18.4 to 43.2
                                            (routed)
-partition clock pins, fast corner (ps)     \-                     14.9 to 19.1     9.1 to 14.5
-inverter pair's own delay (ps)             \-                     37.8 to 58.4     \-
-worst register clock pin (ps)              66.4 at TT (routed)    50.3             53.2
-write pointer synchronizer clock pins      85, 79 (tree)          21.2 to 23.3     19.1 to 21.3
+partition clock pins, fast corner (ps)     \-                     14.9 to 19.1     9.1 to 18.3
+inverter pair's own delay (ps)             \-                     37.8 to 58.4     28.9 to 35.3
+worst register clock pin (ps)              66.4 at TT (routed)    50.3             54.6
+write pointer synchronizer clock pins      85, 79 (tree)          21.2 to 23.3     16.3 to 18.9
 (ps)
-link registers, furthest from their        47.8 (routed)          12.0             20.6
+link registers, furthest from their        47.8 (routed)          12.0             5.6
 mean (ps)
-setup WNS (ps)                             \-                     +2.8             +11.1
+setup WNS (ps)                             \-                     +2.8             +4.1
 hold WNS (ps)                              \-                     +15.0            +15.0
-hold buffers added                         723                    3,235            74
+hold buffers added                         723                    3,235            120
 =========================================  =====================  ===============  ===============
 
 The pair's input sits at the end of the long tree net, with 77 to 99 ps of
 transition, so the pair adds 38 to 58 ps to the partitions' clock after the
 tree had balanced it. The repairs after the tree absorbed the shift at the
-top's boundary registers, but flat timing has not judged it. The first run's
-global routing had no overflow.
+top's boundary registers, but flat timing has not judged it. Global routing
+had no overflow. The 9.1 ps at the fast corner is the estimate without the pin's
+wire described above.
 
 Horizontal channel under the notch
 ----------------------------------
@@ -199,4 +201,7 @@ What was not checked
   of them in front of scan inputs) and 3,235 in the final one, against 723
   in the previous build (*Top sign-off*). Part of the rise may be the pair's
   delay, and the rest was not traced.
+- The fast edge at partitions 0, 1 and 3 is not confirmed after the tree,
+  since the global-route estimate left out their pin wire. Only an extracted
+  layout will show it at or above 10 ps.
 - Detailed routing was not run.
