@@ -308,6 +308,42 @@ routed run replaces them.
      - \-
      - \-
      - ``placed_checks.rst``
+   * - top, new grid and tree scripts (586971f), partition pin at 1.5 fF
+     - global route
+     - +4.1
+     - \-
+     - 15.0
+     - 0
+     - \-
+     - \-
+     - ``top_grid_clock.rst``
+   * - top, new scan stitching (f7574be)
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``top_scan_wire.rst``
+   * - top, cd008f1 routed, new mode constraints, sign-off timing
+     - final (routed)
+     - -28.8
+     - \-
+     - -15.6 (FF)
+     - \-
+     - \-
+     - \-
+     - ``top_constraints.rst``
+   * - final netlists, reset and BIST simulations
+     - final (routed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``netlist_sims.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.
