@@ -37,22 +37,37 @@ proc legalize_new_cells {patterns} {
 }
 
 # A pin left without an access point (DRT-1231) stops the router on a net
-# that the edits did not touch. Its wire goes too, and the router runs again.
+# that the edits did not touch. The router names each such pin only in its
+# log, so its output is kept; the pins' wires go too, and it runs again.
 proc route_eco {} {
   set block [ord::get_db_block]
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
   for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    foreach {- inst_name pin_name} [regexp -all -inline {(\S+)/(\S+) has no access} $message] {
-      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set cleared 0
+    foreach {- pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin_name, whose instance is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr cleared
       }
     }
+    if {$cleared == 0} {
+      error "DRT-1231 with no routed net to clear: $message"
+    }
+    utl::info FLW 927 "Routing again after clearing $cleared nets at pins without access."
   }
 }
