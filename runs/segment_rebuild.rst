@@ -1,0 +1,84 @@
+Partition rebuilt from the frozen RTL
+=====================================
+
+The partition of the frozen RTL (``3b9d8f6``) was taken from synthesis to GDS
+with the flow of ``a4b647b`` in ``build/seg2`` (``make segment-gds``, 10
+threads, about three hours on a machine shared with the top's runs). Three
+changes came with it, each from a finding on the routed top:
+
+- ``core_clk`` is buffered at its pin by a BUFx12f placed under the pin after
+  the tree is built. The old pin carried about 200 um of wire to two BUFx24
+  root buffers, 18.4 fF in the partition's Liberty, and the top's tree reached
+  the four pins with 402, 411, 42 and 239 ps of transition at SS. The new
+  views give the pin 2.5 fF at SS and 3.0 fF at FF.
+- Every mode's constraints take 10 to 60 ps of transition at ``core_clk``,
+  and hold is repaired with 20 ps of margin instead of 15.
+- The grid's M4 pads of the M4-to-M5 vias on the SRAM power pins are widened
+  from 96 to 120 nm after the grid is built (``flow/common/sram_pads.tcl``),
+  since an M4 shape 96 nm tall breaks M4.W.3 where the SRAM has no layout::
+
+      [INFO FLW-0921] 2344 SRAM pin pads widened to 120 nm on M4.
+
+The first tree stage stopped in the new clock port step: ``insert_buffer``
+refused to run on the placed database with estimated parasitics
+(``[ERROR EST-0104] inconsistent parasitics state``). The buffer is now made
+with OpenDB calls (instance, new net, loads moved) and legalized with the
+repair's detailed placement.
+
+Results
+-------
+
+The flow's own figures, at the slow corner for setup and both corners for
+hold, on its own parasitics (estimates, typical-only SRAM views):
+
+====================  =============  =============  ==================
+stage                 setup WNS      hold WNS       other
+====================  =============  =============  ==================
+tree, after repair    +0.1 ps        +20.0 ps       4,728 hold buffers
+global route          -3.3 ps        +20.0 ps       0 overflow,
+                      (TNS -17 ps)                  281,401 um
+detailed route        \-             \-             0 violations after
+                                                    7 passes, 96 min
+final (extracted)     +9.0 ps        +12.8 ps       8 pins over the
+                                                    slew limit, 60%
+                                                    utilization
+====================  =============  =============  ==================
+
+The tree's hold repair inserted 4,728 buffers against 1,193 to 2,117 on the
+earlier builds at 15 ps of margin. Most sit on scan inputs, whose shift paths
+hold with little data delay, so the extra 5 ps of margin caught several
+thousand of them. Area grew 4.2% in that step.
+
+The ECO stage failed
+--------------------
+
+The ECO on the routed base (``make segment-eco``) re-stitched the chains and
+fixed the slew on 8 pins, which left 6,104 routed nets changed::
+
+    [INFO FLW-0923] Scan branches estimated at 5985 um, 10743 um in the old order.
+    [INFO FLW-0924] place5296 drives 102 pins: 51 of them moved to slew_split_0.
+    [INFO FLW-0925] 188 hold buffers on scan inputs.
+    [INFO FLW-0926] 6104 routed nets changed.
+
+Its detailed route stopped on three scan-enable pins without an access point::
+
+    [ERROR DRT-1231] Pin u_frontend.u_hb1.accumulator_q\[18\]$_SDFFE_PP0P_/SE does not have access point
+
+The stage's retry matched a pattern that the router never prints, so it
+cleared nothing and stopped. With the pins read from the router's own output
+(``eco_steps.tcl``), the retry cleared the three nets and routed again in the
+same session, but that second route ended after 64 passes at 2,227 violations
+(973 shorts, 861 end-of-line keep-outs, 267 spacing), spread over the whole
+partition. A second ``detailed_route`` in the session that aborted the first
+does not converge; the retry must start from a saved database in a new
+session. That is not done, so the partition has no ECO result from the frozen
+RTL, and the hand-off stays on the older partition (``segment_eco.rst``).
+
+Not done
+--------
+
+- The ECO stage, its views and a whole recorded sign-off run of the rebuilt
+  partition.
+- The partition's drc was run on one more draw of windows (``--seed 7``) of
+  the base routed database only; see the sign-off lines below where they
+  finished.

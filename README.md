@@ -11,15 +11,16 @@ and an IEEE 1149.1 TAP.
 
 ![routed top](runs/cca_top_routed.png)
 
-The design is not signed off. It is at the end of its first full pass. RTL,
-models and testbenches of both levels are complete and pass, and the RTL is
-frozen at commit `3b9d8f6` (the outline it gives is derived in the
-specification, *Floorplan*, Outline). Both levels are routed with GDS and
-have been judged by a whole sign-off run each (`runs/segment_eco.rst`,
-`runs/top_signoff.rst`), and the project's own checks have run on both.
-These layouts were built from the RTL before the freeze: the last change
-drives the partition's outputs straight from registers, which the routed
-partition does not have yet. The documents are in `doc/`: the specification
+The design is not signed off. RTL, models and testbenches of both levels are
+complete and pass, and the RTL is frozen at commit `3b9d8f6`, with one later
+change at the top (`55901f4`: every MAC output port driven straight from a
+flop, from a sign-off setup miss). The outline is derived in the
+specification (*Floorplan*, Outline). The routed layouts that sign-off has
+judged (`runs/segment_eco.rst`, `runs/top_signoff.rst`) predate the freeze.
+The partition has been rebuilt from the frozen RTL to a routed database with
+no violation (`runs/segment_rebuild.rst`), but its ECO stage did not finish,
+and the top has been rebuilt on it to global routing only
+(`runs/top_rebuild.rst`). The documents are in `doc/`: the specification
 (`doc/specification.rst`), the interface (`doc/interface.rst`), one manual
 per unit, the design review table and the integration notes.
 
@@ -27,6 +28,9 @@ per unit, the design review table and the integration notes.
 
 Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of the commit that carries this table.
+Figures of the rebuilt partition come from the frozen RTL and the flow of
+`a4b647b`; those of the rebuilt top, at global routing, from `55901f4` with
+the flow of `586971f` and `f7574be`.
 The partition's layout figures come from its RTL before commit `41f07f8`,
 the flow of `d8e8779` and the ECO stage of `dcf8581`. The top's come from
 the top RTL and flow of `cd008f1` (SRAM origins as in `69d1163`, final
@@ -35,23 +39,24 @@ report as in `e1410aa`), on the partition's ECO result. Figures marked
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.3 ps (sign-off, est.); top: every register path met, `mac_busy` outputs -28.8 ps on 9 of 84 output paths (sign-off, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
-| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF; top -7.7 ps at FF in func (17 endpoints), -15.6 ps in shift (41) | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
-| flat timing, both levels | slack >= 0 | setup -29.6 ps (`mac_busy`), hold -15.6 ps at FF in shift; boundary hold +5.8 ps | `runs/top_signoff.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.3 ps (sign-off, est.); top: every register path met, `mac_busy` outputs -28.8 ps on 9 of 84 output paths (sign-off, est.); rebuilt partition +9.0 ps routed and rebuilt top +4.5 ps at global routing (flow, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
+| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF; top -7.7 ps at FF in func (17 endpoints), -15.6 ps in shift (41); rebuilt partition +12.8 ps (flow, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
+| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup -29.6 ps (`mac_busy`), hold -15.6 ps at FF in shift; boundary hold +5.8 ps; clock pins up to 459 ps (old partition pin, now buffered) | `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
-| BIST, all 19 macros | <= 40,000 cycles | 2,694 | `tb_top test=bist` |
+| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and on the final netlists through the TAP with slow-corner delays (layouts before the freeze) | `tb_top test=bist`, `runs/netlist_sims.rst` |
 | partition size | about 24,000 cells (limit 48,000) | 50,737 synthesized (frozen RTL) | specification, Outline |
 | top's own size | about 17,000 cells (limit 34,000) | 46,042 synthesized, partitions aside | specification, Outline |
 | SLVT share | <= 28% of cells | top 18.3%, partition 9.1% (routed) | `runs/top_signoff.rst` |
 | starting utilization | 52% | partition 52.4%, top's region 52.0% | specification, Outline |
 | slew | <= 320 ps | partition met; top 25 pins over at SS, worst 409 ps | `runs/top_signoff.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35%; top 5.64% at one SRAM | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35%; top 5.64% at one SRAM (sign-off), 1.93% with the new grid (own analysis at placement, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/top_grid_clock.rst` |
 | power | | partition 46.9 mW at the workload; whole design 220.0 mW (est., typical-only SRAM views) | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
 | coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.6% | sign-off coverage, in CI |
+| mutants | 26 of 30 caught | partition passes; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
 | scan | 32 chains, within 2% | 32 chains of 977 to 979 flops (0.20%), shift simulation passes on every chain of both levels | `runs/top_signoff.rst`, `runs/scan_checks.rst` |
-| scan-only wire | <= 4% of routed wire | partition 3.99%; top 10.20% of its own wire | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
-| DRC, LVS | clean | partition passes; top LVS passes, DRC 1,792 markers of one rule at grid-via pads over SRAM pins | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
+| scan-only wire | <= 4% of the whole design's routed wire | whole 5.98% (partition 3.99%, top 10.20% of its own wire); new top stitching 5.20% at global routing (est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/top_scan_wire.rst` |
+| DRC, LVS | clean | partition passes; top LVS passes, DRC 1,792 markers of one rule at grid-via pads over SRAM pins, which the rebuilt grids widen to a legal height | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
 
 ## Building
 
@@ -67,8 +72,9 @@ project's sign-off and is not part of this repository.
 | `make views` | the partition's LEF and Liberty, one corner a session |
 | `make top-place`, `make top-gds` | the top's flow on the partition's views |
 | `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database; the hand-off takes the partition's, not yet the top's |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists with chain order, SPEF, SDC by mode and pin order of both levels, with a manifest, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
-| `make checks` | the project's own checks alone (`scripts/project_checks.sh`): floorplan rules, Vt share, scan chains and shift simulation, four-state reset check, flat timing |
+| `make checks` | the project's own checks alone (`scripts/project_checks.sh`): floorplan rules, Vt share, scan chains, scan wire and shift simulation, four-state reset check on the RTL and both netlists, BIST through the TAP on the final netlists, flat timing with the partitions' clock-pin transition |
 | `make model` | the reference models' self-checks |
 | `scripts/sim_bench.sh segment` or `top` | the testbench runs, as sign-off builds them |
 
@@ -81,46 +87,53 @@ and `model/gen_top_cases.py`.
   test or run for every finding.
 - Bit-accurate Python models of the partition and the decoder, and the cases
   generated from them.
-- RTL of both levels at full size, `CORR_TAPS` = 8, frozen at `3b9d8f6`.
+- RTL of both levels at full size, `CORR_TAPS` = 8, frozen at `3b9d8f6`, and
+  the MAC output registers of `55901f4`.
 - Testbenches: partition 11 runs and top 12 runs, all passing on the RTL,
   with throughput, latency and BIST figures within their targets; coverage
   and mutants of both levels in CI.
-- Constraints for the four modes at both levels.
+- Constraints for the four modes at both levels. On the routed top the
+  exceptions and constrained checks find nothing left to fix
+  (`runs/top_constraints.rst`).
 - The partition routed, with GDS, an ECO stage on the routed database, and a
   whole recorded sign-off run in which every check passes
-  (`runs/segment_eco.rst`, `runs/signoff.csv`).
+  (`runs/segment_eco.rst`, `runs/signoff.csv`), on the RTL before the freeze.
 - The top routed with no violation, with GDS, and judged by a whole sign-off
-  run and the project's checks (`runs/top_route.rst`, `runs/top_signoff.rst`).
+  run and the project's checks (`runs/top_route.rst`, `runs/top_signoff.rst`),
+  on the RTL before the freeze.
 - Scan at both levels: 32 balanced chains with lockup latches at every change
   of tree, the chain order as a hand-off file, and the shift simulation
   through every chain on both final netlists.
+- Gate-level runs on the final netlists: the four-state reset check and BIST
+  of all 19 macros through the TAP, with injected faults read on their own
+  bits (`runs/netlist_sims.rst`).
+- `make handoff` writes every view of both levels with a manifest.
 
 ## Open
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- The layouts predate the frozen RTL. Both levels must be rebuilt from it:
-  the partition now drives its outputs straight from registers, which gives
-  its views the right hold arcs.
-- The top's next build carries two flow changes tried on placement and global
-  routing only: the south port buffers placed before global placement, which
-  takes the 45 logic cells out of the vertical channels and left setup at
-  +1.3 ps and no overflow at global routing, and a second hold pass after the
-  tree (`runs/top_signoff.rst`). About 100 logic cells still stand in the
-  horizontal channel under the notch.
-- Top timing at sign-off: the `mac_busy` output budget, hold at FF, and slew
-  over 320 ps on 25 pins. The first run of the top's ECO stage
-  (`make top-eco`) used cells that the flow bars and came out worse; the
-  script is mended but has not been run again (`runs/top_signoff.rst`).
-- Top IR drop 5.64% at one of its SRAMs, against 2.0%.
-- Top DRC: 1,792 markers of one rule (M4.W.3) on the partitions' grid-via
-  pads over SRAM power pins, which the partition's own sampled run missed.
-- Top scan-only wire 10.20% of its own wire, mostly the long links that the
-  chain plan and the south-edge ports make.
-- Top constraints: unconstrained boundary registers behind constant partition
-  outputs, unbounded scan links between trees, one false path that matches
-  nothing, port skew and clock slew a few ps over.
-- The top's mutants score 23 of 30 over all modules (bar 26); control logic
+- The rebuilt partition's ECO stage stops in its detailed route: a retry in
+  the session that aborted the first route does not converge
+  (`runs/segment_rebuild.rst`). Until it is mended, the hand-off, the views
+  and every sign-off figure of the table stay on the layouts from before the
+  freeze.
+- The top is rebuilt only to global routing, on views of the rebuilt
+  partition's base (`runs/top_rebuild.rst`). Its detailed route, ECO stage
+  and a whole recorded sign-off run of each level are still to come.
+- Top timing at sign-off (on the old layout): hold at FF, and slew over
+  320 ps on 25 pins. The top's ECO stage has not been run again since its
+  script was mended.
+- Top IR drop 5.64% at one of its SRAMs against 2.0% on the old layout; the
+  new grid reads 1.93% in the project's own analysis, not yet in sign-off.
+- Top DRC: 1,792 markers of one rule (M4.W.3) on the grid-via pads over SRAM
+  power pins; the rebuilt grids widen every such pad, which sign-off has not
+  yet judged on a top.
+- Scan-only wire: 5.98% of the whole design's routed wire on the old layout,
+  5.20% with the new stitching at global routing. The south-edge scan pins
+  and the runs to the partitions' scan pins alone exceed the top's share, so
+  the 4% target needs a pin or floorplan change.
+- The top's mutants score 25 of 30 over all modules (bar 26); control logic
   passes at 18 of 20.
-- The partition and the top are about twice their planned cell counts
-  (within the limits).
+- The partition and the top are about twice their first estimates, stated as
+  the corrected sizes in the specification (within the limits).
