@@ -49,6 +49,36 @@ earlier builds at 15 ps of margin. Most sit on scan inputs, whose shift paths
 hold with little data delay, so the extra 5 ps of margin caught several
 thousand of them. Area grew 4.2% in that step.
 
+Sign-off on the routed base
+---------------------------
+
+Sign-off judged the routed base (not the hand-off, which the ECO writes) with
+a configuration that differs from ``signoff/cca_segment.toml`` only in its
+``[files]`` (``--only slack,clocks,electrical,ir,lvs``, 4 cores, 15 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 143 s
+    FAIL  electrical   21 of 25 items passed, 508 s
+    PASS  slack        72 of 72 items passed, 510 s
+    PASS  ir           2 of 2 items passed, 713 s
+    PASS  clocks       20 of 20 items passed, 878 s
+    figures: period_ns=0.943 setup_slack_ns=0.00811 hold_slack_ns=0.012801
+
+==================  =======================  ==========================
+figure              ECO result before the    rebuilt base
+                    freeze (segment_eco)
+==================  =======================  ==========================
+setup WNS           +4.3 ps                  +8.1 ps
+hold WNS            +3.2 ps (FF)             +12.8 ps
+static IR drop      0.35%                    0.24% VDD, 0.22% VSS
+clock slew          \-                       49.7 ps (at most 60)
+port skew           \-                       7.3 ps (at most 47.2)
+slew                met                      8 pins at 321.1 ps at FF
+                                             (at most 320)
+==================  =======================  ==========================
+
+The 8 slew pins are the ones that the ECO stage fixes by splitting the
+driver's loads.
+
 The ECO stage failed
 --------------------
 
@@ -79,6 +109,11 @@ Not done
 
 - The ECO stage, its views and a whole recorded sign-off run of the rebuilt
   partition.
-- The partition's drc was run on one more draw of windows (``--seed 7``) of
-  the base routed database only; see the sign-off lines below where they
-  finished.
+- A drc run that covers the SRAM strip. Sign-off's drc on the routed base
+  with another draw of windows (``--seed 7``, 36 of 169 windows, 12
+  minutes) passed with no marker, but its windows, read back from the
+  clipped GDS files, hold none of the widened pads, so they say nothing about
+  M4.W.3 there. In the partition's whole GDS every M4 shape at an SRAM pin
+  via is 216 by 120 nm (2,344 of them) and none is 96 nm tall, read with
+  KLayout's Python on the merged M4 layer; this is the project's own reading,
+  not sign-off's.

@@ -39,8 +39,8 @@ report as in `e1410aa`), on the partition's ECO result. Figures marked
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.3 ps (sign-off, est.); top: every register path met, `mac_busy` outputs -28.8 ps on 9 of 84 output paths (sign-off, est.); rebuilt partition +9.0 ps routed and rebuilt top +4.5 ps at global routing (flow, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
-| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF; top -7.7 ps at FF in func (17 endpoints), -15.6 ps in shift (41); rebuilt partition +12.8 ps (flow, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.3 ps (sign-off, est.); top: every register path met, `mac_busy` outputs -28.8 ps on 9 of 84 output paths (sign-off, est.); rebuilt partition's routed base +8.1 ps (sign-off, est.) and rebuilt top +4.5 ps at global routing (flow, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
+| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF; top -7.7 ps at FF in func (17 endpoints), -15.6 ps in shift (41); rebuilt partition's routed base +12.8 ps (sign-off, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
 | flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup -29.6 ps (`mac_busy`), hold -15.6 ps at FF in shift; boundary hold +5.8 ps; clock pins up to 459 ps (old partition pin, now buffered) | `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
@@ -49,8 +49,8 @@ report as in `e1410aa`), on the partition's ECO result. Figures marked
 | top's own size | about 17,000 cells (limit 34,000) | 46,042 synthesized, partitions aside | specification, Outline |
 | SLVT share | <= 28% of cells | top 18.3%, partition 9.1% (routed) | `runs/top_signoff.rst` |
 | starting utilization | 52% | partition 52.4%, top's region 52.0% | specification, Outline |
-| slew | <= 320 ps | partition met; top 25 pins over at SS, worst 409 ps | `runs/top_signoff.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35%; top 5.64% at one SRAM (sign-off), 1.93% with the new grid (own analysis at placement, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/top_grid_clock.rst` |
+| slew | <= 320 ps | partition met; rebuilt base 8 pins at 321.1 ps before its ECO; top 25 pins over at SS, worst 409 ps | `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35%, rebuilt base 0.24%; top 5.64% at one SRAM (sign-off), 1.93% with the new grid (own analysis at placement, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/top_grid_clock.rst`, `runs/segment_rebuild.rst` |
 | power | | partition 46.9 mW at the workload; whole design 220.0 mW (est., typical-only SRAM views) | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
 | coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.6% | sign-off coverage, in CI |
 | mutants | 26 of 30 caught | partition passes; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
