@@ -54,9 +54,15 @@ segment-gds:
 # limit. Then the flow's final report and GDS of the eco variant.
 segment-eco: $(SEGMENT_RESULTS)/6_final.gds
 
-$(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_repair.tcl flow/segment/scan_order.tcl flow/segment/eco_steps.tcl | segment-gds
+$(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_route.tcl flow/segment/eco_repair.tcl flow/segment/scan_order.tcl flow/segment/eco_steps.tcl | segment-gds
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(SEGMENT_BASE)
+		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(SEGMENT_BASE) || \
+	for attempt in 1 2 3; do \
+		test -f $(SEGMENT_RESULTS)/6_0_eco_unrouted.odb || exit 1; \
+		$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_route$$attempt ECO_BASE=$(SEGMENT_BASE) && break; \
+		test $$attempt -lt 3 || exit 1; \
+	done
 	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_repair.tcl \

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SEGMENT_FLOW)/scan_order.tcl
 source $::env(SEGMENT_FLOW)/eco_steps.tcl
+file delete -force $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
 
 # routed base with its extracted parasitics at each corner
 set base $::env(ECO_BASE)
@@ -241,12 +242,4 @@ utl::info FLW 926 "$rerouted routed nets changed."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 route_eco
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-puts "after: [llength [slew_violators]] pins over the slew limit (unchanged nets on the base's parasitics)"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+finish_eco $base

@@ -38,36 +38,49 @@ proc legalize_new_cells {patterns} {
 
 # A pin left without an access point (DRT-1231) stops the router on a net
 # that the edits did not touch. The router names each such pin only in its
-# log, so its output is kept; the pins' wires go too, and it runs again.
+# output, which is kept for that. A second route in the same session did not
+# converge (2,227 violations after 64 passes), so the pins' nets lose their
+# wire, the database is saved unrouted, and eco_route.tcl routes it in a new
+# session.
 proc route_eco {} {
   set block [ord::get_db_block]
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set cleared 0
-    foreach {- pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-      set split [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 on $pin_name, whose instance is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    if {$cleared == 0} {
-      error "DRT-1231 with no routed net to clear: $message"
-    }
-    utl::info FLW 927 "Routing again after clearing $cleared nets at pins without access."
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    file delete $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+    return
   }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set cleared 0
+  foreach {- pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin_name, whose instance is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {$cleared == 0} {
+    error "DRT-1231 with no routed net to clear: $message"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+  error "ECO-1231: $cleared nets at pins without access cleared; route 6_0_eco_unrouted.odb again"
+}
+
+# fill, supplies and the filled database with the base's constraints
+proc finish_eco {base} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  puts "after: [llength [slew_violators]] pins over the slew limit (unchanged nets on the base's parasitics)"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
 }
