@@ -344,6 +344,33 @@ routed run replaces them.
      - \-
      - \-
      - ``netlist_sims.rst``
+   * - partition, frozen RTL, clock pin buffer, SRAM pads (a4b647b), sign-off on the routed base
+     - final (routed)
+     - +8.1
+     - 0
+     - 12.8
+     - 0
+     - 0
+     - 8,578
+     - ``segment_rebuild.rst``
+   * - partition ECO on the rebuilt base, second route in the same session
+     - ECO route, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,227
+     - \-
+     - ``segment_rebuild.rst``
+   * - top, 55901f4 on the rebuilt partition's base views
+     - global route
+     - +4.5
+     - 0
+     - 15.0
+     - 0
+     - \-
+     - 68,199
+     - ``top_rebuild.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.
