@@ -28,6 +28,8 @@ repair's detailed placement.
 Results
 -------
 
+The routed base is drawn in ``segment_rebuild.png`` (``scripts/layout_picture.py``).
+
 The flow's own figures, at the slow corner for setup and both corners for
 hold, on its own parasitics (estimates, typical-only SRAM views):
 
