@@ -102,9 +102,23 @@ cleared nothing and stopped. With the pins read from the router's own output
 same session, but that second route ended after 64 passes at 2,227 violations
 (973 shorts, 861 end-of-line keep-outs, 267 spacing), spread over the whole
 partition. A second ``detailed_route`` in the session that aborted the first
-does not converge; the retry must start from a saved database in a new
-session. That is not done, so the partition has no ECO result from the frozen
-RTL, and the hand-off stays on the older partition (``segment_eco.rst``).
+does not converge. The stage now clears the nets at the named pins, saves the
+unrouted database and stops, and make routes it in a new session
+(``flow/segment/eco_route.tcl``). There the route converged in seven passes::
+
+    [INFO DRT-0199]   Number of violations = 8340.
+    [INFO DRT-0199]   Number of violations = 484.
+    [INFO DRT-0199]   Number of violations = 282.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    after: 0 pins over the slew limit (unchanged nets on the base's parasitics)
+
+The stage's second round (``eco_repair.tcl``), its report and GDS were still
+running when the run was ended, so the partition has no finished ECO result
+from the frozen RTL yet, and the hand-off stays on the older partition
+(``segment_eco.rst``). The second round has no retry of its own.
 
 Not done
 --------

@@ -113,10 +113,11 @@ and `model/gen_top_cases.py`.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- The rebuilt partition's ECO stage stops in its detailed route: a retry in
-  the session that aborted the first route does not converge
-  (`runs/segment_rebuild.rst`). Until it is mended, the hand-off, the views
-  and every sign-off figure of the table stay on the layouts from before the
+- The rebuilt partition's ECO stage now routes in a new session after pins
+  without access stop its route, and its first round reached 0 violations;
+  its second round, views and a whole recorded sign-off run are still to
+  come (`runs/segment_rebuild.rst`). Until then the hand-off, the views and
+  most sign-off figures of the table stay on the layouts from before the
   freeze.
 - The top is rebuilt only to global routing, on views of the rebuilt
   partition's base (`runs/top_rebuild.rst`). Its detailed route, ECO stage
