@@ -115,7 +115,9 @@ unrouted database and stops, and make routes it in a new session
     [INFO DRT-0199]   Number of violations = 0.
     after: 0 pins over the slew limit (unchanged nets on the base's parasitics)
 
-The stage's second round (``eco_repair.tcl``), its report and GDS were still
+The flow's report on that round's extraction reads setup +6.2 ps and 17 pins
+over the slew limit, which the second round is for. The stage's second round
+(``eco_repair.tcl``), its report and GDS were still
 running when the run was ended, so the partition has no finished ECO result
 from the frozen RTL yet, and the hand-off stays on the older partition
 (``segment_eco.rst``). The second round has no retry of its own.
