@@ -5,15 +5,7 @@ file delete -force $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
 
 # routed base with its extracted parasitics at each corner
 set base $::env(ECO_BASE)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $base/6_final.odb
-read_sdc $base/6_final.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $base/6_final.spef
-}
-set_propagated_clock [all_clocks]
+load_eco_database $base/6_final.odb $base/6_final.sdc $base/6_final.spef
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 

@@ -3,15 +3,7 @@ source $::env(SEGMENT_FLOW)/scan_order.tcl
 source $::env(SEGMENT_FLOW)/eco_steps.tcl
 
 # the first round's result with its own extraction at each corner
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-set_propagated_clock [all_clocks]
+load_eco_database $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_final.spef
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 

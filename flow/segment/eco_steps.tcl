@@ -84,3 +84,16 @@ proc finish_eco {base} {
   file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
 }
+
+# a routed database with its constraints and extraction at each corner
+proc load_eco_database {database sdc spef} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $database
+  read_sdc $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set_propagated_clock [all_clocks]
+}
