@@ -6,6 +6,11 @@ synth = "build/segment/results/asap7/cca_segment/base/1_2_yosys.v"
 odb = "build/segment/results/asap7/cca_segment/eco/6_final.odb"
 gds = "build/segment/results/asap7/cca_segment/eco/6_final.gds"
 
+# The kit's deck runs on sampled windows, none of which falls on the SRAMs,
+# so the one rule that the SRAM pin pads broke is also run on the whole layout.
+[decks]
+own = ["signoff/rules/m4_height.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/segment/func.sdc"]

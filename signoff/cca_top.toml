@@ -9,6 +9,11 @@ synth = "build/top/results/asap7/cca_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/cca_top/base/6_final.odb"
 gds = "build/top/results/asap7/cca_top/base/6_final.gds"
 
+# The kit's deck runs on sampled windows, none of which falls on the SRAMs,
+# so the one rule that the SRAM pin pads broke is also run on the whole layout.
+[decks]
+own = ["signoff/rules/m4_height.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/top/func.sdc"]
