@@ -423,15 +423,32 @@ multiplier held at 1 (``tap_multiplier``)           The front end simulated with
                                                     samples after a reset moved that output.
 HB1 product valid of partition 0 reset to 2         the extra accumulation when the reset ends adds
 (``halfband_hb1``)                                  the product of the mixer output, which the same
-                                                    reset holds at zero
-saturation value of ``DECODES`` (``drop_counter``)  the count saturates only after 65,535 valid
-                                                    decodes. A decode engages the decoder for about
-                                                    22 us, so that is about 1.4 s of traffic, and a
-                                                    write can only clear the counter, not preload it.
+                                                    reset holds at zero. The product is nonzero only
+                                                    after a partition reset of one or two cycles,
+                                                    while the shortest core reset (*Top datapath*,
+                                                    Minimum reset lengths) holds the partitions in
+                                                    reset for at least 17 cycles and the BIST hold
+                                                    for longer.
+saturation value of ``DECODES`` (``drop_counter``)  the check mutates one instance of the flattened
+                                                    design, the valid-decode count, so the other
+                                                    counters built from ``drop_counter`` cannot stand
+                                                    in for it. The count saturates only after 65,535
+                                                    valid decodes. A decode engages the decoder for
+                                                    about 22 us, so that is about 1.4 s of traffic,
+                                                    or some nine hours of simulation at the
+                                                    ``decode`` run's 45 us a second. A write can only
+                                                    clear the counter. A preload by hierarchical name
+                                                    is not possible either, because the testbench
+                                                    drives the ports only and the flattened copy that
+                                                    the check simulates keeps no name of the RTL.
 bit 3 of the transform's write count held at 0      the count is cleared when the pass ends and is
 during the LTF pair pass (``decoder_fft``)          used during it only while a transform is also
                                                     running, which would need a new LTF before the
-                                                    previous decode's transforms had ended
+                                                    previous decode's transforms had ended. The pass
+                                                    starts only in a claim whose LTF was accepted, a
+                                                    new claim waits for the previous result or
+                                                    time-out, a result follows the last transform,
+                                                    and a claim that times out starts none.
 demapper wait count cleared in idle cycles          the two differ only if a demapping starts in the
 instead of at the start (``decoder_demap``,         cycle after the previous one ended, and a new
 control)                                            demapping needs a new claim and a whole preamble
