@@ -54,19 +54,24 @@ segment-gds:
 # limit. Then the flow's final report and GDS of the eco variant.
 segment-eco: $(SEGMENT_RESULTS)/6_final.gds
 
+# A detailed route that stops on pins without access (DRT-1231) leaves the
+# round's database with those nets cleared, and a new session routes it.
+segment_eco_reroute = for attempt in 1 2 3; do \
+		test -f $(SEGMENT_RESULTS)/6_0_eco_unrouted.odb || exit 1; \
+		$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_route_$(1)$$attempt ECO_BASE=$(SEGMENT_BASE) && break; \
+		test $$attempt -lt 3 || exit 1; \
+	done
+
 $(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_route.tcl flow/segment/eco_repair.tcl flow/segment/scan_order.tcl flow/segment/eco_steps.tcl | segment-gds
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(SEGMENT_BASE) || \
-	for attempt in 1 2 3; do \
-		test -f $(SEGMENT_RESULTS)/6_0_eco_unrouted.odb || exit 1; \
-		$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_route.tcl \
-			RUN_LOG_NAME_STEM=6_0_eco_route$$attempt ECO_BASE=$(SEGMENT_BASE) && break; \
-		test $$attempt -lt 3 || exit 1; \
-	done
+		$(call segment_eco_reroute,first)
 	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_repair.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_repair
+		RUN_LOG_NAME_STEM=6_0_eco_repair || \
+		$(call segment_eco_reroute,repair)
 	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -105,9 +110,15 @@ top-gds: views
 # for sign-off's extraction, rerouted incrementally
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/segment/eco_steps.tcl | top-gds
+$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl | top-gds
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE)
+		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE) || \
+	for attempt in 1 2 3; do \
+		test -f $(TOP_ECO)/6_0_eco_unrouted.odb || exit 1; \
+		$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_route$$attempt ECO_BASE=$(TOP_BASE) && break; \
+		test $$attempt -lt 3 || exit 1; \
+	done
 	test -f $(TOP_ECO_DRC) && test ! -s $(TOP_ECO_DRC)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

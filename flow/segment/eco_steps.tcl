@@ -29,11 +29,39 @@ proc legalize_new_cells {patterns} {
       lappend held $inst
     }
   }
-  detailed_placement
+  legalize_unlocked
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# Legalisation of the cells left unlocked, with the distance that each moved.
+# A cell carried far from where repair put it loses the timing it was placed for.
+proc legalize_unlocked {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [$inst getLocation]
+    }
+  }
+  detailed_placement
+  set worst 0
+  set far 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name location} $before {
+    lassign $location x0 y0
+    lassign [[[ord::get_db_block] findInst $name] getLocation] x1 y1
+    set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    if {$distance > $worst} {
+      set worst $distance
+    }
+    if {$distance > 10} {
+      utl::warn FLW 930 "$name moved [format %.2f $distance] um in legalisation."
+      incr far
+    }
+  }
+  utl::info FLW 931 "[dict size $before] cells legalised, largest move [format %.2f $worst] um, $far over 10 um."
 }
 
 # A pin left without an access point (DRT-1231) stops the router on a net
@@ -86,12 +114,16 @@ proc finish_eco {base} {
 }
 
 # a routed database with its constraints and extraction at each corner
-proc load_eco_database {database sdc spef} {
+proc load_eco_database {database sdc spef {rc_script ""}} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $database
   read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  if {$rc_script eq ""} {
+    set_wire_rc -clock -layer M5
+  } else {
+    source $rc_script
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

@@ -3,15 +3,7 @@ source $::env(PROJECT_DIR)/flow/segment/eco_steps.tcl
 
 # routed base with its extracted parasitics at each corner
 set base $::env(ECO_BASE)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $base/6_final.odb
-read_sdc $base/6_final.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(TOP_FLOW_DIR)/final_rc.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $base/6_final.spef
-}
-set_propagated_clock [all_clocks]
+load_eco_database $base/6_final.odb $base/6_final.sdc $base/6_final.spef $::env(TOP_FLOW_DIR)/final_rc.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
@@ -69,7 +61,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
-detailed_placement
+legalize_unlocked
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -92,11 +84,4 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 source $::env(TOP_FLOW_DIR)/route_post.tcl
 
 route_eco
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-puts "after: [llength [slew_violators]] pins over the slew limit (unchanged nets on the base's parasitics)"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+finish_eco $base

@@ -1,0 +1,10 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/segment/eco_steps.tcl
+
+# the ECO's database as saved when its route stopped at pins without access
+set base $::env(ECO_BASE)
+load_eco_database $::env(RESULTS_DIR)/6_0_eco_unrouted.odb $base/6_final.sdc $base/6_final.spef $::env(TOP_FLOW_DIR)/final_rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+route_eco
+finish_eco $base
