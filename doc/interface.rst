@@ -100,6 +100,10 @@ Partition macro index for ``bist_fail``: 0 is HB4 bank 0 (64x28), 1 is HB4
 bank 1 (64x28), 2 is the sample history (128x64), 3 is the metric store
 (256x64).
 
+``bist_start`` is taken only in a cycle in which ``bist_mode`` is also high.
+A start during a run restarts all four controllers and clears their done and
+fail flags.
+
 Partition register bus
 ----------------------
 
@@ -107,8 +111,9 @@ A request is a single cycle with ``cfg_valid`` high. A write takes effect at
 the end of the following cycle. A read returns ``cfg_rvalid`` high exactly two
 cycles after the request, with ``cfg_rdata``; in every other cycle
 ``cfg_rdata`` is zero. The top issues at most one request every four cycles,
-so requests never overlap. Requests while ``rst_n`` is low or while
-``bist_mode`` is high are ignored and return no ``cfg_rvalid``. A read of an
+so requests never overlap. Requests in a cycle in which ``rst_n`` is low or
+``bist_mode`` is high, and in the 17 cycles from the one in which
+``bist_mode`` falls, are ignored and return no ``cfg_rvalid``. A read of an
 address that holds no register returns zero. Writes to read-only registers
 are ignored.
 
@@ -147,8 +152,15 @@ kind    name               meaning
                            level that the detection's own power sets
 ======  =================  ======================================================
 
-The partition's event output is a single cycle with ``evt_valid`` high; there
-is no back-pressure, and the top accepts one event every cycle.
+The partition's event output is a single cycle with ``evt_valid`` high, with
+no back-pressure. The top writes each partition's events into a queue of four
+for that partition and merges the four queues at one event a cycle (*Top
+datapath*, Event collector). An event that finds its partition's queue holding
+four events, even with one leaving in that cycle, is dropped and counted in
+``COLLECTOR_DROPPED``. Events of one partition keep their order. Events of
+different partitions that arrive in the same cycle are merged round robin,
+starting from the partition after the one served last, so their order on
+``mac_out`` is free and only their timestamps order them.
 
 Subchannel samples
 ------------------
@@ -177,12 +189,14 @@ bits       field      meaning
 
 ``mac_in_ready`` is low while the link is closed for a core reset or for BIST
 (`MAC ports in reset and BIST`_), while a partition access is in progress,
-while the one read response slot of the output FIFO is in use, and for the
-two cycles after each accepted request, so at most one request is accepted
-every three cycles. Writes are posted and give no response. A read
-gives exactly one read-response packet. A read of an unknown target returns a
-response with the error bit set and data zero; a write to it is ignored.
-Requests are carried out in the order accepted.
+from the acceptance of a read until the cycle after its response packet has
+been transferred on ``mac_out``, and for the two cycles after each accepted
+request, so at most one request is accepted every three cycles. A request
+presented while ``mac_in_ready`` is low stays with the MAC, so a read never
+finds the read response slot in use. Writes are posted and give no response.
+A read gives exactly one read-response packet. A read of an unknown target
+returns a response with the error bit set and data zero; a write to it is
+ignored. Requests are carried out in the order accepted.
 
 MAC report packets
 ------------------
@@ -211,11 +225,52 @@ as transmitted, R1 in bit 51 and R4 in bit 48, so 6 Mb/s reads ``1101``. L-SIG s
 valid L-SIG, 1 for a parity failure, 2 for a RATE field outside the table and
 3 for a nonzero tail or a reserved bit set.
 
+Packets of one type leave in the order in which they arose. A read response is
+presented as soon as the output register is free, ahead of every report
+waiting in the queue, but it never replaces the packet already presented.
+Reports wait in an eight-word queue, which takes at most one word a cycle in
+this order: L-SIG report, loss report, bitmap change, event. A bitmap change
+can therefore overtake events that arose before it.
+
+Nothing upstream waits for ``mac_out_ready``. Each report source has a small
+buffer in front of the queue. A report that finds its buffer full, with no
+word leaving the buffer in that cycle, has this outcome:
+
+================  ========  ==========================================  ===============================
+report            buffer    outcome                                     counted in
+================  ========  ==========================================  ===============================
+event             2 words   dropped                                     ``EVENTS_DROPPED``, loss report
+L-SIG report      1 word    dropped                                     ``LSIG_DROPPED``, loss report
+bitmap change     1 word    replaces the waiting change, so the word    ``BITMAP_HELD``, loss report
+                            sent carries the latest bitmap              bit 0
+================  ========  ==========================================  ===============================
+
+Events masked by ``EVENT_MASK`` and reports disabled in ``CONTROL`` are not
+offered and not counted. The loss report counts the drops since the previous
+loss report, and a drop in the cycle in which it is written counts towards
+the next one.
+
 Busy bitmap
 -----------
 
 ``mac_busy`` is registered. It is all ones while the link is closed for a core
-reset or for BIST (`MAC ports in reset and BIST`_).
+reset or for BIST (`MAC ports in reset and BIST`_). Each bit follows the busy
+timer, detect hold and energy state of its subchannel (*Top datapath*, Busy
+timers). Where requests meet on one subchannel, the outcome is this:
+
+- A valid decode result loads the timer even while it is counting and
+  replaces the time left, longer or shorter. The loaded value is not
+  decremented in its load cycle.
+- When a microsecond tick, a result and an event act on one subchannel in one
+  cycle, the tick is applied first, then the result, then the event. An
+  ``STF_DETECT`` in the load cycle therefore sets the detect hold again.
+- An ``STF_DETECT`` that reaches the decoder while it is decoding another
+  detection is not decoded and gives no L-SIG report. Its subchannel stays
+  busy on the detect hold until its ``DETECT_END`` or the 5,484 us cap, unless
+  a result whose LTF timestamp lies within 2 samples of the subchannel's own
+  ``LTF_TIMING`` loads its timer as part of a wider PPDU. For a detection
+  within three subchannel samples of the end of a decode, whether it is
+  decoded is free.
 
 MAC ports in reset and BIST
 ---------------------------
@@ -291,6 +346,16 @@ BIST status bit 1 + *i* is macro *i*: 0 the top's channel-estimate buffer
 (64x28), 1 the top's symbol buffer (64x28), 2 the top's survivor memory
 (64x64 1R1W), and 3 + 4\ *p* + *m* macro *m* of partition *p*.
 
+Done reads 1 from the end of a BIST run until the enable is cleared, and the
+fail bits are copied when done rises, so they are read together. A Capture-DR
+at the same ``tck`` edge as a change of the status loads the value before the
+change. A Capture-DR at the first rising edge of ``tck`` after ``core_rst_n``
+falls may still load the status from before the reset. From the second edge
+on, done and the fail bits read 0 until a BIST run that starts after the reset
+has finished. An Update-DR of BIST_CTRL with 1 while the enable is already set
+starts no new run, so BIST runs again only after the enable has been cleared
+and set. The TAP stays accessible during a core reset.
+
 Top registers
 -------------
 
@@ -302,7 +367,11 @@ to a counter (RC) clears it; an increment in the same cycle is counted after
 the clear. Counters saturate at their largest value. Bits not listed read as
 zero. Except for ``SAMPLES_DROPPED``, the registers take their reset values at
 a core reset and during every BIST run; registers marked live show the
-current state of the logic, which is cleared at the same times.
+current state of the logic, which is cleared at the same times. Requests are
+decoded one at a time and at least three cycles apart, so a write and a read
+of one register never meet. A write to ``CONTROL`` or ``EVENT_MASK`` applies
+to reports that arise after its decode cycle, and a write to ``DECODES``
+clears both of its counts.
 
 =======  =====================  ======  ============  ====================================================
 address  name                   access  reset         bits
@@ -344,7 +413,10 @@ address  name                   access  reset         bits
 core as a Gray code, so a read sees the count of three to four core cycles
 earlier. It counts every captured sample that is not written: while the FIFO
 is full, while the sample side waits for the core side after a reset, and
-while the core reset holds the write side clear.
+while the core reset holds the write side clear. The sample input has no
+back-pressure. The write side sees the read pointer through a two-flop
+synchronizer, so a word that has been read still counts as occupied for up to
+three ``sample_clk`` cycles.
 
 Partition registers
 -------------------
