@@ -63,7 +63,7 @@ segment_eco_reroute = for attempt in 1 2 3; do \
 		test $$attempt -lt 3 || exit 1; \
 	done
 
-$(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_route.tcl flow/segment/eco_repair.tcl flow/segment/scan_order.tcl flow/segment/eco_steps.tcl | segment-gds
+$(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_route.tcl flow/segment/eco_repair.tcl flow/segment/scan_order.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | segment-gds
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(SEGMENT_BASE) || \
 		$(call segment_eco_reroute,first)
@@ -73,6 +73,8 @@ $(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_route.tcl 
 		RUN_LOG_NAME_STEM=6_0_eco_repair || \
 		$(call segment_eco_reroute,repair)
 	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_pads
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI stops the partition at global placement and holds it to its constraints
@@ -110,7 +112,7 @@ top-gds: views
 # for sign-off's extraction, rerouted incrementally
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl | top-gds
+$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | top-gds
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE) || \
 	for attempt in 1 2 3; do \
@@ -120,6 +122,8 @@ $(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_route.tcl flow/segment/eco
 		test $$attempt -lt 3 || exit 1; \
 	done
 	test -f $(TOP_ECO_DRC) && test ! -s $(TOP_ECO_DRC)
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_pads
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 synth: segment-synth top-synth
