@@ -362,6 +362,15 @@ routed run replaces them.
      - 2,227
      - \-
      - ``segment_rebuild.rst``
+   * - partition ECO on the rebuilt base (231872b, pads of df4ad22), whole sign-off run, SIGNOFF PASS
+     - ECO, final (routed)
+     - +6.2
+     - 0
+     - 1.3 (FF)
+     - 0
+     - 0
+     - 8,602
+     - ``segment_rebuild.rst``
    * - top, 55901f4 on the rebuilt partition's base views
      - global route
      - +4.5

@@ -2,7 +2,7 @@ Partition rebuilt from the frozen RTL
 =====================================
 
 The partition of the frozen RTL (``3b9d8f6``) was taken from synthesis to GDS
-with the flow of ``a4b647b`` in ``build/seg2`` (``make segment-gds``, 10
+with the flow of ``a4b647b`` in a work folder of its own (``make segment-gds``, 10
 threads, about three hours on a machine shared with the top's runs). Three
 changes came with it, each from a finding on the routed top:
 
@@ -116,22 +116,66 @@ unrouted database and stops, and make routes it in a new session
     after: 0 pins over the slew limit (unchanged nets on the base's parasitics)
 
 The flow's report on that round's extraction reads setup +6.2 ps and 17 pins
-over the slew limit, which the second round is for. The stage's second round
-(``eco_repair.tcl``), its report and GDS were still
-running when the run was ended, so the partition has no finished ECO result
-from the frozen RTL yet, and the hand-off stays on the older partition
-(``segment_eco.rst``). The second round has no retry of its own.
+over the slew limit, which the second round is for.
+
+The ECO stage completed
+-----------------------
+
+The second round (``eco_repair.tcl``) found the 17 pins on one net and put
+the lockup latch's scan input behind a buffer beside its driver::
+
+    before: 17 pins over the slew limit
+    [INFO FLW-0927] scan_lockup_6/D moved behind scan_slew_0 beside u_backend.u_correlator.u_magnitude.smaller_reg\[8\]$_DFF_P_.
+
+Its route stopped on DRT-1231 as the first round's had, at one scan-enable
+pin, so make now gives the second round the same new-session route as the
+first. That route reached 0 violations in six passes (91, 13, 12, 3, 3, 0),
+and the stage's last step redrew the SRAM pin pads (``sram_pads.rst``). The
+flow's report on the final extraction reads setup +6.2 ps, hold +0.7 ps and
+no slew or capacitance violation. The views were written from this result,
+one corner a session, and the LEF differs from the base's only in the
+obstruction rectangles under the blanket edge.
+
+A whole sign-off run of ``signoff/cca_segment.toml`` with ``--record`` on
+this result (3 cores, 63 minutes, next to the top's detailed route) gives
+SIGNOFF PASS::
+
+    PASS  electrical   25 of 25 items passed, 1945 s
+    PASS  slack        72 of 72 items passed, 1949 s
+    PASS  ir           2 of 2 items passed, 2397 s
+    PASS  clocks       20 of 20 items passed, 3344 s
+    PASS  drc          4 of 4 items passed, 3406 s
+    PASS  mutants      2 of 2 items passed, 3752 s
+    figures: ... setup_slack_ns=0.006154 hold_slack_ns=0.001339 ...
+    SIGNOFF PASS cca_segment: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==================  ====================  ====================  ====================
+figure              routed base           ECO result, flow      ECO result, sign-off
+==================  ====================  ====================  ====================
+setup WNS (SS)      +8.1 ps               +6.2 ps               +6.2 ps
+hold WNS            +12.8 ps              +0.7 ps               +1.3 ps (FF)
+slew                8 pins at 321.1 ps    0 pins over           worst 278.1 ps
+static IR drop      0.24% VDD             0.29%                 0.35% VDD, 0.22% VSS
+clock slew, skew    49.7 ps, 7.3 ps       \-                    49.7 ps, 7.1 ps
+drc                 \-                    \-                    0, and the own M4
+                                                                height rule 0
+mutants             \-                    \-                    27 of 30, control
+                                                                19 of 20
+==================  ====================  ====================  ====================
+
+The hold margin of 20 ps that the tree step repaired to is mostly spent by the
+ECO's re-stitched chains. The worst hold path is a scan link (``QN`` to
+``SI``) in the detector at the fast corner, 1.3 ps in shift, capture, bist
+and func alike, because the flow times shift paths in every mode. The drop
+rose from 0.24% on the base to 0.35% at ``u_hb4_bank1`` against a budget of
+0.4%; the cause of the rise was not traced. The project's own checks on this
+result: SLVT 9.1%, the chains pass their order, balance and lockup checks
+with scan-only wire at 3.86% of the partition's signal wire, and the
+four-state reset check on the netlist passes both sequences with no unknown
+subchannel data.
 
 Not done
 --------
 
-- The ECO stage, its views and a whole recorded sign-off run of the rebuilt
-  partition.
-- A drc run that covers the SRAM strip. Sign-off's drc on the routed base
-  with another draw of windows (``--seed 7``, 36 of 169 windows, 12
-  minutes) passed with no marker, but its windows, read back from the
-  clipped GDS files, hold none of the widened pads, so they say nothing about
-  M4.W.3 there. In the partition's whole GDS every M4 shape at an SRAM pin
-  via is 216 by 120 nm (2,344 of them) and none is 96 nm tall, read with
-  KLayout's Python on the merged M4 layer; this is the project's own reading,
-  not sign-off's.
+- The top's scan shift simulation, flat timing and BIST through the TAP on
+  this partition wait for the top built on it (``top_rebuild.rst``).
