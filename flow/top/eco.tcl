@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/segment/eco_steps.tcl
+source $::env(TOP_FLOW_DIR)/sram_m6.tcl
 
 # routed base with its extracted parasitics at each corner
 set base $::env(ECO_BASE)
@@ -80,8 +81,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 9045 "$rerouted nets to route again"
+clear_violating_nets [string map {/results/ /reports/} $base]/5_route_drc.rpt
+block_sram_m6
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 source $::env(TOP_FLOW_DIR)/route_post.tcl
 
 route_eco
+release_sram_m6
 finish_eco $base
