@@ -211,6 +211,35 @@ run had ended (the first done came 2,688 cycles after the release, against at
 least 2,564 for a run), and the fail bit was that of the faulty macro. The MAC
 ports stayed closed through the reset and the new run.
 
+Rebuilt layouts
+^^^^^^^^^^^^^^^
+
+All six runs were repeated on the rebuilt layouts: the partition's ECO
+result (signed off, ``segment_rebuild.rst``) under each instance of the
+top's routed base (``top_rebuild.rst``), with ``NETSIM_JOBS=2`` beside the
+top's sign-off run (3,824 s). The top's base is not the final top: its ECO
+stage has not produced a result, and it has one M6 short on a sample FIFO
+net, which the simulation does not see. ``pass_fast`` takes the fast
+corner's delays (mean ``core_clk`` arrival 256.9 ps against 433.4 ps at the
+slow corner):
+
+=============  ======  ===========  ==========  ======
+run            corner  bist_cycles  status      result
+=============  ======  ===========  ==========  ======
+pass           slow    2,694        0x00001     PASS
+fault_segment  slow    2,694        0x00401     PASS
+fault_top      slow    2,694        0x00009     PASS
+traffic        slow    2,694        0x00001     PASS
+reset          slow    2,688        0x00005     PASS
+pass_fast      fast    2,694        0x00001     PASS
+=============  ======  ===========  ==========  ======
+
+Each fault was again read on its own macro's bit alone. The partition's
+four-state reset check on its rebuilt netlist passed both sequences, now
+with no unknown subchannel data after the first release (the earlier
+partition gave four). The top's four-state sequences were not repeated on
+the rebuilt top.
+
 Failing inputs
 --------------
 

@@ -36,6 +36,78 @@ Global placement again diverged and reverted to an earlier iteration
 (``GPL-0324``, overflow 0.193), which leaves cells over the notch for the
 legalizer to move into the channel under it (``top_grid_clock.rst``).
 
-Not done: detailed routing, which needs the partition's final views, and
-every sign-off and project check on this database. The worst clock pin is at
-58 ps against the 60 ps limit at SS before routing, so the margin is small.
+Detailed route and final report
+-------------------------------
+
+The route ran on this global route (10 threads, 1 h 52 min next to the
+partition's sign-off run, 23.2 GB at its peak). The partition's final views
+differ from the base's only in obstruction rectangles under the blanket edge,
+so the route was not repeated on them. It stopped at two violations after 64
+passes::
+
+    [INFO DRT-0199]   Number of violations = 16023.
+    [INFO DRT-0199]   Number of violations = 1736.
+    [INFO DRT-0199]   Number of violations = 1220.
+    [INFO DRT-0199]   Number of violations = 37.
+    ...
+    [INFO DRT-0199]   Number of violations = 2.
+    violation type: Short
+            srcs: net:u_sample_fifo/net4075 net:VSS
+            bbox = (208.4140, 203.8710) - (209.8350, 203.8730) on Layer M6
+
+Both shorts are one sample FIFO net crossing the survivor memory on M6,
+whose own straps (0.288 um wide, 0.112 um apart) leave gaps off the M6
+tracks. A wire in such a gap touched a VSS strap. The router did not move it
+in 60 passes, so the top's ECO stage clears the net and keeps signals off M6
+over the top's SRAMs while it routes (``flow/top/sram_m6.tcl``). The grid
+itself is unchanged, so a rebuild will meet the same gaps.
+
+The SRAM pin pads were redrawn on the filled database before the final report
+(978 pads, ``sram_pads.rst``). The flow's report on the final extraction,
+with the base's partition views:
+
+==========================  ==================
+figure                      routed top, flow
+==========================  ==================
+setup WNS at SS             -4.1 ps
+hold WNS                    -13.1 ps (TNS -206 ps)
+slew over 320 ps            27 pins, worst 431.5 ps
+                            (``scan_lockup_5_segment/Q``)
+detailed route violations   2 (M6 shorts)
+wire                        339,741 um
+utilization (flow)          59%
+==========================  ==================
+
+The slew misses are the same drivers as on the earlier top: the lockup
+latches whose outputs run to the partitions' ``scan_in`` pins and the
+boundary register gates that drive the channel. The ECO stage repairs slew,
+setup and hold on this database.
+
+The ECO stage was stopped
+-------------------------
+
+The top's ECO stage (``make top-eco``, 8 threads) ran on this database with
+the partition's final views. Its repairs::
+
+    before: 83 pins over the slew limit
+    [INFO RSZ-0038] Inserted 86 buffers in 59 nets.
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0046] Found 3069 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3467 hold buffers.
+    [INFO FLW-0931] 3563 cells legalised, largest move 19.93 um, 8 over 10 um.
+    [INFO FLW-9045] 3456 nets to route again
+    [INFO FLW-9049] 1 nets of the base's route violations cleared.
+    [INFO FLW-9046] M6 blocked for signals over 3 SRAMs.
+
+The hold repair worked to 20 ps of margin at the fast corner, and so added
+3,467 buffers and took 3,456 nets back to the router. Its detailed route
+ended its first pass at 5,150 violations and took about 40 minutes a pass
+beside the top's sign-off run. In its second pass it was ended by the kernel
+for lack of memory (24.5 GB resident, with the sign-off run and two gate-level
+simulations beside it), so the stage has no result. Eight of the legalised
+cells moved 10 to 20 um, all repeaters and hold buffers of the sample FIFO
+and the channel.
+
+Next: the ECO alone on the machine, with a hold margin that covers the
+difference between the flow's and sign-off's extraction (the partition's was
+under 1 ps) rather than 20 ps, so that far fewer nets are rerouted.
