@@ -11,31 +11,29 @@ and an IEEE 1149.1 TAP.
 
 ![routed top](runs/cca_top_routed.png)
 
-The design is not signed off. RTL, models and testbenches of both levels are
-complete and pass, and the RTL is frozen at commit `3b9d8f6`, with one later
-change at the top (`55901f4`: every MAC output port driven straight from a
-flop, from a sign-off setup miss). The outline is derived in the
-specification (*Floorplan*, Outline). The routed layouts that sign-off has
-judged (`runs/segment_eco.rst`, `runs/top_signoff.rst`) predate the freeze.
-The partition has been rebuilt from the frozen RTL to a routed database with
-no violation (`runs/segment_rebuild.rst`), but its ECO stage did not finish,
-and the top has been rebuilt on it to global routing only
-(`runs/top_rebuild.rst`). The documents are in `doc/`: the specification
-(`doc/specification.rst`), the interface (`doc/interface.rst`), one manual
-per unit, the design review table and the integration notes.
+The partition, `cca_segment`, is signed off: a whole recorded run of
+`signoff` on its ECO result gives SIGNOFF PASS (`runs/segment_rebuild.rst`).
+The top, `cca_top`, is not signed off. It was rebuilt on that partition and
+routed, and a whole recorded sign-off run of its routed base lists the misses
+in `signoff/pending` (`runs/top_rebuild.rst`). RTL, models and testbenches of
+both levels are complete and pass, and the RTL is frozen at commit `3b9d8f6`,
+with one later change at the top (`55901f4`: every MAC output port driven
+straight from a flop, from a sign-off setup miss). The outline is derived in
+the specification (*Floorplan*, Outline). The documents are in `doc/`: the
+specification (`doc/specification.rst`), the interface (`doc/interface.rst`),
+one manual per unit, the design review table and the integration notes.
 
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of the commit that carries this table.
-Figures of the rebuilt partition come from the frozen RTL and the flow of
-`a4b647b`; those of the rebuilt top, at global routing, from `55901f4` with
-the flow of `586971f` and `f7574be`.
-The partition's layout figures come from its RTL before commit `41f07f8`,
-the flow of `d8e8779` and the ECO stage of `dcf8581`. The top's come from
-the top RTL and flow of `cd008f1` (SRAM origins as in `69d1163`, final
-report as in `e1410aa`), on the partition's ECO result. Figures marked
-*est.* rest on the SRAMs' typical-only views or on the flow's own analysis.
+The partition's layout figures come from the frozen RTL with the flow and ECO
+stage of `df4ad22` (`runs/segment_rebuild.rst`). The top's come from the top
+RTL of `55901f4` with the flow of `586971f`, routed on the base views of that
+partition, its SRAM pads as in `df4ad22` (`runs/top_rebuild.rst`); they are
+of the top's routed base, before its ECO stage, which has no result yet.
+Figures marked *est.* rest on the SRAMs' typical-only views or on the flow's
+own analysis.
 
 | target | specification | measured | run |
 |---|---|---|---|
