@@ -380,6 +380,15 @@ routed run replaces them.
      - \-
      - 68,199
      - ``top_rebuild.rst``
+   * - top, 55901f4 with the flow of 586971f, on the signed-off partition, whole sign-off run of the routed base
+     - final (routed)
+     - -4.1
+     - -4.1
+     - -8.9 (FF)
+     - 0
+     - 2 (M6 shorts)
+     - 68,199
+     - ``top_rebuild.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

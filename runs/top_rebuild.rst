@@ -83,6 +83,48 @@ latches whose outputs run to the partitions' ``scan_in`` pins and the
 boundary register gates that drive the channel. The ECO stage repairs slew,
 setup and hold on this database.
 
+Sign-off of the routed base
+---------------------------
+
+A whole run of ``signoff/cca_top.toml`` with ``--record`` on the routed base
+(6 cores, 2 h 2 min, beside the ECO stage and the gate-level simulations)::
+
+    FAIL  lvs          6 of 7 items passed, 1450 s
+            fail shorts: 1 shorts: VSS to u_sample_fifo/net4075
+    FAIL  routing      4 of 6 items passed, 3801 s
+            fail rules/Short/M6: 2 in .../routing/violations.txt: VSS and u_sample_fifo/net4075 at 209.125 203.872 um, ...
+    FAIL  drc          4 of 5 items passed, 7240 s
+    figures: bench_bist_cycles=2694 synth_cells=46031 ... power_mw=219.16 period_ns=0.943 setup_slack_ns=-0.004142 hold_slack_ns=-0.008914 ...
+    SIGNOFF FAIL cca_top (not signed off): 19 passed; failed: routing, ir, drc, lvs, clocks, levels, record; open: mutants, macros, slack, electrical; ...
+
+Of the failed checks, ir, drc, clocks, levels and record failed only on
+pending rows under which nothing failed any more; those rows are removed.
+The drc deck found no marker in 238 windows, and the project's M4 height
+rule none on the whole merged GDS, so the 1,792 M4.W.3 markers of the
+earlier top are gone.
+
+==========================  =======================  =======================
+figure                      earlier top (cd008f1)    rebuilt routed base
+==========================  =======================  =======================
+setup WNS (SS)              -28.8 ps (mac_busy)      -4.1 ps (1 endpoint)
+hold WNS                    -15.6 ps (FF, shift)     -8.9 ps (FF, 29)
+slew over 320 ps            25 pins, worst 409 ps    27 pins, worst 431.5 ps
+static IR drop, VDD         5.64%                    2.00% (at most 2.0)
+clock slew, port skew       66.4 ps, 47.8 ps         24.8 ps, within limits
+drc                         1,792 M4.W.3             0
+lvs, routing                pass                     1 short (M6)
+mutants                     23 of 30                 25 of 30
+==========================  =======================  =======================
+
+The setup miss is a read of the survivor memory into the decoder. The hold
+misses at the fast corner run from the decoder's counters into the address
+pins of the three top SRAMs, whose views are typical only and carry the 10%
+derate. The project's own checks on this database: chains, balance and
+lockups pass and the shift simulation passes on all 32 chains; SLVT 18.9%;
+the floorplan rules pass with the top's region at 55.9%; scan wire is 5.16%
+of the whole design's (limit 4%); flat timing fails (``signoff/pending``,
+``flat_timing``), with every partition clock pin between 18.3 and 52.0 ps.
+
 The ECO stage was stopped
 -------------------------
 

@@ -37,24 +37,24 @@ own analysis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +4.3 ps (sign-off, est.); top: every register path met, `mac_busy` outputs -28.8 ps on 9 of 84 output paths (sign-off, est.); rebuilt partition's routed base +8.1 ps (sign-off, est.) and rebuilt top +4.5 ps at global routing (flow, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
-| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF; top -7.7 ps at FF in func (17 endpoints), -15.6 ps in shift (41); rebuilt partition's routed base +12.8 ps (sign-off, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
-| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup -29.6 ps (`mac_busy`), hold -15.6 ps at FF in shift; boundary hold +5.8 ps; clock pins up to 459 ps (old partition pin, now buffered) | `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +6.2 ps (sign-off, est.); top -4.1 ps on 1 endpoint, survivor memory read data (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
+| hold at SS and FF | slack >= 0 | partition +1.3 ps at FF; top -8.9 ps at FF on 29 endpoints into the SRAM address pins, -5.8 ps at TT on 2 scan inputs | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
+| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup -172.5 ps on the lockup latch links into the partitions, whose false path names the partitions' pins and matches nothing flat; hold -8.9 ps at FF into the top's SRAMs; clock pins 18.3 to 52.0 ps | `runs/top_rebuild.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
-| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and on the final netlists through the TAP with slow-corner delays (layouts before the freeze) | `tb_top test=bist`, `runs/netlist_sims.rst` |
-| partition size | about 24,000 cells (limit 48,000) | 50,737 synthesized (frozen RTL) | specification, Outline |
-| top's own size | about 17,000 cells (limit 34,000) | 46,042 synthesized, partitions aside | specification, Outline |
-| SLVT share | <= 28% of cells | top 18.3%, partition 9.1% (routed) | `runs/top_signoff.rst` |
-| starting utilization | 52% | partition 52.4%, top's region 52.0% | specification, Outline |
-| slew | <= 320 ps | partition met; rebuilt base 8 pins at 321.1 ps before its ECO; top 25 pins over at SS, worst 409 ps | `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35%, rebuilt base 0.24%; top 5.64% at one SRAM (sign-off), 1.93% with the new grid (own analysis at placement, est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/top_grid_clock.rst`, `runs/segment_rebuild.rst` |
-| power | | partition 46.9 mW at the workload; whole design 220.0 mW (est., typical-only SRAM views) | `runs/segment_eco.rst`, `runs/top_signoff.rst` |
-| coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.6% | sign-off coverage, in CI |
-| mutants | 26 of 30 caught | partition passes; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
-| scan | 32 chains, within 2% | 32 chains of 977 to 979 flops (0.20%), shift simulation passes on every chain of both levels | `runs/top_signoff.rst`, `runs/scan_checks.rst` |
-| scan-only wire | <= 4% of the whole design's routed wire | whole 5.98% (partition 3.99%, top 10.20% of its own wire); new top stitching 5.20% at global routing (est.) | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/top_scan_wire.rst` |
-| DRC, LVS | clean | partition passes; top LVS passes, DRC 1,792 markers of one rule at grid-via pads over SRAM pins, which the rebuilt grids widen to a legal height | `runs/segment_eco.rst`, `runs/top_signoff.rst`, `runs/segment_rebuild.rst` |
+| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and on the rebuilt netlists through the TAP at the slow and fast corners | `tb_top test=bist`, `runs/netlist_sims.rst` |
+| partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
+| top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
+| SLVT share | <= 28% of cells | top 18.9%, partition 9.1% (routed) | `runs/top_rebuild.rst`, `runs/segment_rebuild.rst` |
+| starting utilization | 52% | partition 52.4%, top's region 52.0% (55.9% routed) | specification, Outline |
+| slew | <= 320 ps | partition met (worst 278 ps); top 27 pins over at SS, worst 431.5 ps at a lockup latch output | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS at `u_sym_ram` (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
+| power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
+| coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.7% | sign-off coverage, in CI |
+| mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
+| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of both rebuilt levels | `runs/top_rebuild.rst` |
+| scan-only wire | <= 4% of the whole design's routed wire | whole 5.16% (partition 3.86%, top 8.07% of its own wire) | `runs/top_rebuild.rst` |
+| DRC, LVS | clean | partition passes; top DRC passes with the own M4 height rule, LVS and routing fail on one M6 short | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/top_rebuild.rst` |
 
 ## Building
 
@@ -90,49 +90,51 @@ and `model/gen_top_cases.py`.
 - Testbenches: partition 11 runs and top 12 runs, all passing on the RTL,
   with throughput, latency and BIST figures within their targets; coverage
   and mutants of both levels in CI.
-- Constraints for the four modes at both levels. On the routed top the
-  exceptions and constrained checks find nothing left to fix
-  (`runs/top_constraints.rst`).
-- The partition routed, with GDS, an ECO stage on the routed database, and a
-  whole recorded sign-off run in which every check passes
-  (`runs/segment_eco.rst`, `runs/signoff.csv`), on the RTL before the freeze.
-- The top routed with no violation, with GDS, and judged by a whole sign-off
-  run and the project's checks (`runs/top_route.rst`, `runs/top_signoff.rst`),
-  on the RTL before the freeze.
+- Constraints for the four modes at both levels.
+- The partition, rebuilt from the frozen RTL with its ECO stage: SIGNOFF PASS
+  in a whole recorded run (`runs/segment_rebuild.rst`, `runs/signoff.csv`),
+  with its own checks passing (chains, Vt share, four-state reset on its
+  netlist).
+- The SRAM pin pads at both levels, legal under the kit's M4 rules with and
+  without the SRAMs' metal, and a project deck that holds every M4 shape of
+  the whole layout to the height rule, which sign-off runs with the kit's
+  (`runs/sram_pads.rst`).
+- The top rebuilt on the signed-off partition and routed, with a whole
+  recorded sign-off run (`runs/top_rebuild.rst`): drc, IR drop, clocks,
+  exceptions and the other checks pass, with the misses listed below.
 - Scan at both levels: 32 balanced chains with lockup latches at every change
-  of tree, the chain order as a hand-off file, and the shift simulation
-  through every chain on both final netlists.
-- Gate-level runs on the final netlists: the four-state reset check and BIST
-  of all 19 macros through the TAP, with injected faults read on their own
-  bits (`runs/netlist_sims.rst`).
-- `make handoff` writes every view of both levels with a manifest.
+  of tree, and the shift simulation through every chain on both rebuilt
+  netlists.
+- BIST of all 19 macros through the TAP on the rebuilt netlists at the slow
+  and fast corners, with injected faults read on their own bits
+  (`runs/netlist_sims.rst`).
+- Integration notes (`doc/integration.rst`) and the hand-off target
+  (`make handoff`), which last wrote every view on the layouts from before
+  the freeze.
 
 ## Open
 
-Every open item is listed with its figure in `signoff/pending`. The main ones:
+The top is not signed off. Every open item is listed with its figure in
+`signoff/pending`. The main ones:
 
-- The rebuilt partition's ECO stage now routes in a new session after pins
-  without access stop its route, and its first round reached 0 violations;
-  its second round, views and a whole recorded sign-off run are still to
-  come (`runs/segment_rebuild.rst`). Until then the hand-off, the views and
-  most sign-off figures of the table stay on the layouts from before the
-  freeze.
-- The top is rebuilt only to global routing, on views of the rebuilt
-  partition's base (`runs/top_rebuild.rst`). Its detailed route, ECO stage
-  and a whole recorded sign-off run of each level are still to come.
-- Top timing at sign-off (on the old layout): hold at FF, and slew over
-  320 ps on 25 pins. The top's ECO stage has not been run again since its
-  script was mended.
-- Top IR drop 5.64% at one of its SRAMs against 2.0% on the old layout; the
-  new grid reads 1.93% in the project's own analysis, not yet in sign-off.
-- Top DRC: 1,792 markers of one rule (M4.W.3) on the grid-via pads over SRAM
-  power pins; the rebuilt grids widen every such pad, which sign-off has not
-  yet judged on a top.
-- Scan-only wire: 5.98% of the whole design's routed wire on the old layout,
-  5.20% with the new stitching at global routing. The south-edge scan pins
-  and the runs to the partitions' scan pins alone exceed the top's share, so
-  the 4% target needs a pin or floorplan change.
+- The top's ECO stage, which repairs its timing, slew and one M6 short, ran
+  out of memory in its detailed route beside other runs and has no result.
+  Until it has, the top's figures above are of its routed base: setup
+  -4.1 ps, hold -8.9 ps at FF, 27 pins over the slew limit, and one net
+  shorted to VSS on M6 over the survivor memory.
+- The top was routed on the abstract of the partition's routed base, not of
+  its signed-off ECO result (sign-off's macros check).
+- Flat timing fails where the top's setup false path into the partitions'
+  `scan_in` pins has no flat equivalent, and on the same hold paths as the
+  top's sign-off.
+- Scan-only wire is 5.16% of the whole design's routed wire against 4%. The
+  south-edge scan pins and the runs to the partitions' scan pins alone
+  exceed the top's share, so the target needs a pin or floorplan change.
 - The top's mutants score 25 of 30 over all modules (bar 26); control logic
   passes at 18 of 20.
+- The four-state reset check's `sample` and `tck` sequences on the rebuilt
+  top's netlist; `make handoff` on the rebuilt layouts; the wall time of
+  `make signoff`.
+- Release 1.0 is not made, since the top is not signed off.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
