@@ -1,5 +1,5 @@
 SRAM pin pads and the drc windows
-================================
+=================================
 
 The grid reaches each SRAM's M4 power pins (96 nm tall stripes along the
 macro) through M4-to-M5 vias whose M4 enclosure is 216 nm wide and 96 nm

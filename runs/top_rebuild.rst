@@ -21,16 +21,16 @@ The tree's own checks after it was built::
     [INFO FLW-9050] clock pin slew pass 0: worst 58.0 ps at u_segment3/core_clk, 0 drivers over 60 ps
     [INFO FLW-9052] link registers pass 0: 154, mean arrival 555.0 ps, furthest 13.9 ps from it
 
-================================  ===================  =====================
+================================  ====================  =====================
 figure                            routed top (cd008f1)  this run, global route
-================================  ===================  =====================
+================================  ====================  =====================
 setup WNS at SS (flow)            -21.8 ps (final)      +4.5 ps
 hold WNS (flow, with margin)      \-                    +15.0 ps
 hold buffers after the tree       \-                    2,720
 global route overflow             0                     0
 global route wire                 \-                    422,053 um
 utilization (flow)                \-                    59%
-================================  ===================  =====================
+================================  ====================  =====================
 
 Global placement again diverged and reverted to an earlier iteration
 (``GPL-0324``, overflow 0.193), which leaves cells over the notch for the
