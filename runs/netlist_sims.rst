@@ -237,8 +237,25 @@ pass_fast      fast    2,694        0x00001     PASS
 Each fault was again read on its own macro's bit alone. The partition's
 four-state reset check on its rebuilt netlist passed both sequences, now
 with no unknown subchannel data after the first release (the earlier
-partition gave four). The top's four-state sequences were not repeated on
-the rebuilt top.
+partition gave four). On the rebuilt top's routed base the top's check ran
+its four sequences, two at a time (``scripts/sim_xreset.sh top``), and
+``sample`` and ``tck`` ran for the first time:
+
+========  ========  =======  ==========  ======
+sequence  requests  reports  subchannel  result
+                             samples
+========  ========  =======  ==========  ======
+all       2         3        161         PASS
+core      4         6        160         PASS
+sample    2         3        160         PASS
+tck       \-        \-       \-          not finished
+========  ========  =======  ==========  ======
+
+The ``tck`` sequence had reached 2.5 us of simulated time, past the others'
+end at about 2.1 us, when the results were recorded; its verdict is not
+known. The script's own summary was lost, since the script was stopped
+after the first two sequences to free the machine, and the verdicts above
+are read from each sequence's log.
 
 Failing inputs
 --------------
