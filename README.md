@@ -108,9 +108,11 @@ and `model/gen_top_cases.py`.
 - BIST of all 19 macros through the TAP on the rebuilt netlists at the slow
   and fast corners, with injected faults read on their own bits
   (`runs/netlist_sims.rst`).
-- Integration notes (`doc/integration.rst`) and the hand-off target
-  (`make handoff`), which last wrote every view on the layouts from before
-  the freeze.
+- The four-state reset check on both rebuilt netlists, all four of the top's
+  sequences included (`runs/netlist_sims.rst`).
+- Integration notes (`doc/integration.rst`), and `make handoff`, which wrote
+  all 27 views of both levels with their manifest from the signed-off
+  partition and the top's routed base in 5 minutes.
 
 ## Open
 
@@ -132,9 +134,7 @@ The top is not signed off. Every open item is listed with its figure in
   exceed the top's share, so the target needs a pin or floorplan change.
 - The top's mutants score 25 of 30 over all modules (bar 26); control logic
   passes at 18 of 20.
-- The four-state reset check's `sample` and `tck` sequences on the rebuilt
-  top's netlist; `make handoff` on the rebuilt layouts; the wall time of
-  `make signoff`.
+- The wall time of `make signoff` from a clean checkout was not measured.
 - Release 1.0 is not made, since the top is not signed off.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
