@@ -217,7 +217,11 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
        M4 shape whose height is an even multiple of 24 nm: 1,792 markers in
        the top's sign-off.
      - medium
-     - Each such pad is widened to 120 nm by an M4 shape over it, after the
-       grid is built, at both levels.
-     - the drc check of each level's sign-off, with the partition's sampled
-       windows drawn again until the SRAM strip is covered
+     - Each such pad is drawn 504 nm long and 96 nm tall along its pin, after
+       the grid is built and again on the routed database, at both levels.
+       Alone it is too wide for M4.W.3, and over the pin it merges into the
+       stripe. A 120 nm pad was tried first and made a cross with the pin
+       (M4.AUX.3).
+     - the drc check of each level's sign-off, and the project's M4 height
+       rule on the whole layout, which sign-off runs with the kit's deck
+       because its sampled windows almost never fall on an SRAM
