@@ -59,7 +59,7 @@ export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2
 export PDN_TCL               = $(TOP_FLOW_DIR)/pdn.tcl
 # The SRAMs have no layout, so each grid via pad on their M4 pins stands alone in the GDS;
-# it is widened to 120 nm for M4.W.3.
+# it is drawn 504 nm long along its pin for M4.W.3.
 export POST_PDN_TCL          = $(PROJECT_DIR)/flow/common/sram_pads.tcl
 
 # place
