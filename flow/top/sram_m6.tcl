@@ -1,34 +1,33 @@
 # The top SRAMs' own M6 straps leave 112 nm gaps that are off the M6 tracks,
 # and the router's wire in such a gap touched a strap (two M6 shorts after 64
 # passes). Signal wires are kept off M6 over those SRAMs while the ECO routes.
-proc block_sram_m6 {} {
-  set block [ord::get_db_block]
-  set m6 [[ord::get_db_tech] findLayer M6]
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq "cca_segment"} {
-      continue
-    }
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    incr count
-  }
-  utl::info FLW 9046 "M6 blocked for signals over $count SRAMs."
-}
-
-proc release_sram_m6 {} {
-  set block [ord::get_db_block]
+# outlines of the top's own macros, the partitions aside
+proc sram_boxes {} {
   set boxes {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] && [$master getName] ne "cca_segment"} {
       set box [$inst getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  return $boxes
+}
+
+proc block_sram_m6 {} {
+  set block [ord::get_db_block]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set boxes [sram_boxes]
+  foreach box $boxes {
+    odb::dbObstruction_create $block $m6 {*}$box
+  }
+  utl::info FLW 9046 "M6 blocked for signals over [llength $boxes] SRAMs."
+}
+
+proc release_sram_m6 {} {
+  set boxes [sram_boxes]
   set count 0
-  foreach obstruction [$block getObstructions] {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] eq "M6" &&
         [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
