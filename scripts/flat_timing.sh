@@ -146,6 +146,12 @@ for mode in $modes; do
             fail "$mode $corner: ${field[2]} slack ${field[3]} ps"
           fi ;;
         "flat boundary_pins "*) ;;
+        "flat restated "*)
+          if [[ ${#field[@]} -ne 3 || ! ${field[2]} =~ ^[0-9]+$ ]]; then
+            fail "$mode $corner: unparsed line: $line"
+          elif [ "${field[2]}" -gt 0 ]; then
+            notes["$mode: ${field[2]} exception(s) ending at the partitions' scan_in restated with -through"]=1
+          fi ;;
         "flat clock_pin "*)
           if [[ ${#field[@]} -ne 5 || ! ${field[3]} =~ $number || ! ${field[4]} =~ $number ]]; then
             fail "$mode $corner: unparsed line: $line"

@@ -62,8 +62,21 @@ read_parasitics
 # declared built before it is read.
 set ::clock_tree_built 1
 need_file $::env(FLAT_SDC)
-source $::env(FLAT_SDC)
+
+# The top's SDC ends its scan link exceptions at the partitions' scan_in pins,
+# which are path ends in its view of a partition. Flat, they are hierarchical
+# pins that the path passes, so those exceptions are restated with -through.
+set stream [open $::env(FLAT_SDC)]
+set sdc_text [read $stream]
+close $stream
+set restated [regsub -all {\-to (\[get_pins u_segment\*/scan_in\*\])} $sdc_text {-through \1} sdc_text]
+set flat_sdc $report_dir/flat.sdc
+set stream [open $flat_sdc w]
+puts -nonewline $stream $sdc_text
+close $stream
+source $flat_sdc
 puts "flat sdc $::env(FLAT_SDC)"
+puts "flat restated $restated"
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, as in
