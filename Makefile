@@ -112,7 +112,7 @@ top-gds: views
 # for sign-off's extraction, rerouted incrementally
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | top-gds
+$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/abstract.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | top-gds
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE) || \
 	for attempt in 1 2 3; do \

@@ -1,12 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/segment/eco_steps.tcl
 source $::env(TOP_FLOW_DIR)/sram_m6.tcl
+source $::env(TOP_FLOW_DIR)/abstract.tcl
 
 # routed base with its extracted parasitics at each corner
 set base $::env(ECO_BASE)
 load_eco_database $base/6_final.odb $base/6_final.sdc $base/6_final.spef $::env(TOP_FLOW_DIR)/final_rc.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
+take_partition_abstract $::env(SEGMENT_LEF)
 
 # The design is read without the flow's own loader, which is what bars the weak
 # cells; without this the repairs took HB4xp67 delay cells and HB1xp67 repeaters.
@@ -46,10 +48,12 @@ remove_fillers
 global_route -start_incremental
 
 # Slew first, then the output budgets of the MAC link and the busy bitmap,
-# then hold with room for the sign-off extraction at the fast corner.
+# then hold. The margin covers the difference between this session's timing
+# and sign-off's at the fast corner (under 1 ps on the partition) and the TT
+# hold that this session does not time; 20 ps took 3,456 nets back to the router.
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 
 # New and resized cells move; every other cell stays where it was routed.
 set held {}
