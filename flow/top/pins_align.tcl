@@ -45,3 +45,7 @@ utl::info FLW 9032 "$moved south pins aligned to their port buffers"
 # M6) still hold; route_post.tcl makes it a block again.
 [[ord::get_db] findMaster cca_segment] setType CORE
 utl::info FLW 9034 "cca_segment routed over on M7 by the global router"
+
+# M6 over each top SRAM is all supply strap, with gaps that lie off the tracks
+source $::env(TOP_FLOW_DIR)/sram_m6.tcl
+block_sram_m6

@@ -1,6 +1,7 @@
 # The top SRAMs' own M6 straps leave 112 nm gaps that are off the M6 tracks,
 # and the router's wire in such a gap touched a strap (two M6 shorts after 64
-# passes). Signal wires are kept off M6 over those SRAMs while the ECO routes.
+# passes). Signal wires are kept off M6 over those SRAMs from global routing
+# on, and again while the ECO routes.
 # outlines of the top's own macros, the partitions aside
 proc sram_boxes {} {
   set boxes {}
