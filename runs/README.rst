@@ -389,6 +389,15 @@ routed run replaces them.
      - 2 (M6 shorts)
      - 68,199
      - ``top_rebuild.rst``
+   * - top ECO on the routed base (bd5717d), partition's final abstract, whole sign-off run
+     - ECO, final (routed)
+     - +15.9
+     - 0
+     - -4.2 (FF)
+     - 0
+     - 5 (one net over the survivor memory)
+     - 68,215
+     - ``top_eco.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

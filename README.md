@@ -13,10 +13,10 @@ and an IEEE 1149.1 TAP.
 
 The partition, `cca_segment`, is signed off: a whole recorded run of
 `signoff` on its ECO result gives SIGNOFF PASS (`runs/segment_rebuild.rst`).
-The top, `cca_top`, is not signed off. It was rebuilt on that partition and
-routed, and a whole recorded sign-off run of its routed base lists the misses
-in `signoff/pending` (`runs/top_rebuild.rst`). RTL, models and testbenches of
-both levels are complete and pass, and the RTL is frozen at commit `3b9d8f6`,
+The top, `cca_top`, is not signed off. It was rebuilt on that partition,
+routed and taken through its ECO stage, and a whole recorded sign-off run of
+the ECO result lists the misses in `signoff/pending` (`runs/top_eco.rst`).
+RTL, models and testbenches of both levels are complete and pass, and the RTL is frozen at commit `3b9d8f6`,
 with one later change at the top (`55901f4`: every MAC output port driven
 straight from a flop, from a sign-off setup miss). The outline is derived in
 the specification (*Floorplan*, Outline). The documents are in `doc/`: the
@@ -30,31 +30,31 @@ The benches' figures come from the RTL of the commit that carries this table.
 The partition's layout figures come from the frozen RTL with the flow and ECO
 stage of `df4ad22` (`runs/segment_rebuild.rst`). The top's come from the top
 RTL of `55901f4` with the flow of `586971f`, routed on the base views of that
-partition, its SRAM pads as in `df4ad22` (`runs/top_rebuild.rst`); they are
-of the top's routed base, before its ECO stage, which has no result yet.
+partition, its SRAM pads as in `df4ad22` (`runs/top_rebuild.rst`), and the
+ECO stage of `bd5717d` on the partition's final abstract (`runs/top_eco.rst`).
 Figures marked *est.* rest on the SRAMs' typical-only views or on the flow's
 own analysis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +6.2 ps (sign-off, est.); top -4.1 ps on 1 endpoint, survivor memory read data (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
-| hold at SS and FF | slack >= 0 | partition +1.3 ps at FF; top -8.9 ps at FF on 29 endpoints into the SRAM address pins, -5.8 ps at TT on 2 scan inputs | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
-| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup -172.5 ps on the lockup latch links into the partitions, whose false path names the partitions' pins and matches nothing flat; hold -8.9 ps at FF into the top's SRAMs; clock pins 18.3 to 52.0 ps | `runs/top_rebuild.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +6.2 ps (sign-off, est.); top +15.9 ps (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
+| hold at SS and FF | slack >= 0 | partition +1.3 ps at FF; top -4.2 ps at FF and -1.7 ps at TT on 1 endpoint, `scan_in[17]` into a boundary register's scan input | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
+| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS; hold -1.8 ps at FF on 1 endpoint in each mode (a partition 3 read register into its boundary register); clock pins 18.2 to 52.1 ps | `runs/top_eco.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
 | BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and on the rebuilt netlists through the TAP at the slow and fast corners | `tb_top test=bist`, `runs/netlist_sims.rst` |
 | partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
 | top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
-| SLVT share | <= 28% of cells | top 18.9%, partition 9.1% (routed) | `runs/top_rebuild.rst`, `runs/segment_rebuild.rst` |
-| starting utilization | 52% | partition 52.4%, top's region 52.0% (55.9% routed) | specification, Outline |
-| slew | <= 320 ps | partition met (worst 278 ps); top 27 pins over at SS, worst 431.5 ps at a lockup latch output | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS at `u_sym_ram` (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
-| power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/top_rebuild.rst` |
+| SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/top_eco.rst`, `runs/segment_rebuild.rst` |
+| starting utilization | 52% | partition 52.4%, top's region 52.0% (56.0% after the ECO) | specification, Outline |
+| slew | <= 320 ps | partition met (worst 278 ps); top 1 pin over at SS, 346.7 ps at a boundary inverter driving the channel | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS at `u_sym_ram` (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
+| power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
 | coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.7% | sign-off coverage, in CI |
 | mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
-| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of both rebuilt levels | `runs/top_rebuild.rst` |
-| scan-only wire | <= 4% of the whole design's routed wire | whole 5.16% (partition 3.86%, top 8.07% of its own wire) | `runs/top_rebuild.rst` |
-| DRC, LVS | clean | partition passes; top DRC passes with the own M4 height rule, LVS and routing fail on one M6 short | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/top_rebuild.rst` |
+| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the top's ECO result | `runs/top_eco.rst` |
+| scan-only wire | <= 4% of the whole design's routed wire | whole 5.16% (partition 3.86%, top 8.09% of its own wire) | `runs/top_eco.rst` |
+| DRC, LVS | clean | partition passes; top DRC passes with the own M4 height rule, LVS and routing fail on one sample FIFO net shorted to both supplies over the survivor memory | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/top_eco.rst` |
 
 ## Building
 
@@ -69,7 +69,7 @@ project's sign-off and is not part of this repository.
 | `make segment-place`, `make segment-route`, `make segment-gds` | the partition's flow |
 | `make views` | the partition's LEF and Liberty, one corner a session |
 | `make top-place`, `make top-gds` | the top's flow on the partition's views |
-| `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database; the hand-off takes the partition's, not yet the top's |
+| `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database, which the hand-off takes |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with chain order, SPEF, SDC by mode and pin order of both levels, with a manifest, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
 | `make checks` | the project's own checks alone (`scripts/project_checks.sh`): floorplan rules, Vt share, scan chains, scan wire and shift simulation, four-state reset check on the RTL and both netlists, BIST through the TAP on the final netlists, flat timing with the partitions' clock-pin transition |
@@ -99,42 +99,56 @@ and `model/gen_top_cases.py`.
   without the SRAMs' metal, and a project deck that holds every M4 shape of
   the whole layout to the height rule, which sign-off runs with the kit's
   (`runs/sram_pads.rst`).
-- The top rebuilt on the signed-off partition and routed, with a whole
-  recorded sign-off run (`runs/top_rebuild.rst`): drc, IR drop, clocks,
-  exceptions and the other checks pass, with the misses listed below.
+- The top rebuilt on the signed-off partition, routed and taken through its
+  ECO stage on the partition's final abstract, with a whole recorded sign-off
+  run (`runs/top_eco.rst`): setup, drc, IR drop, clocks, macros, exceptions
+  and the other checks pass, with the misses listed below.
 - Scan at both levels: 32 balanced chains with lockup latches at every change
-  of tree, and the shift simulation through every chain on both rebuilt
-  netlists.
+  of tree, and the shift simulation through every chain on the partition's
+  and the top's final netlists.
 - BIST of all 19 macros through the TAP on the rebuilt netlists at the slow
   and fast corners, with injected faults read on their own bits
-  (`runs/netlist_sims.rst`).
-- The four-state reset check on both rebuilt netlists, all four of the top's
-  sequences included (`runs/netlist_sims.rst`).
+  (`runs/netlist_sims.rst`). The top's netlist there is its routed base; the
+  run on the ECO result's netlist, which adds 208 buffers and resizes ten cells, was not made.
+- The four-state reset check on the partition's final netlist and on the
+  top's routed base, all four of the top's sequences included
+  (`runs/netlist_sims.rst`); the top's ECO netlist was not finished.
 - Integration notes (`doc/integration.rst`), and `make handoff`, which wrote
-  all 27 views of both levels with their manifest from the signed-off
-  partition and the top's routed base in 5 minutes.
+  all 27 views of both levels with their manifest from the partition's and
+  the top's ECO results.
 
 ## Open
 
 The top is not signed off. Every open item is listed with its figure in
 `signoff/pending`. The main ones:
 
-- The top's ECO stage, which repairs its timing, slew and one M6 short, ran
-  out of memory in its detailed route beside other runs and has no result.
-  Until it has, the top's figures above are of its routed base: setup
-  -4.1 ps, hold -8.9 ps at FF, 27 pins over the slew limit, and one net
-  shorted to VSS on M6 over the survivor memory.
-- The top was routed on the abstract of the partition's routed base, not of
-  its signed-off ECO result (sign-off's macros check).
-- Flat timing fails where the top's setup false path into the partitions'
-  `scan_in` pins has no flat equivalent, and on the same hold paths as the
-  top's sign-off.
+- One sample FIFO net crosses the survivor memory and touches both supplies
+  (routing and LVS). Its detailed route left it there after 53 passes, and a
+  second round with the memory taken from its global route stalled.
+- Hold at the top misses by 4.2 ps at FF on one scan input link, and one
+  boundary inverter that drives the channel reaches 346.7 ps of slew at SS.
+  Both are small and local, and need one more ECO round.
 - Scan-only wire is 5.16% of the whole design's routed wire against 4%. The
   south-edge scan pins and the runs to the partitions' scan pins alone
   exceed the top's share, so the target needs a pin or floorplan change.
-- The top's mutants score 25 of 30 over all modules (bar 26); control logic
-  passes at 18 of 20.
+- The top's mutants score 25 of 30 over all modules (bar 26); control
+  logic passes at 18 of 20.
 - The wall time of `make signoff` from a clean checkout was not measured.
-- Release 1.0 is not made, since the top is not signed off.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
+
+## Release 1.0
+
+Release 1.0 is not cut, because the top is not signed off and its release
+run was not made. What stands for it at the commit that carries this
+section:
+
+| item | state |
+|---|---|
+| `cca_segment` | `signoff run --release`: SIGNOFF PASS (`runs/release.rst`) |
+| `cca_top` | recorded run of its ECO result: the open classes above, SIGNOFF OPEN on the current pending list; no release run |
+| views | `make handoff` wrote all 27 views from the ECO results of both levels (`build/handoff/MANIFEST`) |
+| open list | `signoff/pending` |
+
+`make signoff` and `make handoff` from a clean checkout were not run, so
+their wall time is not known.
