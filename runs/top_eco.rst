@@ -152,9 +152,11 @@ balance and lockups pass, and the shift simulation passes on all 32 chains
 (2,972 cycles). Scan-only wire is 5.16% of the whole design (54,557 um in
 1,056,410 um), the top 8.09% of its own wire, so ``scan_top`` fails as
 before. The four-state reset check passes on the RTL and on the partition's
-netlist. The top's four-state reset check and BIST through the TAP on the
-ECO result's netlist had not finished when the session's time ran out and
-were stopped; both passed on the routed base's netlist
+netlist. On the top's ECO netlist the four-state reset check passed its
+``all`` and ``core`` sequences (``XRESET PASS all``, ``XRESET PASS core``);
+``sample`` and ``tck``, and BIST through the TAP, had not finished when the
+session's time ran out and were stopped. All four sequences and BIST passed
+on the routed base's netlist
 (``netlist_sims.rst``), from which the ECO differs by 208 buffers and ten
 resized cells.
 

@@ -112,7 +112,8 @@ and `model/gen_top_cases.py`.
   run on the ECO result's netlist, which adds 208 buffers and resizes ten cells, was not made.
 - The four-state reset check on the partition's final netlist and on the
   top's routed base, all four of the top's sequences included
-  (`runs/netlist_sims.rst`); the top's ECO netlist was not finished.
+  (`runs/netlist_sims.rst`); on the top's ECO netlist two of the four
+  sequences pass and two were stopped unfinished (`runs/top_eco.rst`).
 - Integration notes (`doc/integration.rst`), and `make handoff`, which wrote
   all 27 views of both levels with their manifest from the partition's and
   the top's ECO results.
