@@ -394,7 +394,7 @@ routed run replaces them.
      - +15.9
      - 0
      - -4.2 (FF)
-     - 0
+     - \-
      - 5 (one net over the survivor memory)
      - 68,215
      - ``top_eco.rst``

@@ -18,10 +18,10 @@ The release bars give the same figures as the partition's recorded run
 The top's release run was not made. A release run cannot also record, and
 the top's recorded run of its ECO result (``top_eco.rst``) took the session's
 remaining time. With five classes open in ``signoff/pending`` (routing and
-LVS on one net, one hold path, one slew pin, mutants), it would fail.
+LVS on one net, one hold path, one slew pin, mutants), it is expected to fail.
 
 ``make signoff`` from a clean checkout, and ``make handoff`` after it, were not
-run, so their wall time is not measured. The parts were timed apart: the
-partition's route and ECO, the top's route (1 h 52 min at 10 threads), the
-top's ECO (about 2 h 25 min at 12 threads, in two route sessions) and
-the two sign-off runs (about 1 h and 1 h 40 min).
+run, so their wall time is not measured. Some parts were timed apart: the
+top's route (1 h 52 min at 10 threads), the top's ECO (about 2 h 25 min at
+12 threads, in two route sessions) and the two sign-off runs (about 1 h and
+1 h 40 min).

@@ -117,7 +117,8 @@ beside the project's checks and flat timing)::
 The run took 1 h 40 min. Its one failed check, macros, failed only on its
 pending row, under which nothing failed any more: the run read
 ``signoff/pending`` before the row was removed. Every other miss is on the
-pending list, so the verdict on the current list is SIGNOFF OPEN; a run of
+pending list, so by its items the verdict on the current list is SIGNOFF
+OPEN, which no new whole run has shown; a run of
 ``--only macros`` on the current list confirms that check alone
 (``PASS  macros       15 of 15 items passed``).
 
@@ -139,7 +140,10 @@ register's scan input, whose input delay counts from the mean arrival of the
 core tree; the flow's repair, on the flow's own reading of that reference,
 saw it above its 5 ps margin. The slew pin is an INVx1 in the boundary
 register of partition 1 that drives ``u_segment1/cfg_wdata[17]`` across the
-channel; the repair timed it on the base's extraction, on which it passed.
+channel. The slew repair left no pin over by its own estimate; the stage's
+count after its route, on the base's extraction for unchanged nets, was 29
+pins (``after: 29 pins over the slew limit``), and which pins those were was
+not read.
 Both want one more scripted round (a hold buffer on the link, the inverter
 sized up) on this routed database, together with a fix for the crossing net.
 
@@ -182,7 +186,7 @@ partition clock pins see 18.2 to 52.1 ps, within 10 to 60 ps.
 
 The flat setup miss of the routed base (-172.5 ps on 21 lockup latch links)
 was the unmatched exception alone: on the same base, with the restatement,
-the func setup at SS is -4.1 ps on the one survivor read path that sign-off
+the func setup at SS (the one mode and corner rerun there) is -4.1 ps on the one survivor read path that sign-off
 also reported. The flat hold miss at FF is a partition 3 configuration read
 register into its boundary register (``cfg_rdata[22]``), a path that the
 top's sign-off times on the partition's Liberty, where it passes.

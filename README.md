@@ -16,8 +16,8 @@ The partition, `cca_segment`, is signed off: a whole recorded run of
 The top, `cca_top`, is not signed off. It was rebuilt on that partition,
 routed and taken through its ECO stage, and a whole recorded sign-off run of
 the ECO result lists the misses in `signoff/pending` (`runs/top_eco.rst`).
-RTL, models and testbenches of both levels are complete and pass, and the RTL is frozen at commit `3b9d8f6`,
-with one later change at the top (`55901f4`: every MAC output port driven
+RTL, models and testbenches of both levels are complete and pass, and the
+RTL is frozen at commit `3b9d8f6`, with one later change at the top (`55901f4`: every MAC output port driven
 straight from a flop, from a sign-off setup miss). The outline is derived in
 the specification (*Floorplan*, Outline). The documents are in `doc/`: the
 specification (`doc/specification.rst`), the interface (`doc/interface.rst`),
@@ -42,7 +42,7 @@ own analysis.
 | flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS; hold -1.8 ps at FF on 1 endpoint in each mode (a partition 3 read register into its boundary register); clock pins 18.2 to 52.1 ps | `runs/top_eco.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
-| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and on the rebuilt netlists through the TAP at the slow and fast corners | `tb_top test=bist`, `runs/netlist_sims.rst` |
+| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and through the TAP at the slow and fast corners on the partition's final netlist and the top's routed base (not yet on the top's ECO netlist) | `tb_top test=bist`, `runs/netlist_sims.rst` |
 | partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
 | top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
 | SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/top_eco.rst`, `runs/segment_rebuild.rst` |
@@ -147,7 +147,7 @@ section:
 | item | state |
 |---|---|
 | `cca_segment` | `signoff run --release`: SIGNOFF PASS (`runs/release.rst`) |
-| `cca_top` | recorded run of its ECO result: the open classes above, SIGNOFF OPEN on the current pending list; no release run |
+| `cca_top` | recorded run of its ECO result: SIGNOFF FAIL, on the macros pending row alone, which was removed during the run; every other miss is on the current pending list, so the verdict on it should be OPEN (read from the run's items, not from a new whole run); no release run |
 | views | `make handoff` wrote all 27 views from the ECO results of both levels (`build/handoff/MANIFEST`) |
 | open list | `signoff/pending` |
 
