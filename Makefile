@@ -21,6 +21,8 @@ TOP_ECO = $(TOP_WORK)/results/asap7/cca_top/eco
 # the top as handed off: the ECO on the routed base
 TOP_RESULTS = $(TOP_ECO)
 TOP_ECO_DRC = $(TOP_WORK)/reports/asap7/cca_top/eco/6_eco_drc.rpt
+# the first round's result, which the second round starts from
+TOP_ECO_FIRST = $(TOP_WORK)/results/asap7/cca_top/eco_first
 HANDOFF = $(CURDIR)/build/handoff
 
 SEGMENT_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/segment/config.mk \
@@ -110,22 +112,40 @@ top-gds: views
 
 # ECO on the routed top, on the partition's abstract as handed off: slew, the
 # MAC output budgets and hold with margin for sign-off's extraction, rerouted
-# incrementally with M6 kept free over the top SRAMs
+# incrementally with M6 kept free over the top SRAMs. A second round, on the
+# first round's own extraction, repairs slew to 300 ps, pads hold on paths from
+# ports and partition outputs, and takes nets off the SRAMs that the first
+# round's route left across them.
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/abstract.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | top-gds
-	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE) || \
-	for attempt in 1 2 3; do \
+top_eco_reroute = for attempt in 1 2 3; do \
 		test -f $(TOP_ECO)/6_0_eco_unrouted.odb || exit 1; \
 		$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
-			RUN_LOG_NAME_STEM=6_0_eco_route$$attempt ECO_BASE=$(TOP_BASE) && break; \
+			RUN_LOG_NAME_STEM=6_0_eco_route_$(1)$$attempt ECO_BASE=$(2) && break; \
 		test $$attempt -lt 3 || exit 1; \
 	done
-	test -f $(TOP_ECO_DRC)
-	! test -s $(TOP_ECO_DRC) || echo "top-eco: the router left $$(grep -c '^violation type' $(TOP_ECO_DRC)) markers in $(TOP_ECO_DRC); sign-off's routing check judges them"
+
+top_eco_markers = test -f $(TOP_ECO_DRC) && \
+	{ ! test -s $(TOP_ECO_DRC) || echo "top-eco: the router left $$(grep -c '^violation type' $(TOP_ECO_DRC)) markers in $(TOP_ECO_DRC)"; }
+
+$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/abstract.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | top-gds
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE) || \
+		$(call top_eco_reroute,first,$(TOP_BASE))
+	$(top_eco_markers)
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_pads
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
+	rm -rf $(TOP_ECO_FIRST)
+	mkdir -p $(TOP_ECO_FIRST)
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.sdc $(TOP_ECO)/6_final.spef $(TOP_ECO_DRC) $(TOP_ECO_FIRST)
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_repair ECO_BASE=$(TOP_ECO_FIRST) || \
+		$(call top_eco_reroute,repair,$(TOP_ECO_FIRST))
+	# sign-off's routing check judges what the router leaves
+	$(top_eco_markers)
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_repair_pads
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 synth: segment-synth top-synth
