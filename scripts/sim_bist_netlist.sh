@@ -36,7 +36,7 @@ done
 
 models=("$out"/models/asap7sc7p5t_*.v)
 for corner in "${corners[@]}"; do
-  if ! iverilog -g2012 -o "$out/tb_bist_netlist_$corner.vvp" -s tb_bist_netlist \
+  if ! iverilog -g2012 -I tb/common -o "$out/tb_bist_netlist_$corner.vvp" -s tb_bist_netlist \
       "$out/top_$corner.v" rtl/macros/*.v tb/netlist/tb_bist_netlist.sv "${models[@]/#/-l}" > "$out/build_$corner.log" 2>&1; then
     grep -v 'sorry: ifnone\|Timing checks are not supported' "$out/build_$corner.log" | head -20
     echo "FAIL the testbench did not build"

@@ -33,7 +33,7 @@ if [ "$level" != rtl ]; then
   bench=tb_xreset_$level
   bash tb/netlist/prepare.sh "$level" slow "$out" || exit 1
   models=("$out"/models/asap7sc7p5t_*.v)
-  if ! iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" \
+  if ! iverilog -g2012 -I tb/common -o "$out/$bench.vvp" -s "$bench" \
       "$out/${level}_slow.v" rtl/macros/*.v "tb/netlist/$bench.sv" "${models[@]/#/-l}" > "$out/$bench.build.log" 2>&1; then
     grep -v 'sorry: ifnone\|Timing checks are not supported' "$out/$bench.build.log" | head -20
     echo "FAIL the testbench did not build"
@@ -103,7 +103,7 @@ for file in "$cells" "${files[@]}" rtl/macros/*.v tb/xreset/tb_xreset.sv; do
   [ -r "$file" ] || { echo "FAIL missing file $file"; exit 1; }
 done
 
-if ! iverilog -g2012 -o "$out/tb_xreset.vvp" -s tb_xreset -l "$cells" \
+if ! iverilog -g2012 -I tb/common -o "$out/tb_xreset.vvp" -s tb_xreset -l "$cells" \
     "${files[@]}" rtl/macros/*.v tb/xreset/tb_xreset.sv > "$out/build.log" 2>&1; then
   grep -v 'sorry: ifnone' "$out/build.log" | head -40
   echo "FAIL the testbench did not build"

@@ -2,13 +2,10 @@
 
 module tb_bist_netlist;
 
-  // nominal clocks of the func and bist modes, minimum reset lengths
-  localparam real CORE_PERIOD = 0.943;
-  localparam real SAMPLE_PERIOD = 3.125;
-  localparam real TCK_PERIOD = 20.0;
-  localparam real CORE_RESET_NS = 4.0 * SAMPLE_PERIOD + 4.0 * CORE_PERIOD;
-  localparam real SAMPLE_RESET_NS = 4.0 * SAMPLE_PERIOD + 4.0 * CORE_PERIOD;
-  localparam real TAP_RESET_NS = TCK_PERIOD;
+  `include "top_harness.svh"
+  `include "unknown.svh"
+  `include "gate_level.svh"
+  `include "tester_clock.svh"
 
   localparam integer MACROS = 19;
   localparam integer BIST_LIMIT = 40000;
@@ -23,74 +20,15 @@ module tb_bist_netlist;
   localparam [31:0] TOP_ID = 32'h53434341;
   localparam [31:0] SEGMENT_ID = 32'h53470100;
 
-  reg sample_clk;
-  reg sample_rst_n;
-  reg sample_valid;
-  reg [11:0] sample_i;
-  reg [11:0] sample_q;
-  reg core_clk;
-  reg core_rst_n;
-  reg mac_in_valid;
-  reg [63:0] mac_in_data;
-  wire mac_in_ready;
-  wire mac_out_valid;
-  wire [63:0] mac_out_data;
-  reg mac_out_ready;
-  wire [15:0] mac_busy;
-  reg tck;
-  reg tms;
-  reg tdi;
-  wire tdo;
-  wire tdo_en;
-  reg trst_n;
-  reg test_mode;
-  reg scan_en;
-  reg [31:0] scan_in;
-  wire [31:0] scan_out;
-
-  cca_top dut (
-    .sample_clk(sample_clk),
-    .sample_rst_n(sample_rst_n),
-    .sample_valid(sample_valid),
-    .sample_i(sample_i),
-    .sample_q(sample_q),
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .mac_in_valid(mac_in_valid),
-    .mac_in_data(mac_in_data),
-    .mac_in_ready(mac_in_ready),
-    .mac_out_valid(mac_out_valid),
-    .mac_out_data(mac_out_data),
-    .mac_out_ready(mac_out_ready),
-    .mac_busy(mac_busy),
-    .tck(tck),
-    .tms(tms),
-    .tdi(tdi),
-    .tdo(tdo),
-    .tdo_en(tdo_en),
-    .trst_n(trst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
-
   // run control
   reg [8*32-1:0] test;
   reg [8*64-1:0] fault_name;
-  real arrival;
   real limit_ns;
   integer errors;
   integer expected_macro;
   reg [MACROS-1:0] expected_fail;
   integer core_cycle = 0;
   reg finishing = 1'b0;
-
-  // Icarus finds an unknown in a concatenation of nets where there is none,
-  // so unknown bits are found by reduction
-  function unknown(input [63:0] value);
-    unknown = (^value) === 1'bx;
-  endfunction
 
   task fail(input string message);
     begin
@@ -104,56 +42,12 @@ module tb_bist_netlist;
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "pass";
-    if (!$value$plusargs("clock_arrival_ns=%f", arrival))
-      arrival = 0.0;
     if (!$value$plusargs("limit_ns=%f", limit_ns))
       limit_ns = 20000.0;
   end
 
-  // progress lines for long gate-level runs
-  real progress_ns;
-  initial begin
-    if ($value$plusargs("progress_ns=%f", progress_ns))
-      forever begin
-        #(progress_ns);
-        $display("progress %0.0f ns", $realtime);
-        $fflush;
-      end
-  end
-
-  // Clocks with no common edge. The halves of the core period are 471 and
-  // 472 ps, since the time step is 1 ps.
-  initial begin
-    core_clk = 1'b0;
-    #0.2;
-    forever begin
-      #0.471 core_clk = 1'b1;
-      #0.472 core_clk = 1'b0;
-    end
-  end
-
-  initial begin
-    sample_clk = 1'b0;
-    #0.37;
-    forever #(SAMPLE_PERIOD / 2.0) sample_clk = !sample_clk;
-  end
-
-  initial begin
-    tck = 1'b0;
-    #1.9;
-    forever #(TCK_PERIOD / 2.0) tck = !tck;
-  end
-
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
-
-  // Port budgets count from the mean clock arrival at the registers, so the
-  // tester works on a copy of core_clk delayed by that arrival. It drives
-  // 200 ps after its edge, inside the 470 ps input budget, and samples 230 ps
-  // before the next edge, after the 470 ps output budget has passed.
-  reg tester_clk = 1'b0;
-  always @(core_clk)
-    tester_clk <= #(arrival) core_clk;
 
   // watchdog
   initial begin
@@ -213,7 +107,7 @@ module tb_bist_netlist;
 
   reg taken;
   always @(posedge tester_clk) begin
-    #0.2;
+    #(TESTER_DRIVE_NS);
     if (taken)
       requests_taken = requests_taken + 1;
     taken = 1'b0;
@@ -234,7 +128,7 @@ module tb_bist_netlist;
   integer closed_samples = 0;
 
   always @(posedge tester_clk) begin
-    #(CORE_PERIOD - 0.23);
+    #(TESTER_SAMPLE_NS);
     if (core_release > 0 && core_cycle > core_release + 8) begin
       core_samples = core_samples + 1;
       if (unknown({mac_in_ready, mac_out_valid, mac_busy}) || (mac_out_valid === 1'b1 && unknown(mac_out_data))) begin
@@ -489,7 +383,7 @@ module tb_bist_netlist;
       while (core_cycle < deadline)
         @(posedge core_clk);
       @(posedge tester_clk);
-      #(CORE_PERIOD - 0.23);
+      #(TESTER_SAMPLE_NS);
       if (mac_in_ready !== 1'b1)
         fail("mac_in_ready still low after the release delay");
       earlier = responses;
@@ -556,9 +450,6 @@ module tb_bist_netlist;
     mac_out_ready = 1'b1;
     tms = 1'b1;
     tdi = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = 32'd0;
     #0.1;
     find_fault;
     $display("tb_bist_netlist %0s: core %0.3f ns, clock arrival %0.3f ns", test, CORE_PERIOD, arrival);

@@ -70,31 +70,8 @@ module tb_xreset_segment;
       sequence_name = "all";
   end
 
-  // progress lines for long gate-level runs
-  real progress_ns;
-  initial begin
-    if ($value$plusargs("progress_ns=%f", progress_ns))
-      forever begin
-        #(progress_ns);
-        $display("progress %0.0f ns", $realtime);
-        $fflush;
-      end
-  end
-
-  // 471 and 472 ps halves, since the time step is 1 ps
-  initial begin
-    #0.2;
-    forever begin
-      #0.471 core_clk = 1'b1;
-      #0.472 core_clk = 1'b0;
-    end
-  end
-
-  // Icarus finds an unknown in a concatenation of nets where there is none,
-  // so unknown bits are found by reduction
-  function unknown(input [63:0] value);
-    unknown = (^value) === 1'bx;
-  endfunction
+  `include "gate_level.svh"
+  `include "unknown.svh"
 
   // samples at the line rate, one every three cycles, and a register read every 16 cycles
   reg [15:0] lfsr = 16'hace1;
@@ -132,23 +109,14 @@ module tb_xreset_segment;
 
   // control outputs just before each rising edge, from the first cycle after the release
   localparam integer SIGNALS = 6;
-  integer unknown_count [0:SIGNALS-1];
-  integer samples [0:SIGNALS-1];
-  real first_unknown [0:SIGNALS-1];
-  reg [8*32-1:0] signal_name [0:SIGNALS-1];
+  `include "unknown_tally.svh"
   reg checking = 1'b0;
-  integer index;
   integer sub_beats = 0;
   integer responses = 0;
   integer wrong_id = 0;
   integer data_unknown = 0;
 
   initial begin
-    for (index = 0; index < SIGNALS; index = index + 1) begin
-      unknown_count[index] = 0;
-      samples[index] = 0;
-      first_unknown[index] = 0.0;
-    end
     signal_name[0] = "evt_valid";
     signal_name[1] = "sub_valid";
     signal_name[2] = "cfg_rvalid";
@@ -156,17 +124,6 @@ module tb_xreset_segment;
     signal_name[4] = "bist_fail";
     signal_name[5] = "cfg_rdata with cfg_rvalid";
   end
-
-  task judge(input integer which, input is_unknown);
-    begin
-      samples[which] = samples[which] + 1;
-      if (is_unknown) begin
-        if (unknown_count[which] == 0)
-          first_unknown[which] = $realtime;
-        unknown_count[which] = unknown_count[which] + 1;
-      end
-    end
-  endtask
 
   always @(posedge core_clk) begin
     #(CORE_PERIOD - 0.05);
@@ -220,18 +177,7 @@ module tb_xreset_segment;
     endcase
 
     failures = 0;
-    for (index = 0; index < SIGNALS; index = index + 1) begin
-      if (samples[index] == 0) begin
-        $display("FAIL %0s was never sampled", signal_name[index]);
-        failures = failures + 1;
-      end else if (unknown_count[index] != 0) begin
-        $display("FAIL %0s unknown in %0d of %0d samples, first at %0.3f ns",
-          signal_name[index], unknown_count[index], samples[index], first_unknown[index]);
-        failures = failures + 1;
-      end else begin
-        $display("PASS %0s known in all %0d samples", signal_name[index], samples[index]);
-      end
-    end
+    report_unknowns(failures);
     if (sub_beats == 0 || responses == 0 || wrong_id != 0) begin
       $display("FAIL activity: %0d subchannel samples, %0d read responses, %0d with a wrong ID",
         sub_beats, responses, wrong_id);
@@ -240,11 +186,7 @@ module tb_xreset_segment;
     $display("FIGURE xreset_segment_%0s_sub_beats %0d", sequence_name, sub_beats);
     $display("FIGURE xreset_segment_%0s_responses %0d", sequence_name, responses);
     $display("FIGURE xreset_segment_%0s_data_unknown %0d", sequence_name, data_unknown);
-    if (failures == 0)
-      $display("XRESET PASS %0s", sequence_name);
-    else
-      $display("XRESET FAIL %0s: %0d checks", sequence_name, failures);
-    $finish;
+    finish_check(sequence_name, failures);
   end
 
 endmodule
