@@ -398,6 +398,15 @@ routed run replaces them.
      - 5 (one net over the survivor memory)
      - 68,215
      - ``top_eco.rst``
+   * - top ECO second round (aab6eea) on the first round's result, whole sign-off run
+     - ECO, final (routed)
+     - +15.4
+     - 0
+     - +4.5 (FF)
+     - \-
+     - 0
+     - 68,223
+     - ``top_eco_repair.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

@@ -14,8 +14,10 @@ and an IEEE 1149.1 TAP.
 The partition, `cca_segment`, is signed off: a whole recorded run of
 `signoff` on its ECO result gives SIGNOFF PASS (`runs/segment_rebuild.rst`).
 The top, `cca_top`, is not signed off. It was rebuilt on that partition,
-routed and taken through its ECO stage, and a whole recorded sign-off run of
-the ECO result lists the misses in `signoff/pending` (`runs/top_eco.rst`).
+routed and taken through two ECO rounds. In a whole recorded sign-off run of
+the result every check passes its items except mutants, which score 25 of 30
+against a bar of 26 and are listed in `signoff/pending`
+(`runs/top_eco_repair.rst`).
 RTL, models and testbenches of both levels are complete and pass, and the
 RTL is frozen at commit `3b9d8f6`, with one later change at the top (`55901f4`: every MAC output port driven
 straight from a flop, from a sign-off setup miss). The outline is derived in
@@ -31,30 +33,31 @@ The partition's layout figures come from the frozen RTL with the flow and ECO
 stage of `df4ad22` (`runs/segment_rebuild.rst`). The top's come from the top
 RTL of `55901f4` with the flow of `586971f`, routed on the base views of that
 partition, its SRAM pads as in `df4ad22` (`runs/top_rebuild.rst`), and the
-ECO stage of `bd5717d` on the partition's final abstract (`runs/top_eco.rst`).
+two ECO rounds of `aab6eea` on the partition's final abstract
+(`runs/top_eco.rst`, `runs/top_eco_repair.rst`).
 Figures marked *est.* rest on the SRAMs' typical-only views or on the flow's
 own analysis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +6.2 ps (sign-off, est.); top +15.9 ps (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
-| hold at SS and FF | slack >= 0 | partition +1.3 ps at FF; top -4.2 ps at FF and -1.7 ps at TT on 1 endpoint, `scan_in[17]` into a boundary register's scan input | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
-| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS; hold -1.8 ps at FF on 1 endpoint in each mode (a partition 3 read register into its boundary register); clock pins 18.2 to 52.1 ps | `runs/top_eco.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +6.2 ps (sign-off, est.); top +15.4 ps (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
+| hold at SS and FF | slack >= 0 | partition +1.3 ps at FF; top +4.5 ps at FF, +15.2 ps at TT, +16.7 ps at SS | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
+| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS, hold +1.3 ps at FF in every mode; clock pins 18.2 to 52.2 ps | `runs/top_eco_repair.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
 | BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and through the TAP at the slow and fast corners on the partition's final netlist and the top's routed base (not yet on the top's ECO netlist) | `tb_top test=bist`, `runs/netlist_sims.rst` |
 | partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
 | top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
-| SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/top_eco.rst`, `runs/segment_rebuild.rst` |
+| SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/top_eco_repair.rst`, `runs/segment_rebuild.rst` |
 | starting utilization | 52% | partition 52.4%, top's region 52.0% (56.0% after the ECO) | specification, Outline |
-| slew | <= 320 ps | partition met (worst 278 ps); top 1 pin over at SS, 346.7 ps at a boundary inverter driving the channel | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS at `u_sym_ram` (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
-| power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/top_eco.rst` |
+| slew | <= 320 ps | partition met (worst 278 ps); top met (worst 316.4 ps at SS) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS at `u_sym_ram` (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
+| power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
 | coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.7% | sign-off coverage, in CI |
 | mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
-| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the top's ECO result | `runs/top_eco.rst` |
-| scan-only wire | <= 4% of the whole design's routed wire | whole 5.16% (partition 3.86%, top 8.09% of its own wire) | `runs/top_eco.rst` |
-| DRC, LVS | clean | partition passes; top DRC passes with the own M4 height rule, LVS and routing fail on one sample FIFO net shorted to both supplies over the survivor memory | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/top_eco.rst` |
+| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the top's final result | `runs/top_eco_repair.rst` |
+| scan-only wire | <= 4% of the whole design's routed wire | whole 5.17% (partition 3.86%, top 8.09% of its own wire) | `runs/top_eco_repair.rst` |
+| DRC, LVS | clean | both levels pass (the top's DRC with the own M4 height rule as well) | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/top_eco_repair.rst` |
 
 ## Building
 
@@ -99,10 +102,13 @@ and `model/gen_top_cases.py`.
   without the SRAMs' metal, and a project deck that holds every M4 shape of
   the whole layout to the height rule, which sign-off runs with the kit's
   (`runs/sram_pads.rst`).
-- The top rebuilt on the signed-off partition, routed and taken through its
-  ECO stage on the partition's final abstract, with a whole recorded sign-off
-  run (`runs/top_eco.rst`): setup, drc, IR drop, clocks, macros, exceptions
-  and the other checks pass, with the misses listed below.
+- The top rebuilt on the signed-off partition, routed and taken through two
+  ECO rounds on the partition's final abstract, with a whole recorded
+  sign-off run (`runs/top_eco_repair.rst`): slack in every mode and corner,
+  slew, routing, LVS, DRC, IR drop, clocks, macros, exceptions and every
+  other check pass their items, mutants aside.
+- Flat timing of the top with its four partitions in every mode and corner
+  (`runs/top_eco_repair.rst`).
 - Scan at both levels: 32 balanced chains with lockup latches at every change
   of tree, and the shift simulation through every chain on the partition's
   and the top's final netlists.
@@ -123,17 +129,15 @@ and `model/gen_top_cases.py`.
 The top is not signed off. Every open item is listed with its figure in
 `signoff/pending`. The main ones:
 
-- One sample FIFO net crosses the survivor memory and touches both supplies
-  (routing and LVS). Its detailed route left it there after 53 passes, and a
-  second round with the memory taken from its global route stalled.
-- Hold at the top misses by 4.2 ps at FF on one scan input link, and one
-  boundary inverter that drives the channel reaches 346.7 ps of slew at SS.
-  Both are small and local, and need one more ECO round.
-- Scan-only wire is 5.16% of the whole design's routed wire against 4%. The
+- The top's mutants score 25 of 30 over all modules (bar 26), the one
+  sign-off check that the top does not pass. Better tests raised the score
+  from 23 to 25, and each survivor left is explained in `doc/test.rst`.
+- The recorded run of the top's final result ended SIGNOFF FAIL on four
+  pending rows (routing, LVS, slack, electrical) under which nothing failed
+  any more. The rows were removed after it.
+- Scan-only wire is 5.17% of the whole design's routed wire against 4%. The
   south-edge scan pins and the runs to the partitions' scan pins alone
   exceed the top's share, so the target needs a pin or floorplan change.
-- The top's mutants score 25 of 30 over all modules (bar 26); control
-  logic passes at 18 of 20.
 - The wall time of `make signoff` from a clean checkout was not measured.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
