@@ -313,12 +313,8 @@ The block is not signed off. The README lists what is open, and
 ``signoff/pending`` holds every miss with its figure. The classes that are
 open are:
 
-- one sample FIFO net of the top that crosses the survivor memory and
-  touches both supplies, which must be rerouted round the memory before the
-  top's GDS can be used;
-- one hold path at the top's fast corner (a scan input link, 4.2 ps) and one
-  pin over the slew limit (346.7 ps at a boundary inverter);
-- the top's mutation score, which is below the bar;
+- the top's mutation score, which is below the bar (a verification
+  figure, with no effect on the layout or the views);
 - scan-only wire, which is above 4% of the whole design's routed wire.
 
 See ``signoff/pending`` for the current list.

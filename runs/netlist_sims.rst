@@ -257,6 +257,35 @@ about 2.1 us). The script was stopped while ``sample`` and ``tck`` were still
 running, so its own summary is missing, and the verdicts above are read from
 each sequence's log.
 
+Final layouts
+^^^^^^^^^^^^^
+
+Both checks were run again on the top's final netlist, the second ECO round
+(``top_eco_repair.rst``), with the signed-off partition under each instance,
+through ``scripts/sim_xreset.sh top`` and ``scripts/sim_bist_netlist.sh``
+with their defaults, beside the top's release sign-off run. The testbenches
+take their harness from ``tb/common`` since this run. The SDF of each corner
+annotates every driver that has a load (``sdf annotation 0 0 1849``), and the
+mean ``core_clk`` arrival is 434.1 ps at the slow corner and 257.3 ps at the
+fast:
+
+=============  ======  ===========  ==========  ======================  ======
+run            corner  bist_cycles  status      fail bits read          result
+=============  ======  ===========  ==========  ======================  ======
+pass           slow    2,694        0x00001     none                    PASS
+fault_segment  slow    2,694        0x00401     u_segment1.u_history    PASS
+fault_top      slow    2,694        0x00009     u_survivor              PASS
+traffic        slow    2,694        0x00001     none                    PASS
+reset          slow    2,688        0x00005     u_sym_ram               PASS
+pass_fast      fast    2,694        0x00001     none                    PASS
+=============  ======  ===========  ==========  ======================  ======
+
+The script took 4,171 s and ended ``6 passed, 0 failed``. The four-state reset
+check passed all four sequences on the same netlist (``4 passed, 0 failed``),
+with 2, 4, 2 and 2 requests, 3, 6, 3 and 3 reports and 161, 160, 160 and 230
+subchannel samples in ``all``, ``core``, ``sample`` and ``tck``, the figures of
+the routed base.
+
 Failing inputs
 --------------
 
@@ -297,11 +326,10 @@ and on half of the register reads::
 Not run
 -------
 
-The fast corner was not simulated, so hold at FF, where the top's sign-off
-shows misses, is not covered here; ``scripts/sim_bist_netlist.sh`` runs
-``pass_fast`` by default and ``make signoff`` will. Of the top's reset
-sequences, ``sample`` and ``tck`` were not run for lack of time, and ``make checks``
-runs all four. The top's reset check stops short of the partitions' settling
+The first runs, on the earlier layouts, took neither the fast corner nor the
+top's ``sample`` and ``tck`` sequences; the later runs above took both. Only
+``pass`` runs at the fast corner, so the fault, traffic and reset cases are
+judged at the slow corner's delays alone. The top's reset check stops short of the partitions' settling
 time, so the check that the RTL run makes after it (energy events from a
 datapath whose SRAM history began unknown) is left to the RTL. Icarus
 enforces none of the cell models' timing checks.

@@ -193,3 +193,7 @@ top's sign-off times on the partition's Liberty, where it passes.
 
 The hand-off (``make handoff``) wrote all 27 views with the manifest from the
 partition's and the top's ECO results in 7 minutes.
+
+The second round on this result, which buffers the crossing net's loads at
+the memory's corners, pads the hold link and repairs the slew pin, is
+recorded in ``top_eco_repair.rst``.

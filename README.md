@@ -45,11 +45,11 @@ own analysis.
 | flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS, hold +1.3 ps at FF in every mode; clock pins 18.2 to 52.2 ps | `runs/top_eco_repair.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
-| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and through the TAP at the slow and fast corners on the partition's final netlist and the top's routed base (not yet on the top's ECO netlist) | `tb_top test=bist`, `runs/netlist_sims.rst` |
+| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and through the TAP at the slow and fast corners on the final netlists of both levels | `tb_top test=bist`, `runs/netlist_sims.rst` |
 | partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
 | top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
 | SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/top_eco_repair.rst`, `runs/segment_rebuild.rst` |
-| starting utilization | 52% | partition 52.4%, top's region 52.0% (56.0% after the ECO) | specification, Outline |
+| starting utilization | 52% | partition 52.4%, top's region 52.0% (56.0% after the ECO rounds) | specification, Outline |
 | slew | <= 320 ps | partition met (worst 278 ps); top met (worst 316.4 ps at SS) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
 | static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS at `u_sym_ram` (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
 | power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
@@ -112,17 +112,15 @@ and `model/gen_top_cases.py`.
 - Scan at both levels: 32 balanced chains with lockup latches at every change
   of tree, and the shift simulation through every chain on the partition's
   and the top's final netlists.
-- BIST of all 19 macros through the TAP on the rebuilt netlists at the slow
-  and fast corners, with injected faults read on their own bits
-  (`runs/netlist_sims.rst`). The top's netlist there is its routed base; the
-  run on the ECO result's netlist, which adds 208 buffers and resizes ten cells, was not made.
-- The four-state reset check on the partition's final netlist and on the
-  top's routed base, all four of the top's sequences included
-  (`runs/netlist_sims.rst`); on the top's ECO netlist two of the four
-  sequences pass and two were stopped unfinished (`runs/top_eco.rst`).
+- BIST of all 19 macros through the TAP on the final netlists of both
+  levels, at the slow and fast corners, with injected faults read on their
+  own bits, BIST under traffic and a core reset during BIST
+  (`runs/netlist_sims.rst`).
+- The four-state reset check on the RTL and on the final netlists of both
+  levels, all four of the top's sequences included (`runs/netlist_sims.rst`).
 - Integration notes (`doc/integration.rst`), and `make handoff`, which wrote
-  all 27 views of both levels with their manifest from the partition's and
-  the top's ECO results.
+  all 27 views of both levels with their manifest from the final results in
+  9 minutes.
 
 ## Open
 
