@@ -104,7 +104,8 @@ Every item of routing, LVS, slack and electrical passes. The four checks
 failed only on their pending rows, under which nothing failed any more, and
 the rows are removed. The one open check is mutants, whose row stays. On the
 current list the run's items give SIGNOFF OPEN, with mutants alone open; no
-whole run has shown that verdict line (the release run is in ``release.rst``).
+whole run has shown that verdict line. The release run that followed
+(``release.rst``) failed on mutants alone.
 
 ==========================  =======================  =======================
 figure                      first round              second round

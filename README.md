@@ -142,16 +142,19 @@ The top is not signed off. Every open item is listed with its figure in
 
 ## Release 1.0
 
-Release 1.0 is not cut, because the top is not signed off and its release
-run was not made. What stands for it at the commit that carries this
-section:
+Release 1.0 is the commit that carries this section. It hands over the best
+routed databases of both levels, and the design is not signed off: the top's
+mutation score is below its bar, and its scan-only wire is above 4% of the
+whole design's.
 
 | item | state |
 |---|---|
 | `cca_segment` | `signoff run --release`: SIGNOFF PASS (`runs/release.rst`) |
-| `cca_top` | recorded run of its ECO result: SIGNOFF FAIL, on the macros pending row alone, which was removed during the run; every other miss is on the current pending list, so the verdict on it should be OPEN (read from the run's items, not from a new whole run); no release run |
-| views | `make handoff` wrote all 27 views from the ECO results of both levels (`build/handoff/MANIFEST`) |
+| `cca_top` | `signoff run --release`: SIGNOFF FAIL, 29 checks passed and mutants failed (25 of 30 against 26), the one item on the pending list; the recorded run of the same result passes every other check's items (`runs/release.rst`, `runs/top_eco_repair.rst`) |
+| flow | the databases come from the commits named under Targets; one later flow change, M6 kept free over the top SRAMs from global routing on (`693540f`), has not been exercised by a rebuild |
+| views | `make handoff` wrote all 27 views from the final results of both levels (`build/handoff/MANIFEST`, 9 minutes) |
 | open list | `signoff/pending` |
 
-`make signoff` and `make handoff` from a clean checkout were not run, so
-their wall time is not known.
+`make signoff` and `make handoff` from a clean checkout were not run. Summed
+from the logs of the runs that made the databases, one serial rebuild takes
+about 15 hours, longer than a working session (`runs/release.rst`).
