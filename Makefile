@@ -128,7 +128,7 @@ top_eco_reroute = for attempt in 1 2 3; do \
 top_eco_markers = test -f $(TOP_ECO_DRC) && \
 	{ ! test -s $(TOP_ECO_DRC) || echo "top-eco: the router left $$(grep -c '^violation type' $(TOP_ECO_DRC)) markers in $(TOP_ECO_DRC)"; }
 
-$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/abstract.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | top-gds
+$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_edits.tcl flow/top/abstract.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | top-gds
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE) || \
 		$(call top_eco_reroute,first,$(TOP_BASE))

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/segment/eco_steps.tcl
 source $::env(TOP_FLOW_DIR)/sram_m6.tcl
+source $::env(TOP_FLOW_DIR)/eco_edits.tcl
 
 # the first round's result with its own extraction at each corner
 set base $::env(ECO_BASE)
@@ -14,23 +15,7 @@ puts "before: [llength [slew_violators]] pins over the slew limit"
 report_worst_slack -max
 report_worst_slack -min
 
-# cell masters and net pins before the edits
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-  }
-  return [lsort $pins]
-}
-set original_pins [dict create]
-foreach net [$block getNets] {
-  dict set original_pins [$net getName] [net_pins $net]
-}
-set original_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set original_masters [$inst getName] [[$inst getMaster] getName]
-}
-
+record_design
 remove_fillers
 [[ord::get_db] findMaster cca_segment] setType CORE
 global_route -start_incremental
@@ -71,21 +56,24 @@ proc fast_hold_slack {pin_name} {
 set pad_count 0
 foreach pin_name $endpoints {
   set pin [get_pins -quiet $pin_name]
-  if {$pin eq "" || [sta::sta_to_db_pin $pin] eq "NULL"} {
+  set iterm [expr {$pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+  if {$iterm eq "NULL"} {
     utl::warn FLW 9065 "$pin_name is not an instance pin and is not padded."
     continue
   }
   set before [fast_hold_slack $pin_name]
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set slack $before
+  lassign [[$iterm getInst] getLocation] x y
   set added 0
-  while {[fast_hold_slack $pin_name] < $hold_margin && $added < 4} {
-    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin_name] \
+  while {$slack < $hold_margin && $added < 4} {
+    insert_buffer -buffer_cell $pad_cell -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name hold_pad_$pad_count -net_name hold_pad_net_$pad_count
     incr pad_count
     incr added
+    set slack [fast_hold_slack $pin_name]
   }
-  utl::info FLW 9060 "$pin_name: hold [format %.1f $before] ps, [format %.1f [fast_hold_slack $pin_name]] ps after $added pads."
+  utl::info FLW 9060 "$pin_name: hold [format %.1f $before] ps, [format %.1f $slack] ps after $added pads."
 }
 repair_timing -hold -hold_margin 5 -verbose
 
@@ -152,36 +140,8 @@ utl::info FLW 9062 "[dict size $crossing] nets across SRAMs, $detour_count detou
 report_worst_slack -max
 report_worst_slack -min
 
-# New and resized cells move; every other cell stays where it was routed.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original_masters $name] ||
-      [dict get $original_masters $name] ne [[$inst getMaster] getName]} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
-}
-legalize_unlocked
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wire and are routed again.
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getWire] eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne [net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 9063 "$rerouted nets to route again"
+legalize_edited
+clear_edited_nets
 block_sram_m6
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 source $::env(TOP_FLOW_DIR)/route_post.tcl
