@@ -1,12 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
+# threads of the tools outside the two flows (hand-off views, checks)
 NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
-
-# The platform assigns its own list after the design's, so the list goes on
-# the command line. DFFHQx4 has no scan twin.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 SEGMENT_WORK = $(CURDIR)/build/segment
 SEGMENT_BASE = $(SEGMENT_WORK)/results/asap7/cca_segment/base
@@ -15,6 +12,8 @@ SEGMENT_RESULTS = $(SEGMENT_WORK)/results/asap7/cca_segment/eco
 # the ECO's router markers, which must be none
 SEGMENT_ECO_DRC = $(SEGMENT_WORK)/reports/asap7/cca_segment/eco/6_eco_drc.rpt
 SEGMENT_VIEWS = $(SEGMENT_WORK)/views
+SEGMENT_VIEW_FILES = $(SEGMENT_VIEWS)/cca_segment.lef $(SEGMENT_VIEWS)/cca_segment_slow.lib \
+	$(SEGMENT_VIEWS)/cca_segment_typ.lib $(SEGMENT_VIEWS)/cca_segment_fast.lib
 TOP_WORK = $(CURDIR)/build/top
 TOP_BASE = $(TOP_WORK)/results/asap7/cca_top/base
 TOP_ECO = $(TOP_WORK)/results/asap7/cca_top/eco
@@ -25,19 +24,51 @@ TOP_ECO_DRC = $(TOP_WORK)/reports/asap7/cca_top/eco/6_eco_drc.rpt
 TOP_ECO_FIRST = $(TOP_WORK)/results/asap7/cca_top/eco_first
 HANDOFF = $(CURDIR)/build/handoff
 
-SEGMENT_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/segment/config.mk \
-	WORK_HOME=$(SEGMENT_WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
-TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
-	WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
-	SEGMENT_VIEWS=$(SEGMENT_VIEWS)
+# Stage keys. Each stage of the two flows (a level's base, its ECO, the
+# partition's views) ends in a stamp, build/keys/STAGE.done, which depends by
+# date on build/keys/STAGE.key. The key lists the SHA-256 of everything the
+# stage reads: its scripts, RTL, constraints, the views and GDS it takes from
+# the partition, its own section of this file, the tools and the kit. It is
+# rewritten only when one of them changes, so a checkout of the same files
+# reuses what a build folder holds, and a stage is redone when the content of
+# its inputs changes, whatever their dates. A redone stage starts from an
+# empty variant folder.
+KEYS = $(CURDIR)/build/keys
+STAGE_KEY = $(PYTHON_EXE) scripts/stage_key.py
+TOOL_ITEMS = 'command:$(OPENROAD) -version' 'command:yosys -V' $(FLOW_HOME)/Makefile \
+	$(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7
+# FORCE when one of the files is missing, so that the stage is made again
+missing = $(if $(filter-out $(wildcard $(1)),$(1)),FORCE)
+variant_dirs = $(foreach folder,results logs objects reports,$(1)/$(folder)/asap7/$(2)/$(3))
 
-.PHONY: all synth place route gds views handoff signoff checks ci model clean \
+.PHONY: FORCE
+FORCE:
+
+# stage segment-flow
+# The placer and router repeat a result only at the same thread count, so
+# each level's flow runs at a fixed count, which its keys hold. The platform
+# assigns its own list of cells not to use after the design's, so the list
+# goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+SEGMENT_THREADS = 12
+SEGMENT_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/segment/config.mk \
+	WORK_HOME=$(SEGMENT_WORK) NUM_CORES=$(SEGMENT_THREADS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+# end segment-flow
+
+# stage top-flow
+TOP_THREADS = 12
+TOP_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+	SEGMENT_VIEWS=$(SEGMENT_VIEWS)
+# end top-flow
+
+.PHONY: all synth place route gds views handoff signoff signoff-segment signoff-top signoff-checks checks ci model clean \
 	segment-synth segment-place segment-route segment-gds segment-eco segment-early segment-check \
 	top-synth top-place top-route top-gds top-eco synth-sweep
 
 all: gds
 
-# partition
+# partition, stage by stage while working (the flow's own dates decide)
 segment-synth:
 	$(SEGMENT_FLOW) synth
 
@@ -47,14 +78,36 @@ segment-place:
 segment-route:
 	$(SEGMENT_FLOW) route
 
-segment-gds:
-	$(SEGMENT_FLOW) finish
+# stage segment-base
+# the partition's flow to its routed and finished base
+SEGMENT_BASE_INPUTS = rtl/segment rtl/common constraints/segment flow/segment/config.mk \
+	flow/segment/macros.tcl flow/segment/pins.tcl flow/segment/pdn.tcl flow/segment/scan_stitch.tcl \
+	flow/segment/pre_cts.tcl flow/segment/post_cts.tcl flow/common/scan_swap.tcl flow/common/sram_pads.tcl
+SEGMENT_BASE_PRODUCTS = $(SEGMENT_BASE)/6_final.odb $(SEGMENT_BASE)/6_final.sdc $(SEGMENT_BASE)/6_final.spef
 
+$(KEYS)/segment-base.key: FORCE
+	$(STAGE_KEY) $@ -- $(TOOL_ITEMS) section:Makefile:segment-flow section:Makefile:segment-base \
+		$(SEGMENT_BASE_INPUTS)
+
+$(KEYS)/segment-base.done: $(KEYS)/segment-base.key $(call missing,$(SEGMENT_BASE_PRODUCTS))
+	rm -f $@
+	rm -rf $(call variant_dirs,$(SEGMENT_WORK),cca_segment,base)
+	$(SEGMENT_FLOW) finish
+	touch $@
+# end segment-base
+
+segment-gds: $(KEYS)/segment-base.done
+
+# stage segment-eco
 # ECO on the routed partition: the slew fix and the chains re-stitched by
 # nearest neighbour, rerouted incrementally. A second round, on the first
 # round's own extraction, buffers scan inputs on nets still over the slew
 # limit. Then the flow's final report and GDS of the eco variant.
-segment-eco: $(SEGMENT_RESULTS)/6_final.gds
+SEGMENT_ECO_INPUTS = flow/segment/eco.tcl flow/segment/eco_route.tcl flow/segment/eco_repair.tcl \
+	flow/segment/scan_order.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl \
+	flow/common/sram_pads_eco.tcl
+SEGMENT_ECO_PRODUCTS = $(SEGMENT_RESULTS)/6_final.odb $(SEGMENT_RESULTS)/6_final.gds \
+	$(SEGMENT_RESULTS)/6_final.v $(SEGMENT_RESULTS)/6_final.spef $(SEGMENT_RESULTS)/6_final.sdc
 
 # A detailed route that stops on pins without access (DRT-1231) leaves the
 # round's database with those nets cleared, and a new session routes it.
@@ -65,7 +118,12 @@ segment_eco_reroute = for attempt in 1 2 3; do \
 		test $$attempt -lt 3 || exit 1; \
 	done
 
-$(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_route.tcl flow/segment/eco_repair.tcl flow/segment/scan_order.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | segment-gds
+$(KEYS)/segment-eco.key: FORCE
+	$(STAGE_KEY) $@ -- section:Makefile:segment-flow section:Makefile:segment-eco $(SEGMENT_ECO_INPUTS)
+
+$(KEYS)/segment-eco.done: $(KEYS)/segment-eco.key $(KEYS)/segment-base.done $(call missing,$(SEGMENT_ECO_PRODUCTS))
+	rm -f $@
+	rm -rf $(call variant_dirs,$(SEGMENT_WORK),cca_segment,eco)
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(SEGMENT_BASE) || \
 		$(call segment_eco_reroute,first)
@@ -78,6 +136,10 @@ $(SEGMENT_RESULTS)/6_final.gds: flow/segment/eco.tcl flow/segment/eco_route.tcl 
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_pads
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+# end segment-eco
+
+segment-eco: $(KEYS)/segment-eco.done
 
 # CI stops the partition at global placement and holds it to its constraints
 segment-early:
@@ -87,17 +149,28 @@ segment-check:
 	$(SEGMENT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
 		CHECK_DB=$(SEGMENT_BASE)/3_3_place_gp.odb
 
+# stage views
 # Liberty for each corner in a session of its own, since a session with
 # several corners gives every view the slow clock-to-output
-views: segment-eco
+$(KEYS)/views.key: FORCE
+	$(STAGE_KEY) $@ -- section:Makefile:segment-flow section:Makefile:views scripts/write_views.tcl \
+		scripts/trim_abstract.py
+
+$(KEYS)/views.done: $(KEYS)/views.key $(KEYS)/segment-eco.done $(call missing,$(SEGMENT_VIEW_FILES))
+	rm -f $@
+	rm -rf $(SEGMENT_VIEWS)
 	mkdir -p $(SEGMENT_VIEWS)
 	for corner in slow typ fast; do \
 		$(SEGMENT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
 			VIEW_CORNER=$$corner VIEW_SOURCE=$(SEGMENT_RESULTS)/6_final.odb \
 			VIEW_SPEF=$(SEGMENT_RESULTS)/6_final.spef VIEW_DIR=$(SEGMENT_VIEWS) || exit 1; \
 	done
+	touch $@
+# end views
 
-# top
+views: $(KEYS)/views.done
+
+# top, stage by stage while working (the flow's own dates decide)
 top-synth: views
 	$(TOP_FLOW) synth
 
@@ -107,16 +180,43 @@ top-place: views
 top-route: views
 	$(TOP_FLOW) route
 
-top-gds: views
-	$(TOP_FLOW) finish
+# stage top-base
+# The top's flow to its routed and finished base, on the partition's views
+# and GDS, which its key takes by content: views written again with the same
+# content leave the top as it is.
+TOP_BASE_INPUTS = rtl/top rtl/common constraints/top flow/top/config.mk flow/top/plan.tcl \
+	flow/top/outline.tcl flow/top/keepout.tcl flow/top/macros.tcl flow/top/pdn.tcl flow/top/pins.tcl \
+	flow/top/port_buffers.tcl flow/top/place_post.tcl flow/top/scan_stitch.tcl flow/top/cts_pre.tcl \
+	flow/top/cts_post.tcl flow/top/pins_align.tcl flow/top/sram_m6.tcl flow/top/route_post.tcl \
+	flow/top/final_rc.tcl flow/segment/scan_order.tcl flow/common/scan_swap.tcl flow/common/sram_pads.tcl \
+	$(SEGMENT_VIEW_FILES) $(SEGMENT_RESULTS)/6_final.gds
+TOP_BASE_PRODUCTS = $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.sdc $(TOP_BASE)/6_final.spef
 
+$(KEYS)/top-base.key: FORCE | $(KEYS)/views.done
+	$(STAGE_KEY) $@ -- $(TOOL_ITEMS) section:Makefile:top-flow section:Makefile:top-base $(TOP_BASE_INPUTS)
+
+$(KEYS)/top-base.done: $(KEYS)/top-base.key $(call missing,$(TOP_BASE_PRODUCTS))
+	rm -f $@
+	rm -rf $(call variant_dirs,$(TOP_WORK),cca_top,base)
+	$(TOP_FLOW) finish
+	touch $@
+# end top-base
+
+top-gds: $(KEYS)/top-base.done
+
+# stage top-eco
 # ECO on the routed top, on the partition's abstract as handed off: slew, the
 # MAC output budgets and hold with margin for sign-off's extraction, rerouted
 # incrementally with M6 kept free over the top SRAMs. A second round, on the
 # first round's own extraction, repairs slew to 300 ps, pads hold on paths from
 # ports and partition outputs, and takes nets off the SRAMs that the first
 # round's route left across them.
-top-eco: $(TOP_ECO)/6_final.gds
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_edits.tcl flow/top/abstract.tcl \
+	flow/top/eco_route.tcl flow/top/sram_m6.tcl flow/top/final_rc.tcl flow/top/route_post.tcl \
+	flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl \
+	$(SEGMENT_VIEW_FILES) $(SEGMENT_RESULTS)/6_final.gds
+TOP_ECO_PRODUCTS = $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.v \
+	$(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.sdc
 
 top_eco_reroute = for attempt in 1 2 3; do \
 		test -f $(TOP_ECO)/6_0_eco_unrouted.odb || exit 1; \
@@ -128,7 +228,12 @@ top_eco_reroute = for attempt in 1 2 3; do \
 top_eco_markers = test -f $(TOP_ECO_DRC) && \
 	{ ! test -s $(TOP_ECO_DRC) || echo "top-eco: the router left $$(grep -c '^violation type' $(TOP_ECO_DRC)) markers in $(TOP_ECO_DRC)"; }
 
-$(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_edits.tcl flow/top/abstract.tcl flow/top/eco_route.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl | top-gds
+$(KEYS)/top-eco.key: FORCE | $(KEYS)/views.done
+	$(STAGE_KEY) $@ -- section:Makefile:top-flow section:Makefile:top-eco $(TOP_ECO_INPUTS)
+
+$(KEYS)/top-eco.done: $(KEYS)/top-eco.key $(KEYS)/top-base.done $(call missing,$(TOP_ECO_PRODUCTS))
+	rm -f $@
+	rm -rf $(call variant_dirs,$(TOP_WORK),cca_top,eco) $(TOP_ECO_FIRST)
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_BASE=$(TOP_BASE) || \
 		$(call top_eco_reroute,first,$(TOP_BASE))
@@ -136,7 +241,6 @@ $(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_ed
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_pads
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
-	rm -rf $(TOP_ECO_FIRST)
 	mkdir -p $(TOP_ECO_FIRST)
 	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.sdc $(TOP_ECO)/6_final.spef $(TOP_ECO_DRC) $(TOP_ECO_FIRST)
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl \
@@ -147,6 +251,10 @@ $(TOP_ECO)/6_final.gds: flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/eco_ed
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_repair_pads
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+# end top-eco
+
+top-eco: $(KEYS)/top-eco.done
 
 synth: segment-synth top-synth
 place: segment-place top-place
@@ -160,9 +268,9 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture bist
 HANDOFF_SEGMENT = $(HANDOFF)/cca_segment
 HANDOFF_TOP = $(HANDOFF)/cca_top
-HANDOFF_SEGMENT_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/segment/config.mk \
+HANDOFF_SEGMENT_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/segment/config.mk \
 	WORK_HOME=$(HANDOFF_WORK)/segment NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
-HANDOFF_TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+HANDOFF_TOP_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(HANDOFF_WORK)/top NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
 	SEGMENT_VIEWS=$(HANDOFF_SEGMENT)
 
@@ -227,19 +335,25 @@ handoff: gds
 	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
 		--segment $(SEGMENT_RESULTS) --top $(TOP_RESULTS) --rules $(wildcard $(FLOW_HOME)/platforms/asap7/*.rules)
 
-# Every level from a clean build, then the sign-off of each and the
-# project's own checks. The partition must pass before the top is judged.
+# Every stage whose inputs' content changed, then the sign-off of each level
+# and the project's own checks. The partition's sign-off runs beside the
+# top's flow, the top's beside the project's checks and the hand-off; the
+# partition must pass before the top is judged.
 signoff:
-	rm -rf $(SEGMENT_WORK)/results $(SEGMENT_WORK)/logs $(SEGMENT_WORK)/objects $(SEGMENT_WORK)/reports \
-		$(SEGMENT_VIEWS) $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
-	$(MAKE) handoff
+	$(MAKE) -j 4 signoff-segment signoff-top signoff-checks handoff
+
+signoff-segment: $(KEYS)/views.done
 	$(SIGNOFF) run signoff/cca_segment.toml
+
+signoff-top: $(KEYS)/top-eco.done | signoff-segment
 	$(SIGNOFF) run signoff/cca_top.toml
-	SEGMENT_RESULTS=$(SEGMENT_RESULTS) bash scripts/project_checks.sh
+
+signoff-checks: $(KEYS)/top-eco.done $(KEYS)/views.done
+	SEGMENT_RESULTS=$(SEGMENT_RESULTS) TOP_RESULTS=$(TOP_RESULTS) bash scripts/project_checks.sh
 
 # the project's own checks alone, on the databases that stand
 checks:
-	SEGMENT_RESULTS=$(SEGMENT_RESULTS) bash scripts/project_checks.sh
+	SEGMENT_RESULTS=$(SEGMENT_RESULTS) TOP_RESULTS=$(TOP_RESULTS) bash scripts/project_checks.sh
 
 ci:
 	bash .ci/run
@@ -260,4 +374,4 @@ synth-sweep:
 clean:
 	rm -rf $(SEGMENT_WORK)/results $(SEGMENT_WORK)/logs $(SEGMENT_WORK)/objects $(SEGMENT_WORK)/reports \
 		$(SEGMENT_VIEWS) $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports \
-		$(HANDOFF)
+		$(HANDOFF) $(KEYS)
