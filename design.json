@@ -101,7 +101,9 @@
       "rtl/macros/fakeregfile_64x64.v",
       "tb/top/tb_top.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/common"
+    ],
     "data": [
       "tests/cases/top"
     ],

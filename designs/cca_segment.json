@@ -52,7 +52,9 @@
       "rtl/macros/fakeram_256x64.v",
       "tb/segment/tb_segment.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/common"
+    ],
     "data": [
       "tests/cases/segment"
     ],

@@ -25,10 +25,16 @@ import json
 d = json.load(open('$json'))
 print(d['bench']['top'], ' '.join(d['files'] + d['bench']['files']))")
 
+# include folders of the design and of its bench, as sign-off passes them
+includes=$(python3 -c "
+import json
+d = json.load(open('$json'))
+print(' '.join('-I' + folder for folder in d['inc'] + d['bench']['inc']))")
+
 period=$(python3 -c "import json; print(json.load(open('$json'))['clocks'][0]['period_ns'])")
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
-  --top-module "$top" -Mdir "$out/obj" -v "$cells" $files -o "$top" > "$out/build.log" 2>&1 \
+  --top-module "$top" -Mdir "$out/obj" $includes -v "$cells" $files -o "$top" > "$out/build.log" 2>&1 \
   || { grep -A4 '%Error' "$out/build.log" | head -40; exit 1; }
 
 if [ $# -gt 0 ]; then

@@ -2,61 +2,11 @@
 
 module tb_segment;
 
-  logic        core_clk;
-  logic        rst_n;
-  logic        in_valid;
-  logic [11:0] in_i;
-  logic [11:0] in_q;
-  logic        cfg_valid;
-  logic        cfg_write;
-  logic [7:0]  cfg_addr;
-  logic [31:0] cfg_wdata;
-  wire  [31:0] cfg_rdata;
-  wire         cfg_rvalid;
-  wire         evt_valid;
-  wire  [47:0] evt_data;
-  logic [3:0]  floor_hold;
-  wire         sub_valid;
-  wire  [1:0]  sub_index;
-  wire  [11:0] sub_i;
-  wire  [11:0] sub_q;
-  logic        bist_mode;
-  logic        bist_start;
-  wire         bist_done;
-  wire  [3:0]  bist_fail;
-  logic        test_mode;
-  logic        scan_en;
-  logic [7:0]  scan_in;
-  wire  [7:0]  scan_out;
-
-  cca_segment dut (
-    .core_clk(core_clk),
-    .rst_n(rst_n),
-    .in_valid(in_valid),
-    .in_i(in_i),
-    .in_q(in_q),
-    .cfg_valid(cfg_valid),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_rdata(cfg_rdata),
-    .cfg_rvalid(cfg_rvalid),
-    .evt_valid(evt_valid),
-    .evt_data(evt_data),
-    .floor_hold(floor_hold),
-    .sub_valid(sub_valid),
-    .sub_index(sub_index),
-    .sub_i(sub_i),
-    .sub_q(sub_q),
-    .bist_mode(bist_mode),
-    .bist_start(bist_start),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  logic core_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  `include "segment_ports.svh"
 
   localparam logic [3:0] KIND_LTF_TIMING = 4'd2;
   localparam int LTF_DECISION_DELAY = 135;
@@ -73,71 +23,25 @@ module tb_segment;
   localparam logic [7:0] REG_EVENT_COUNT = 8'h10;
 
   // run control
-  string test;
-  int unsigned seed;
-  real core_period;
-  int errors;
+  `include "bench_control.svh"
+
   longint cycle;
-  realtime watchdog_ns;
 
-  bit finishing;
+  function automatic string run_position();
+    return $sformatf("cycle %0d", cycle);
+  endfunction
 
-  task automatic fail(input string message);
-    if (finishing)
-      return;
-    errors = errors + 1;
-    $display("ERROR %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 25)
-      finish_run();
-  endtask
-
-  task automatic finish_run();
-    finishing = 1'b1;
-    $display("tb_segment %s: %0d errors, %0d cycles, %0d samples in, %0d sub samples, %0d events, %0d reads",
-             test, errors, cycle, samples_sent, sub_total, events_total, reads_checked);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
-  endtask
-
-  function automatic int unsigned random_range(input int unsigned low, input int unsigned high);
-    return low + ($urandom % (high - low + 1));
+  function automatic string run_summary();
+    return $sformatf("tb_segment %s: %0d errors, %0d cycles, %0d samples in, %0d sub samples, %0d events, %0d reads",
+                     test, errors, cycle, samples_sent, sub_total, events_total, reads_checked);
   endfunction
 
   function automatic logic [31:0] random_word();
     return $urandom;
   endfunction
 
-  task automatic run_clock(input real period, input real phase);
-    real half_low;
-    real half_high;
-    half_low = $floor(period * 500.0) / 1000.0;
-    half_high = period - half_low;
-    core_clk = 1'b0;
-    #(phase);
-    forever begin
-      core_clk = 1'b1;
-      #(half_high);
-      core_clk = 1'b0;
-      #(half_low);
-    end
-  endtask
-
   always @(posedge core_clk)
     cycle <= cycle + 1;
-
-  initial begin
-    watchdog_ns = 1.0e6;
-    forever begin
-      #1000;
-      if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog expired at %0.0f ns", watchdog_ns));
-        finish_run();
-      end
-    end
-  end
 
   // inputs change on the falling edge and are sampled by the design on the next rising edge
   task automatic wait_cycles(input int count);
@@ -233,7 +137,7 @@ module tb_segment;
       sample_gap <= 0;
       next_wait();
     end else if (due && sample_noise) begin
-      noise_lfsr <= {noise_lfsr[14:0], noise_lfsr[15] ^ noise_lfsr[13] ^ noise_lfsr[12] ^ noise_lfsr[10]};
+      noise_lfsr <= lfsr_next(noise_lfsr);
       in_valid <= 1'b1;
       if (sample_square) begin
         in_i <= samples_sent[5] ? 12'sd2047 : -12'sd2048;
@@ -279,61 +183,10 @@ module tb_segment;
 
   // ---------------------------------------------------------------- register bus
 
-  typedef enum logic [2:0] {ACCESS_RW, ACCESS_RO, ACCESS_LIVE, ACCESS_WO} access_t;
+  `include "register_model.svh"
 
-  typedef struct {
-    logic [7:0] address;
-    access_t access;
-    logic [31:0] reset_value;
-    logic [31:0] write_mask;
-  } register_t;
-
-  register_t registers[$];
-  logic [31:0] register_value[int];
-  bit design_idle;
-
-  task automatic add_register(input logic [7:0] address, input access_t access,
-                              input logic [31:0] reset_value, input logic [31:0] write_mask);
-    register_t entry;
-    entry.address = address;
-    entry.access = access;
-    entry.reset_value = reset_value;
-    entry.write_mask = write_mask;
-    registers.push_back(entry);
-    register_value[address] = reset_value;
-  endtask
-
-  function automatic int find_register(input logic [7:0] address);
-    for (int index = 0; index < registers.size(); index++)
-      if (registers[index].address == address)
-        return index;
-    return -1;
-  endfunction
-
-  task automatic define_registers();
-    add_register(8'h00, ACCESS_RO, 32'h5347_0100, 32'd0);
-    add_register(8'h01, ACCESS_RW, 32'h0000_0000, 32'h00ff_ffff);
-    add_register(8'h02, ACCESS_RW, 32'h0000_003f, 32'h0000_003f);
-    add_register(8'h03, ACCESS_RW, 32'h0010_006a, 32'h00ff_01ff);
-    add_register(8'h04, ACCESS_RW, 32'h0200_6b08, 32'h0701_ffff);
-    add_register(8'h05, ACCESS_RW, 32'h0140_0066, 32'h01ff_01ff);
-    add_register(8'h06, ACCESS_RW, 32'h000c_0040, 32'h00ff_00ff);
-    add_register(8'h07, ACCESS_RW, 32'h0000_1002, 32'h0000_ff0f);
-    add_register(8'h08, ACCESS_RW, 32'h0000_1d4c, 32'h0000_1fff);
-    add_register(8'h09, ACCESS_LIVE, 32'd0, 32'd0);
-    add_register(8'h0a, ACCESS_LIVE, 32'd0, 32'd0);
-    add_register(8'h0b, ACCESS_WO, 32'd0, 32'd0);
-    for (int k = 0; k < 4; k++)
-      add_register(8'h0c + k, ACCESS_LIVE, 32'h000b_01ff, 32'd0);
-    for (int kind = 0; kind < 5; kind++)
-      add_register(8'h10 + kind, ACCESS_LIVE, 32'd0, 32'd0);
-  endtask
-
-  task automatic reset_register_model();
-    foreach (registers[index])
-      register_value[registers[index].address] = registers[index].reset_value;
-    design_idle = 1'b1;
-  endtask
+  // the partition is target 0 of the register model
+  localparam logic [3:0] PARTITION = 4'd0;
 
   // a read gives cfg_rvalid exactly two cycles after its request; cfg_rdata is zero in every other cycle
   logic [31:0] read_expected [0:2];
@@ -347,12 +200,12 @@ module tb_segment;
   int reads_checked;
 
   task automatic monitor_registers();
-    int index;
     // a reset in the cycle after a read stops its response; one already registered still shows
     if (!functional) begin
       read_pending[1] = 1'b0;
       write_pending = 1'b0;
       reset_register_model();
+      design_idle = 1'b1;
     end
     if (checks_on && read_pending[2]) begin
       if (!cfg_rvalid)
@@ -373,24 +226,16 @@ module tb_segment;
     read_address[2] = read_address[1];
     read_pending[1] = 1'b0;
     if (write_pending) begin
-      index = find_register(write_address);
-      if (index >= 0 && registers[index].access == ACCESS_RW)
-        register_value[write_address] = (register_value[write_address] & ~registers[index].write_mask)
-                                        | (write_data & registers[index].write_mask);
+      register_write(PARTITION, write_address, write_data);
       write_pending = 1'b0;
     end
     if (cfg_valid && functional) begin
-      index = find_register(cfg_addr);
       if (!cfg_write) begin
         read_pending[1] = 1'b1;
         read_address[1] = cfg_addr;
-        read_expected[1] = (index >= 0) ? register_value[cfg_addr] : 32'd0;
-        read_mask[1] = (index >= 0 && registers[index].access == ACCESS_LIVE && !design_idle)
-                       ? 32'd0 : 32'hffff_ffff;
-        if (index >= 0 && registers[index].access == ACCESS_WO)
-          read_expected[1] = 32'd0;
+        register_expectation(PARTITION, cfg_addr, read_expected[1], read_mask[1]);
         if (cfg_addr == REG_STATUS && design_idle)
-          read_expected[1] = {19'd0, register_value[REG_FLOOR_CONFIG][15:8] == 8'd0, 12'd0};
+          read_expected[1] = {19'd0, register_value[register_key(PARTITION, REG_FLOOR_CONFIG)][15:8] == 8'd0, 12'd0};
         if (read_override) begin
           read_expected[1] = read_override_data;
           read_mask[1] = 32'hffff_ffff;
@@ -865,7 +710,7 @@ module tb_segment;
       end
     end
     for (int address = 0; address < 256; address++) begin
-      if (find_register(address) < 0) begin
+      if (find_register(PARTITION, address) < 0) begin
         cfg_write_register(address, random_word());
         cfg_read_register(address);
       end
@@ -1029,19 +874,20 @@ module tb_segment;
     end
   endtask
 
+  // two cases at the file's timing, with a reset between them
+  task automatic run_file_cases(input string first, input string second);
+    watchdog_ns = 1.0e6;
+    run_case(first, TIMING_FILE, 0);
+    restart();
+    run_case(second, TIMING_FILE, 0);
+  endtask
+
   initial begin
     initialize();
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 0.943;
-    $display("tb_segment %s: core period %0.3f ns, seed %0d", test, core_period, seed);
-    define_registers();
+    read_options("tb_segment");
+    add_partition_registers(PARTITION);
     fork
-      run_clock(core_period, core_period * ($urandom_range(0, 999) / 1000.0));
+      run_clock(core_clk, core_period, core_period * ($urandom_range(0, 999) / 1000.0));
     join_none
     wait_cycles(random_range(3, 12));
     rst_n = 1'b1;
@@ -1065,18 +911,8 @@ module tb_segment;
         samples_sent = 0;
         run_generated(24'h00_0000, 1'b1, 3000);
       end
-      "floor": begin
-        watchdog_ns = 1.0e6;
-        run_case("noise_step", TIMING_FILE, 0);
-        restart();
-        run_case("long_weak", TIMING_FILE, 0);
-      end
-      "offsets": begin
-        watchdog_ns = 1.0e6;
-        run_case("cfo_small", TIMING_FILE, 0);
-        restart();
-        run_case("cfo_large", TIMING_FILE, 0);
-      end
+      "floor": run_file_cases("noise_step", "long_weak");
+      "offsets": run_file_cases("cfo_small", "cfo_large");
       "leak": begin
         watchdog_ns = 1.0e6;
         run_case("leak", TIMING_FILE, 0);

@@ -2,57 +2,13 @@
 
 module tb_top;
 
-  logic        sample_clk;
-  logic        sample_rst_n;
-  logic        sample_valid;
-  logic [11:0] sample_i;
-  logic [11:0] sample_q;
-  logic        core_clk;
-  logic        core_rst_n;
-  logic        mac_in_valid;
-  logic [63:0] mac_in_data;
-  wire         mac_in_ready;
-  wire         mac_out_valid;
-  wire  [63:0] mac_out_data;
-  logic        mac_out_ready;
-  wire  [15:0] mac_busy;
-  logic        tck;
-  logic        tms;
-  logic        tdi;
-  wire         tdo;
-  wire         tdo_en;
-  logic        trst_n;
-  logic        test_mode;
-  logic        scan_en;
+  logic sample_clk;
+  logic core_clk;
+  logic tck;
+  logic test_mode;
+  logic scan_en;
   logic [31:0] scan_in;
-  wire  [31:0] scan_out;
-
-  cca_top dut (
-    .sample_clk(sample_clk),
-    .sample_rst_n(sample_rst_n),
-    .sample_valid(sample_valid),
-    .sample_i(sample_i),
-    .sample_q(sample_q),
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .mac_in_valid(mac_in_valid),
-    .mac_in_data(mac_in_data),
-    .mac_in_ready(mac_in_ready),
-    .mac_out_valid(mac_out_valid),
-    .mac_out_data(mac_out_data),
-    .mac_out_ready(mac_out_ready),
-    .mac_busy(mac_busy),
-    .tck(tck),
-    .tms(tms),
-    .tdi(tdi),
-    .tdo(tdo),
-    .tdo_en(tdo_en),
-    .trst_n(trst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "top_ports.svh"
 
   // packet and register codes
   localparam logic [3:0] OP_WRITE = 4'd1;
@@ -74,73 +30,27 @@ module tb_top;
   localparam int BIST_RELEASE_CYCLES = 16;
 
   // run control; nothing at the ports is judged before the core reset has acted
+  `include "bench_control.svh"
+
   bit reset_acted;
   bit reset_at_last_edge;
   wire reset_closed = !core_rst_n && reset_at_last_edge;
-  string test;
-  int unsigned seed;
-  real core_period;
   real core_clock_period;
   real sample_period;
   real tck_period;
-  int errors;
   longint core_cycle;
-  realtime watchdog_ns;
 
-  bit finishing;
-
-  task automatic fail(input string message);
-    if (finishing)
-      return;
-    errors = errors + 1;
-    $display("ERROR %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
-    if (errors >= 25)
-      finish_run();
-  endtask
-
-  task automatic finish_run();
-    finishing = 1'b1;
-    $display("tb_top %s: %0d errors, %0d core cycles, %0d packets out, %0d requests in",
-             test, errors, core_cycle, packets_out, requests_accepted);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
-  endtask
-
-  function automatic int unsigned random_range(input int unsigned low, input int unsigned high);
-    return low + ($urandom % (high - low + 1));
+  function automatic string run_position();
+    return $sformatf("core cycle %0d", core_cycle);
   endfunction
 
-  // clocks with random start phases; the period is read again every cycle
-  task automatic run_clock(ref logic clock, ref real period, input real phase);
-    real half_low;
-    clock = 1'b0;
-    #(phase);
-    forever begin
-      half_low = $floor(period * 500.0) / 1000.0;
-      clock = 1'b1;
-      #(period - half_low);
-      clock = 1'b0;
-      #(half_low);
-    end
-  endtask
+  function automatic string run_summary();
+    return $sformatf("tb_top %s: %0d errors, %0d core cycles, %0d packets out, %0d requests in",
+                     test, errors, core_cycle, packets_out, requests_accepted);
+  endfunction
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
-
-  // watchdog
-  initial begin
-    watchdog_ns = 1.0e6;
-    forever begin
-      #1000;
-      if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog expired at %0.0f ns", watchdog_ns));
-        finish_run();
-      end
-    end
-  end
 
   // ---------------------------------------------------------------- resets
 
@@ -149,30 +59,33 @@ module tb_top;
   real sample_reset_min_ns;
   real tap_reset_min_ns;
 
-  realtime core_reset_fall_time;
-  realtime core_reset_rise_time;
-  realtime sample_reset_rise_time;
-  bit core_in_reset;
-
   task automatic assert_core_reset(input real length_ns);
     core_rst_n = 1'b0;
-    core_in_reset = 1'b1;
-    core_reset_fall_time = $realtime;
-    reset_register_model(1'b1, 1'b1);
+    reset_register_model();
     expected_responses.delete();
     value_read_pending = 1'b0;
     out_hold_exempt = 1'b1;
     #(length_ns);
     core_rst_n = 1'b1;
-    core_in_reset = 1'b0;
-    core_reset_rise_time = $realtime;
   endtask
 
   task automatic assert_sample_reset(input real length_ns);
     sample_rst_n = 1'b0;
     #(length_ns);
     sample_rst_n = 1'b1;
-    sample_reset_rise_time = $realtime;
+  endtask
+
+  // one reset alone at its minimum length
+  localparam int RESET_CORE = 0;
+  localparam int RESET_SAMPLE = 1;
+  localparam int RESET_TAP = 2;
+
+  task automatic assert_reset_alone(input int which);
+    case (which)
+      RESET_CORE: assert_core_reset(core_reset_min_ns);
+      RESET_SAMPLE: assert_sample_reset(sample_reset_min_ns);
+      default: assert_tap_reset(tap_reset_min_ns);
+    endcase
   endtask
 
   // tms stays high across the release, which the TAP's reset synchronizer delays by two tck edges
@@ -229,7 +142,7 @@ module tb_top;
       if (sample_burst > 0)
         sample_burst <= sample_burst - 1;
       design_idle = 1'b0;
-      noise_lfsr <= {noise_lfsr[14:0], noise_lfsr[15] ^ noise_lfsr[13] ^ noise_lfsr[12] ^ noise_lfsr[10]};
+      noise_lfsr <= lfsr_next(noise_lfsr);
       sample_valid <= 1'b1;
       sample_i <= {{8{noise_lfsr[3]}}, noise_lfsr[3:0]};
       sample_q <= {{8{noise_lfsr[7]}}, noise_lfsr[7:4]};
@@ -243,81 +156,7 @@ module tb_top;
 
   // ---------------------------------------------------------------- register model
 
-  // access kinds: read-write, read-only constant, live state, clear on write, write-only
-  typedef enum logic [2:0] {ACCESS_RW, ACCESS_RO, ACCESS_LIVE, ACCESS_RC, ACCESS_WO} access_t;
-
-  typedef struct {
-    logic [3:0] target;
-    logic [7:0] address;
-    access_t access;
-    logic [31:0] reset_value;
-    logic [31:0] write_mask;
-  } register_t;
-
-  register_t registers[$];
-  logic [31:0] register_value[int];
-
-  // live registers and counters read their reset value until the design has seen traffic
-  bit design_idle;
-
-  function automatic int register_key(input logic [3:0] target, input logic [7:0] address);
-    return {target, address};
-  endfunction
-
-  function automatic int find_register(input logic [3:0] target, input logic [7:0] address);
-    for (int index = 0; index < registers.size(); index++)
-      if (registers[index].target == target && registers[index].address == address)
-        return index;
-    return -1;
-  endfunction
-
-  task automatic add_register(input logic [3:0] target, input logic [7:0] address, input access_t access,
-                              input logic [31:0] reset_value, input logic [31:0] write_mask);
-    register_t entry;
-    entry.target = target;
-    entry.address = address;
-    entry.access = access;
-    entry.reset_value = reset_value;
-    entry.write_mask = write_mask;
-    registers.push_back(entry);
-    register_value[register_key(target, address)] = reset_value;
-  endtask
-
-  task automatic reset_register_model(input bit top, input bit partitions);
-    foreach (registers[index]) begin
-      if ((registers[index].target == TARGET_TOP && top) || (registers[index].target != TARGET_TOP && partitions))
-        register_value[register_key(registers[index].target, registers[index].address)] = registers[index].reset_value;
-    end
-  endtask
-
-  // what a read returns: value and the bits that are checked
-  task automatic register_expectation(input logic [3:0] target, input logic [7:0] address,
-                                      output logic [31:0] value, output logic [31:0] mask);
-    int index;
-    index = find_register(target, address);
-    value = 32'd0;
-    mask = 32'hffff_ffff;
-    if (index >= 0) begin
-      value = register_value[register_key(target, address)];
-      if ((registers[index].access == ACCESS_LIVE || registers[index].access == ACCESS_RC) && !design_idle)
-        mask = 32'd0;
-    end
-  endtask
-
-  task automatic register_write(input logic [3:0] target, input logic [7:0] address, input logic [31:0] data);
-    int index;
-    int key;
-    index = find_register(target, address);
-    key = register_key(target, address);
-    if (index >= 0) begin
-      case (registers[index].access)
-        ACCESS_RW: register_value[key] = (register_value[key] & ~registers[index].write_mask)
-                                         | (data & registers[index].write_mask);
-        ACCESS_RC: register_value[key] = 32'd0;
-        default: ;
-      endcase
-    end
-  endtask
+  `include "register_model.svh"
 
   // ---------------------------------------------------------------- mac_in driver and acceptance monitor
 
@@ -618,6 +457,12 @@ module tb_top;
     return count;
   endfunction
 
+  // the sample indices that mac_busy can reflect now, from the FIFO's and the partitions' delay
+  task automatic busy_indices(output int low, output int high);
+    low = rounds_before($realtime - (1.5 * sample_period + 68.0 * core_period));
+    high = rounds_before($realtime - (1.5 * sample_period + 58.0 * core_period));
+  endtask
+
   always @(posedge core_clk) begin
     busy_change_t change;
     if (reset_acted && reset_closed && mac_busy !== 16'hffff)
@@ -631,8 +476,7 @@ module tb_top;
       busy_queue.delete();
     end else if (reset_acted && mac_busy !== busy_last && register_value[register_key(TARGET_TOP, 8'h01)][1]) begin
       change.value = mac_busy;
-      change.index_low = rounds_before($realtime - (1.5 * sample_period + 68.0 * core_period));
-      change.index_high = rounds_before($realtime - (1.5 * sample_period + 58.0 * core_period));
+      busy_indices(change.index_low, change.index_high);
       busy_queue.push_back(change);
     end
     if (mac_busy !== busy_last)
@@ -806,41 +650,29 @@ module tb_top;
     tap_cycle(1'b0, 1'b0, ignored);
   endtask
 
-  // from Run-Test/Idle back to Run-Test/Idle
-  task automatic tap_shift(input bit instruction, input int length, input logic [63:0] data_in,
-                           output logic [63:0] data_out);
-    logic bit_out;
-    data_out = 64'd0;
-    tap_cycle(1'b1, 1'b0, bit_out);
+  // from Run-Test/Idle to Capture-IR or Capture-DR
+  task automatic tap_to_capture(input bit instruction);
+    logic ignored;
+    tap_cycle(1'b1, 1'b0, ignored);
     if (instruction)
-      tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
-    for (int position = 0; position < length; position++) begin
-      tap_cycle(position == length - 1, data_in[position], bit_out);
-      data_out[position] = bit_out;
-    end
-    tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+      tap_cycle(1'b1, 1'b0, ignored);
+    tap_cycle(1'b0, 1'b0, ignored);
   endtask
 
-  // the same shift with a stay in Pause after the first part, and back through Exit2
-  task automatic tap_shift_paused(input bit instruction, input int length, input int split,
-                                  input logic [63:0] data_in, output logic [63:0] data_out);
+  // from Run-Test/Idle back to Run-Test/Idle; a split above zero stays in Pause after that many
+  // bits and goes back through Exit2
+  task automatic tap_shift(input bit instruction, input int length, input int split,
+                           input logic [63:0] data_in, output logic [63:0] data_out);
     logic bit_out;
     data_out = 64'd0;
-    tap_cycle(1'b1, 1'b0, bit_out);
-    if (instruction)
-      tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_to_capture(instruction);
     tap_cycle(1'b0, 1'b0, bit_out);
     for (int position = 0; position < length; position++) begin
       tap_cycle(position == split - 1 || position == length - 1, data_in[position], bit_out);
       data_out[position] = bit_out;
       if (position == split - 1) begin
-        tap_cycle(1'b0, 1'b0, bit_out);
-        tap_cycle(1'b0, 1'b0, bit_out);
-        tap_cycle(1'b0, 1'b0, bit_out);
+        repeat (3)
+          tap_cycle(1'b0, 1'b0, bit_out);
         tap_cycle(1'b1, 1'b0, bit_out);
         tap_cycle(1'b0, 1'b0, bit_out);
       end
@@ -852,10 +684,7 @@ module tb_top;
   // Capture, Exit1 and Update with no shift
   task automatic tap_capture_only(input bit instruction);
     logic bit_out;
-    tap_cycle(1'b1, 1'b0, bit_out);
-    if (instruction)
-      tap_cycle(1'b1, 1'b0, bit_out);
-    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_to_capture(instruction);
     tap_cycle(1'b1, 1'b0, bit_out);
     tap_cycle(1'b1, 1'b0, bit_out);
     tap_cycle(1'b0, 1'b0, bit_out);
@@ -863,13 +692,13 @@ module tb_top;
 
   task automatic tap_instruction(input logic [3:0] code);
     logic [63:0] captured;
-    tap_shift(1'b1, 4, {60'd0, code}, captured);
+    tap_shift(1'b1, 4, 0, {60'd0, code}, captured);
     if (captured[3:0] !== 4'b0001)
       fail($sformatf("instruction register captured %04b, expected 0001", captured[3:0]));
   endtask
 
   task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    tap_shift(1'b0, length, data_in, data_out);
+    tap_shift(1'b0, length, 0, data_in, data_out);
   endtask
 
   // ---------------------------------------------------------------- BIST through the TAP
@@ -920,25 +749,37 @@ module tb_top;
     return -1;
   endfunction
 
+  task automatic expected_fault(output logic [MACROS-1:0] bits);
+    string fault;
+    int fault_index;
+    bits = '0;
+    if ($value$plusargs("mem_fault=%s", fault)) begin
+      fault_index = fault_macro(fault);
+      if (fault_index < 0)
+        fail($sformatf("+mem_fault=%s names no single macro", fault));
+      else
+        bits[fault_index] = 1'b1;
+    end
+  endtask
+
   // ---------------------------------------------------------------- start-up
 
   // clocks run in their own processes, so that no fork of a run can stop them
   bit clocks_go = 1'b0;
 
-  initial begin
+  task automatic clock_from_start(ref logic clock, ref real period);
     wait (clocks_go);
-    run_clock(core_clk, core_clock_period, core_period * ($urandom_range(0, 999) / 1000.0));
-  end
+    run_clock(clock, period, period * ($urandom_range(0, 999) / 1000.0));
+  endtask
 
-  initial begin
-    wait (clocks_go);
-    run_clock(sample_clk, sample_period, sample_period * ($urandom_range(0, 999) / 1000.0));
-  end
+  initial
+    clock_from_start(core_clk, core_clock_period);
 
-  initial begin
-    wait (clocks_go);
-    run_clock(tck, tck_period, tck_period * ($urandom_range(0, 999) / 1000.0));
-  end
+  initial
+    clock_from_start(sample_clk, sample_period);
+
+  initial
+    clock_from_start(tck, tck_period);
 
   task automatic start_clocks();
     clocks_go = 1'b1;
@@ -951,7 +792,6 @@ module tb_top;
     sample_rst_n = 1'b0;
     core_rst_n = 1'b0;
     trst_n = 1'b0;
-    core_in_reset = 1'b1;
     sample_valid = 1'b0;
     sample_i = 12'd0;
     sample_q = 12'd0;
@@ -1035,13 +875,10 @@ module tb_top;
       begin
         #(random_range(0, 20000) / 1000.0);
         core_rst_n = 1'b1;
-        core_in_reset = 1'b0;
-        core_reset_rise_time = $realtime;
       end
       begin
         #(random_range(0, 20000) / 1000.0);
         sample_rst_n = 1'b1;
-        sample_reset_rise_time = $realtime;
       end
       begin
         #(random_range(0, 20000) / 1000.0);
@@ -1079,10 +916,10 @@ module tb_top;
       end
     end
     // pauses in both shifts, and captures with no shift, change nothing
-    tap_shift_paused(1'b1, 4, 2, {60'd0, IR_IDCODE}, captured);
+    tap_shift(1'b1, 4, 2, {60'd0, IR_IDCODE}, captured);
     if (captured[3:0] !== 4'b0001)
       fail($sformatf("instruction register captured %04b in a paused shift", captured[3:0]));
-    tap_shift_paused(1'b0, 32, 13, 64'd0, captured);
+    tap_shift(1'b0, 32, 13, 64'd0, captured);
     if (captured[31:0] !== idcode[31:0])
       fail($sformatf("IDCODE %08h in a paused shift, expected %08h", captured[31:0], idcode[31:0]));
     tap_capture_only(1'b1);
@@ -1106,17 +943,8 @@ module tb_top;
   task automatic run_bist();
     bit done;
     logic [19:0] status;
-    string fault;
-    int fault_index;
     watchdog_ns = $realtime + 200000.0;
-    expected_bist_fail = '0;
-    if ($value$plusargs("mem_fault=%s", fault)) begin
-      fault_index = fault_macro(fault);
-      if (fault_index < 0)
-        fail($sformatf("+mem_fault=%s names no single macro", fault));
-      else
-        expected_bist_fail[fault_index] = 1'b1;
-    end
+    expected_fault(expected_bist_fail);
     tap_reset_by_tms();
     bist_enable(1'b1);
     bist_start_cycle = update_dr_cycle;
@@ -1167,6 +995,12 @@ module tb_top;
     repeat (DRAIN_CYCLES) @(posedge core_clk);
   endtask
 
+  // words in flight through the FIFO and the partitions
+  task automatic drain_stream();
+    repeat (4) @(posedge sample_clk);
+    repeat (DRAIN_CYCLES) @(posedge core_clk);
+  endtask
+
   task automatic read_sample_index(output int value);
     logic [31:0] first;
     logic [31:0] last;
@@ -1181,6 +1015,23 @@ module tb_top;
   function automatic int expected_index(input int words);
     return step_reading + ((words - step_words + 16 * 4096) / 16) - 4096;
   endfunction
+
+  // words to send, at least one, to stop one word short of the next step
+  function automatic int words_to_step(input int words);
+    int count;
+    count = 1;
+    while (((words + count - step_words) % 16 + 16) % 16 != 15)
+      count++;
+    return count;
+  endfunction
+
+  task automatic check_index(input string label, input int delivered);
+    int reading;
+    read_sample_index(reading);
+    if (reading != expected_index(delivered))
+      fail($sformatf("%s: sample index %0d after %0d words, expected %0d", label, reading, delivered,
+                     expected_index(delivered)));
+  endtask
 
   // from a core reset with no word delivered since: finds the word count at which the index steps
   task automatic calibrate_stream(output int delivered);
@@ -1215,9 +1066,7 @@ module tb_top;
     int count;
     int reading;
     int last_plateau;
-    count = 1;
-    while (((low + count - step_words) % 16 + 16) % 16 != 15)
-      count++;
+    count = words_to_step(low);
     send_words(count);
     read_sample_index(reading);
     last_plateau = expected_index(low + count);
@@ -1232,21 +1081,13 @@ module tb_top;
                      label, reading, last_plateau, low, high));
     end
     if (delivered >= 0) begin
-      count = 1;
-      while (((delivered + count - step_words) % 16 + 16) % 16 != 15)
-        count++;
+      count = words_to_step(delivered);
       send_words(count);
       delivered += count;
-      read_sample_index(reading);
-      if (reading != expected_index(delivered))
-        fail($sformatf("%s: sample index %0d after %0d words, expected %0d", label, reading, delivered,
-                       expected_index(delivered)));
+      check_index(label, delivered);
       send_words(1);
       delivered++;
-      read_sample_index(reading);
-      if (reading != expected_index(delivered))
-        fail($sformatf("%s: sample index %0d after %0d words, expected %0d", label, reading, delivered,
-                       expected_index(delivered)));
+      check_index(label, delivered);
     end
   endtask
 
@@ -1255,22 +1096,18 @@ module tb_top;
   // one word, then the reset at each core cycle of its way through the FIFO
   localparam int TRANSFER_STEPS = 16;
 
-  task automatic word_then_reset(input bit core_side, input int step);
+  task automatic word_then_reset(input int which, input int step);
     @(negedge sample_clk);
     sample_burst = 1;
     @(posedge sample_clk);
     #(step * core_period + $urandom_range(0, 900) / 1000.0);
-    if (core_side)
-      assert_core_reset(core_reset_min_ns);
-    else
-      assert_sample_reset(sample_reset_min_ns);
+    assert_reset_alone(which);
     // a read held at the port through the reset is taken in the first cycle it is ready
-    repeat (4) @(posedge sample_clk);
-    repeat (DRAIN_CYCLES) @(posedge core_clk);
+    drain_stream();
   endtask
 
   // a read waiting at the port across the reset goes in the first cycle the port is ready
-  task automatic read_across_reset(input bit core_side);
+  task automatic read_across_reset(input int which);
     longint release_cycle;
     longint accept_cycle;
     int accepted;
@@ -1278,17 +1115,14 @@ module tb_top;
     wait (mac_in_valid);
     accepted = requests_accepted;
     @(negedge core_clk);
-    if (core_side)
-      assert_core_reset(core_reset_min_ns);
-    else
-      assert_sample_reset(sample_reset_min_ns);
+    assert_reset_alone(which);
     release_cycle = core_cycle;
     while (requests_accepted == accepted && core_cycle - release_cycle < 200)
       @(posedge core_clk);
     #0.001;
     if (requests_accepted == accepted)
       fail("read held across a reset never accepted");
-    else if (core_side && core_cycle - release_cycle > 5)
+    else if (which == RESET_CORE && core_cycle - release_cycle > 5)
       fail($sformatf("read held across the core reset accepted at the %0d-th edge after release, not the fifth",
                      core_cycle - release_cycle));
     wait_requests_done(400);
@@ -1302,19 +1136,19 @@ module tb_top;
 
     // core reset alone, from the word's write to its read and past it
     for (int step = 0; step < TRANSFER_STEPS; step++) begin
-      word_then_reset(1'b1, step);
+      word_then_reset(RESET_CORE, step);
       check_stream(0, 0, $sformatf("core reset %0d cycles after a word", step), delivered);
     end
 
     // sample reset alone; the word in flight may be dropped but never doubled
     for (int step = 0; step < TRANSFER_STEPS; step++) begin
-      word_then_reset(1'b0, step);
+      word_then_reset(RESET_SAMPLE, step);
       check_stream(delivered, delivered + 1, $sformatf("sample reset %0d cycles after a word", step), delivered);
     end
 
     // an access in the first cycle after each reset
-    read_across_reset(1'b1);
-    read_across_reset(1'b0);
+    read_across_reset(RESET_CORE);
+    read_across_reset(RESET_SAMPLE);
     mac_read_value(TARGET_TOP, 8'h0a, value);
     if (value !== 32'd0)
       fail($sformatf("SAMPLES_DROPPED reads %0d after a sample reset with no sample sent", value));
@@ -1346,8 +1180,7 @@ module tb_top;
         sample_burst = RESET_WORDS;
       end
     join
-    repeat (4) @(posedge sample_clk);
-    repeat (DRAIN_CYCLES) @(posedge core_clk);
+    drain_stream();
 
     core_clock_period = SLOW_CORE_PERIOD;
     repeat (20) @(posedge core_clk);
@@ -1406,8 +1239,7 @@ module tb_top;
   task automatic stop_traffic();
     sample_noise = 1'b0;
     request_queue.delete();
-    repeat (4) @(posedge sample_clk);
-    repeat (DRAIN_CYCLES) @(posedge core_clk);
+    drain_stream();
     wait_requests_done(2000);
   endtask
 
@@ -1423,18 +1255,15 @@ module tb_top;
     calibrate_stream(delivered);
 
     // each reset alone under traffic
-    for (int which = 0; which < 3; which++) begin
+    for (int which = RESET_CORE; which <= RESET_TAP; which++) begin
       start_traffic();
       repeat (random_range(300, 900)) @(posedge core_clk);
       #($urandom_range(0, 999) / 1000.0);
-      case (which)
-        0: assert_core_reset(core_reset_min_ns);
-        1: assert_sample_reset(sample_reset_min_ns);
-        default: assert_tap_reset(tap_reset_min_ns);
-      endcase
+      assert_reset_alone(which);
       repeat (random_range(100, 400)) @(posedge core_clk);
       stop_traffic();
-      resync_stream($sformatf("%s reset under traffic", which == 0 ? "core" : which == 1 ? "sample" : "TAP"), delivered);
+      resync_stream($sformatf("%s reset under traffic", which == RESET_CORE ? "core" : which == RESET_SAMPLE ? "sample" : "TAP"),
+                    delivered);
     end
 
     // the TAP reset ends a running BIST and the ports reopen after the release delay
@@ -1489,7 +1318,7 @@ module tb_top;
         fail($sformatf("BIST status %05h after the resets, expected clear", status));
 
       // after one more core reset with the stream idle, the index must step exactly as after power-up
-      read_across_reset(1'b1);
+      read_across_reset(RESET_CORE);
       repeat (DRAIN_CYCLES) @(posedge core_clk);
       first_step_words = step_words;
       first_step_reading = step_reading;
@@ -1748,8 +1577,7 @@ module tb_top;
     logic [1:0] state;
     bit same;
     if (busy_checking && core_rst_n && !bist_window && !reset_window && core_cycle % 8 == 0) begin
-      low = rounds_before($realtime - (1.5 * sample_period + 68.0 * core_period));
-      high = rounds_before($realtime - (1.5 * sample_period + 58.0 * core_period));
+      busy_indices(low, high);
       if (high + 1 < BUSY_ROUNDS && low > 0) begin
         for (int g = 0; g < 16; g++) begin
           state = busy_expected[g][low - 1];
@@ -1910,18 +1738,17 @@ module tb_top;
   int state_checks;
 
   task automatic check_states(input logic [31:0] hold, input int low, input int high, input int count);
+    string kinds [2];
     int state;
+    kinds = '{"detect hold", "energy"};
     for (int g = 0; g < 16; g++) begin
-      state = expected_state(g, 1'b0, low, high, count);
-      state_checks += (state != 2);
-      if (state != 2 && hold[g] !== state[0])
-        fail($sformatf("%s: HOLD shows detect hold %b on subchannel %0d at sample index %0d to %0d, the model gives %0d",
-                       case_name, hold[g], g, low, high, state));
-      state = expected_state(g, 1'b1, low, high, count);
-      state_checks += (state != 2);
-      if (state != 2 && hold[16 + g] !== state[0])
-        fail($sformatf("%s: HOLD shows energy %b on subchannel %0d at sample index %0d to %0d, the model gives %0d",
-                       case_name, hold[16 + g], g, low, high, state));
+      for (int energy = 0; energy < 2; energy++) begin
+        state = expected_state(g, energy[0], low, high, count);
+        state_checks += (state != 2);
+        if (state != 2 && hold[16 * energy + g] !== state[0])
+          fail($sformatf("%s: HOLD shows %s %b on subchannel %0d at sample index %0d to %0d, the model gives %0d",
+                         case_name, kinds[energy], hold[16 * energy + g], g, low, high, state));
+      end
     end
   endtask
 
@@ -1940,6 +1767,13 @@ module tb_top;
   localparam int RATE_ROUNDS = 100;
   int case_generation;
   bit following;
+
+  // TIMER_VALUE of a subchannel, then BUSY with the sample index after it
+  task automatic read_timer(input int subchannel, output logic [31:0] timer, output logic [31:0] busy);
+    mac_write(TARGET_TOP, 8'h0d, subchannel);
+    mac_read_value(TARGET_TOP, 8'h0e, timer);
+    mac_read_value(TARGET_TOP, 8'h04, busy);
+  endtask
 
   task automatic follow_reports();
     int handled;
@@ -1969,9 +1803,7 @@ module tb_top;
           expected = expected_lsig[handled];
           subchannel = lsig_packets[handled].data[59:56];
           link_acquire();
-          mac_write(TARGET_TOP, 8'h0d, subchannel);
-          mac_read_value(TARGET_TOP, 8'h0e, timer);
-          mac_read_value(TARGET_TOP, 8'h04, busy);
+          read_timer(subchannel, timer, busy);
           index_first = busy[31:16];
           if (timer[12:0] + 1 < expected.remaining_low || timer[12:0] > expected.remaining_high)
             fail($sformatf("%s: timer of subchannel %0d reads %0d us after its report, the model gives %0d to %0d",
@@ -1991,9 +1823,7 @@ module tb_top;
           // the subchannels of a wide PPDU hold the same time
           for (int g = 0; g < 16; g++) begin
             if (g != subchannel && shares_result(g, handled)) begin
-              mac_write(TARGET_TOP, 8'h0d, g);
-              mac_read_value(TARGET_TOP, 8'h0e, value);
-              mac_read_value(TARGET_TOP, 8'h04, busy);
+              read_timer(g, value, busy);
               ticks = ((busy[31:16] - index_first) & 16'hffff) / 20 + 1;
               if (value[12:0] + ticks + 1 < expected.remaining_low || value[12:0] > expected.remaining_high)
                 fail($sformatf("%s: timer of subchannel %0d reads %0d us, sharing the report of subchannel %0d (%0d to %0d)",
@@ -2006,9 +1836,7 @@ module tb_top;
             rounds = round_send_time.size() + RATE_ROUNDS;
             while (sample_playing && round_send_time.size() < rounds)
               @(posedge core_clk);
-            mac_write(TARGET_TOP, 8'h0d, subchannel);
-            mac_read_value(TARGET_TOP, 8'h0e, later);
-            mac_read_value(TARGET_TOP, 8'h04, busy);
+            read_timer(subchannel, later, busy);
             rounds = (busy[31:16] - index_first) & 16'hffff;
             decrement = timer[12:0] - later[12:0];
             if (decrement < rounds / 20 - 1 || decrement > (rounds + 19) / 20 + 1)
@@ -2207,6 +2035,27 @@ module tb_top;
                      case_name, g, fall, finish));
   endtask
 
+  // the case's expectation, and mac_busy judged against it from now on
+  task automatic expect_case(input string name);
+    index_tracking = 1'b1;
+    load_case(name);
+    build_busy_expectation();
+    busy_checking = 1'b1;
+    busy_checks = 0;
+    for (int g = 0; g < 16; g++)
+      busy_mismatch[g] = 1'b0;
+  endtask
+
+  // the case from its first sample, then its events, reports and bitmap changes against the model
+  task automatic play_and_check(input string name);
+    play_case(name);
+    busy_checking = 1'b0;
+    wait (probes_running == 0);
+    check_case();
+    if (busy_queue.size() != 0)
+      fail($sformatf("%s: %0d changes of mac_busy never reported", name, busy_queue.size()));
+  endtask
+
   // a clean core reset, then the case from its first sample
   int bitmaps_before;
   logic [31:0] samples_dropped_before;
@@ -2224,14 +2073,8 @@ module tb_top;
     bitmaps_skipped = 0;
     loss_packets.delete();
     mac_read_value(TARGET_TOP, 8'h0a, samples_dropped_before);
-    index_tracking = 1'b1;
-    load_case(name);
-    build_busy_expectation();
-    busy_checking = 1'b1;
-    busy_checks = 0;
     state_checks = 0;
-    for (int g = 0; g < 16; g++)
-      busy_mismatch[g] = 1'b0;
+    expect_case(name);
     bitmaps_before = bitmap_packets.size();
     for (int g = 0; g < 16; g++) begin
       if (!drops_allowed && held_alone(g, detect, finish)) begin
@@ -2244,12 +2087,7 @@ module tb_top;
         join_none
       end
     end
-    play_case(name);
-    busy_checking = 1'b0;
-    wait (probes_running == 0);
-    check_case();
-    if (busy_queue.size() != 0)
-      fail($sformatf("%s: %0d changes of mac_busy never reported", name, busy_queue.size()));
+    play_and_check(name);
     if (!drops_allowed && report_control[1] && bitmaps_skipped == 0)
       for (int g = 0; g < 16; g++)
         if (held_alone(g, detect, finish))
@@ -2361,19 +2199,6 @@ module tb_top;
     drops_allowed = 1'b0;
   endtask
 
-  task automatic expected_fault(output logic [MACROS-1:0] bits);
-    string fault;
-    int fault_index;
-    bits = '0;
-    if ($value$plusargs("mem_fault=%s", fault)) begin
-      fault_index = fault_macro(fault);
-      if (fault_index < 0)
-        fail($sformatf("+mem_fault=%s names no single macro", fault));
-      else
-        bits[fault_index] = 1'b1;
-    end
-  endtask
-
   // R8: BIST started under traffic, then a decode case from the release on
   task automatic run_bist_traffic();
     bit done;
@@ -2397,7 +2222,7 @@ module tb_top;
     bist_enable(1'b1);
     expected_responses.delete();
     value_read_pending = 1'b0;
-    reset_register_model(1'b1, 1'b1);
+    reset_register_model();
     bist_wait_done(400, done);
     if (!done)
       fail("BIST under traffic never finished");
@@ -2415,18 +2240,8 @@ module tb_top;
     round_send_time.delete();
     bitmaps_skipped = 0;
     loss_packets.delete();
-    index_tracking = 1'b1;
-    load_case("decode_rates_a");
-    build_busy_expectation();
-    busy_checking = 1'b1;
-    busy_checks = 0;
-    for (int g = 0; g < 16; g++)
-      busy_mismatch[g] = 1'b0;
-    play_case("decode_rates_a");
-    busy_checking = 1'b0;
-    check_case();
-    if (busy_queue.size() != 0)
-      fail($sformatf("%0d changes of mac_busy never reported", busy_queue.size()));
+    expect_case("decode_rates_a");
+    play_and_check("decode_rates_a");
     index_tracking = 1'b0;
   endtask
 
@@ -2534,23 +2349,14 @@ module tb_top;
     add_register(TARGET_TOP, 8'h0d, ACCESS_RW, 32'd0, 32'h0000_000f);
     add_register(TARGET_TOP, 8'h0e, ACCESS_LIVE, 32'd0, 32'd0);
     add_register(TARGET_TOP, 8'h0f, ACCESS_RW, 32'd0, 32'hffff_ffff);
-    for (int partition = 0; partition < 4; partition++) begin
-      add_register(partition, 8'h00, ACCESS_RO, 32'h5347_0100, 32'd0);
-      add_register(partition, 8'h01, ACCESS_RW, 32'h0000_0000, 32'h00ff_ffff);
-      add_register(partition, 8'h02, ACCESS_RW, 32'h0000_003f, 32'h0000_003f);
-      add_register(partition, 8'h03, ACCESS_RW, 32'h0010_006a, 32'h00ff_01ff);
-      add_register(partition, 8'h04, ACCESS_RW, 32'h0200_6b08, 32'h0701_ffff);
-      add_register(partition, 8'h05, ACCESS_RW, 32'h0140_0066, 32'h01ff_01ff);
-      add_register(partition, 8'h06, ACCESS_RW, 32'h000c_0040, 32'h00ff_00ff);
-      add_register(partition, 8'h07, ACCESS_RW, 32'h0000_1002, 32'h0000_ff0f);
-      add_register(partition, 8'h08, ACCESS_RW, 32'h0000_1d4c, 32'h0000_1fff);
-      add_register(partition, 8'h09, ACCESS_LIVE, 32'd0, 32'd0);
-      add_register(partition, 8'h0a, ACCESS_LIVE, 32'd0, 32'd0);
-      add_register(partition, 8'h0b, ACCESS_WO, 32'd0, 32'd0);
-      for (int k = 0; k < 4; k++)
-        add_register(partition, 8'h0c + k, ACCESS_LIVE, 32'h000b_01ff, 32'd0);
-      for (int kind = 0; kind < 5; kind++)
-        add_register(partition, 8'h10 + kind, ACCESS_LIVE, 32'd0, 32'd0);
+    for (int partition = 0; partition < 4; partition++)
+      add_partition_registers(partition);
+  endtask
+
+  task automatic read_every_register(inout logic [7:0] tag);
+    foreach (registers[index]) begin
+      mac_read(registers[index].target, registers[index].address, tag);
+      tag++;
     end
   endtask
 
@@ -2563,10 +2369,7 @@ module tb_top;
     out_ready_random = 1'b1;
 
     // reset values, then each register written and read back twice
-    foreach (registers[index]) begin
-      mac_read(registers[index].target, registers[index].address, tag);
-      tag++;
-    end
+    read_every_register(tag);
     wait_requests_done(4000);
     for (int pass = 0; pass < 2; pass++) begin
       foreach (registers[index]) begin
@@ -2582,10 +2385,7 @@ module tb_top;
     request_gaps = 1'b0;
     for (int index = registers.size() - 1; index >= 0; index--)
       mac_write(registers[index].target, registers[index].address, $urandom);
-    foreach (registers[index]) begin
-      mac_read(registers[index].target, registers[index].address, tag);
-      tag++;
-    end
+    read_every_register(tag);
     wait_requests_done(8000);
 
     // address with no register, unknown targets, unknown opcodes
@@ -2598,31 +2398,21 @@ module tb_top;
       if (opcode != OP_READ && opcode != OP_WRITE)
         request_queue.push_back(request_packet(opcode, $urandom_range(0, 15), tag, 8'h01, $urandom));
     end
-    foreach (registers[index]) begin
-      mac_read(registers[index].target, registers[index].address, tag);
-      tag++;
-    end
+    read_every_register(tag);
     wait_requests_done(8000);
   endtask
 
   initial begin
     initialize();
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    read_options("tb_top");
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases/top/";
-    void'($urandom(seed));
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 0.943;
     core_clock_period = core_period;
     sample_period = 3.125;
     tck_period = 20.0;
     core_reset_min_ns = 4.0 * sample_period + 4.0 * core_period;
     sample_reset_min_ns = 4.0 * sample_period + 4.0 * core_period;
     tap_reset_min_ns = tck_period;
-    $display("tb_top %s: core period %0.3f ns, seed %0d", test, core_period, seed);
     define_registers();
     start_clocks();
     power_up_reset();
