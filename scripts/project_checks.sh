@@ -44,8 +44,11 @@ reset_group() {
   check xreset bash scripts/sim_xreset.sh
   check xreset_segment env SEGMENT_RESULTS="$segment_results" NETSIM_OUT=build/netsim/xreset \
     bash scripts/sim_xreset.sh segment
-  check xreset_top env SEGMENT_RESULTS="$segment_results" TOP_RESULTS="$top_results" NETSIM_OUT=build/netsim/xreset \
-    bash scripts/sim_xreset.sh top
+}
+
+top_reset_group() {
+  check xreset_top env SEGMENT_RESULTS="$segment_results" TOP_RESULTS="$top_results" NETSIM_OUT=build/netsim/xreset_top \
+    NETSIM_JOBS=4 bash scripts/sim_xreset.sh top
 }
 
 bist_group() {
@@ -67,10 +70,11 @@ done
 start=$(date +%s)
 scan_group &
 reset_group &
+top_reset_group &
 bist_group &
 timing_group &
 wait
-echo "project checks: $(( $(date +%s) - start )) s in four groups side by side"
+echo "project checks: $(( $(date +%s) - start )) s in five groups side by side"
 
 failed=()
 for name in "${order[@]}"; do
