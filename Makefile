@@ -181,15 +181,17 @@ top-route: views
 	$(TOP_FLOW) route
 
 # stage top-base
-# The top's flow to its routed and finished base, on the partition's views
-# and GDS, which its key takes by content: views written again with the same
-# content leave the top as it is.
+# The top's flow to its routed and finished base, on the partition's views,
+# which its key takes by content: views written again with the same content
+# leave the top as it is. The partition's GDS is left out of the key, since
+# only the base's own merged GDS takes it and no later stage reads that; the
+# ECO stage merges the partition's GDS again and keys on it.
 TOP_BASE_INPUTS = rtl/top rtl/common constraints/top flow/top/config.mk flow/top/plan.tcl \
 	flow/top/outline.tcl flow/top/keepout.tcl flow/top/macros.tcl flow/top/pdn.tcl flow/top/pins.tcl \
 	flow/top/port_buffers.tcl flow/top/place_post.tcl flow/top/scan_stitch.tcl flow/top/cts_pre.tcl \
 	flow/top/cts_post.tcl flow/top/pins_align.tcl flow/top/sram_m6.tcl flow/top/route_post.tcl \
 	flow/top/final_rc.tcl flow/segment/scan_order.tcl flow/common/scan_swap.tcl flow/common/sram_pads.tcl \
-	$(SEGMENT_VIEW_FILES) $(SEGMENT_RESULTS)/6_final.gds
+	$(SEGMENT_VIEW_FILES)
 TOP_BASE_PRODUCTS = $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.sdc $(TOP_BASE)/6_final.spef
 
 $(KEYS)/top-base.key: FORCE | $(KEYS)/views.done

@@ -5,7 +5,8 @@
 
 Each ITEM is one of
   a path             a file, or a directory taken file by file (sorted);
-                     its content is hashed, never its date
+                     its content is hashed, never its date (a GDS file
+                     without the dates of writing that it holds)
   section:FILE:NAME  the lines of FILE from '# stage NAME' to '# end NAME',
                      which is how the Makefile gives a stage's own recipe
   command:TEXT       the standard output of a shell command (a tool version)
@@ -37,10 +38,32 @@ def file_digest(path, digest):
             digest.update(block)
 
 
+def gds_digest(path, digest):
+    # BGNLIB and BGNSTR carry the dates of writing, which are left out
+    with open(path, "rb") as handle:
+        data = handle.read()
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4:
+            fail(f"{path}: unreadable GDS record at byte {position}")
+        record = data[position:position + length]
+        if record[2] in (0x01, 0x05) and length == 28:
+            record = record[:4] + bytes(24)
+        digest.update(record)
+        position += length
+        if record[2] == 0x04:
+            return
+    fail(f"{path}: GDS without its ENDLIB record")
+
+
 def path_digest(path):
     digest = hashlib.sha256()
     if os.path.isfile(path):
-        file_digest(path, digest)
+        if path.endswith(".gds"):
+            gds_digest(path, digest)
+        else:
+            file_digest(path, digest)
         return digest.hexdigest()
     if not os.path.isdir(path):
         fail(f"input {path} does not exist")
