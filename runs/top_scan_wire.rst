@@ -117,6 +117,25 @@ wire that the floorplan and the chain plan fix already exceeds that:
 That is about 16,600 um before any flop-to-flop link. The rest is the tours
 (9,375 um of branches) and the shift hold buffers (3,640 um).
 
+The same holds over the whole design on the routed results of the top's second
+ECO round (``top_eco_repair.rst``) and the signed-off partition, read from the
+project check's lines::
+
+    INFO wire_length: cca_top: scan-only nets 19153 um (1902 nets) and scan branches
+    of shared nets 7290 um (5985 nets) of 326837 um of signal wire, 8.09%
+    INFO wire_length: cca_segment (routed): scan-only nets 1062 um and scan branches
+    5971 um of 182417 um of signal wire, 3.86%, counted 4 times
+    FAIL wire_length: whole design: 54574 um of scan wire in 1056504 um of signal
+    wire, 5.17% (limit 4%)
+
+Four percent of the whole design is 42,260 um. Less the 16,600 um above and
+the partitions' own scan-only nets (4 x 1,062 um), 21,400 um would remain for
+the branches of the 31,300 links whose launching flop also drives logic,
+0.68 um a link. The partition's nearest-neighbour order already averages
+0.94 um a link (5,971 um on 6,330 nets) and the top's 1.22 um. Scan-only nets
+alone come to 2.21% of the whole design; the branches of shared nets make up
+the other 2.95%.
+
 Half of the links join flops on different leaves of the built tree, and 47%
 of those get a hold buffer, against 1% of the links within one leaf (2,975
 and 2,959 links). The nearest placed neighbour of a flop is on another leaf
