@@ -407,6 +407,15 @@ routed run replaces them.
      - 0
      - 68,223
      - ``top_eco_repair.rst``
+   * - partition rebuilt by make with stage keys (3569a56, 12 threads), sign-off run, SIGNOFF PASS; the same DEF as the release's
+     - ECO, final (routed)
+     - +6.2
+     - 0
+     - 1.3 (FF)
+     - \-
+     - 0
+     - 8,602
+     - ``rebuild.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

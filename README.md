@@ -30,7 +30,8 @@ one manual per unit, the design review table and the integration notes.
 Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of the commit that carries this table.
 The partition's layout figures come from the frozen RTL with the flow and ECO
-stage of `df4ad22` (`runs/segment_rebuild.rst`). The top's come from the top
+stage of `df4ad22` (`runs/segment_rebuild.rst`), and make rebuilt the same
+layout, identical in its DEF, from `3569a56` (`runs/rebuild.rst`). The top's come from the top
 RTL of `55901f4` with the flow of `586971f`, routed on the base views of that
 partition, its SRAM pads as in `df4ad22` (`runs/top_rebuild.rst`), and the
 two ECO rounds of `aab6eea` on the partition's final abstract
@@ -74,10 +75,18 @@ project's sign-off and is not part of this repository.
 | `make top-place`, `make top-gds` | the top's flow on the partition's views |
 | `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database, which the hand-off takes |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with chain order, SPEF, SDC by mode and pin order of both levels, with a manifest, in `build/handoff` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make signoff` | every flow stage whose inputs changed in content, then `signoff` of the partition beside the top's flow, and of the top beside the project's own checks and the hand-off |
 | `make checks` | the project's own checks alone (`scripts/project_checks.sh`): floorplan rules, Vt share, scan chains, scan wire and shift simulation, four-state reset check on the RTL and both netlists, BIST through the TAP on the final netlists, flat timing with the partitions' clock-pin transition |
 | `make model` | the reference models' self-checks |
 | `scripts/sim_bench.sh segment` or `top` | the testbench runs, as sign-off builds them |
+
+Each flow stage (the partition's base, ECO and views, the top's base and ECO)
+ends in a stamp in `build/keys` that depends on a key file listing the
+SHA-256 of everything the stage reads, its own Makefile section and the tools
+(`scripts/stage_key.py`). A checkout of the same files therefore reuses a
+build folder, and a stage runs again when the content of an input changes,
+whatever the dates. The flows run at a pinned 12 threads. `make -n` lists every
+stage, since it does not run the key scripts.
 
 Generated test vectors in `tests/cases/` are written by `model/gen_segment_cases.py`
 and `model/gen_top_cases.py`.
@@ -130,19 +139,26 @@ The top is not signed off. Every open item is listed with its figure in
 - The top's mutants score 25 of 30 over all modules (bar 26), the one
   sign-off check that the top does not pass. Better tests raised the score
   from 23 to 25, and each survivor left is explained in `doc/test.rst`.
-- The recorded run of the top's final result ended SIGNOFF FAIL on four
-  pending rows (routing, LVS, slack, electrical) under which nothing failed
-  any more. The rows were removed after it.
-- Scan-only wire is 5.17% of the whole design's routed wire against 4%. The
-  south-edge scan pins and the runs to the partitions' scan pins alone
-  exceed the top's share, so the target needs a pin or floorplan change.
-- The wall time of `make signoff` from a clean checkout was not measured.
+- Scan wire is 5.17% of the whole design's routed wire against 4%, counting
+  the branches that functional nets carry to the next flop's scan input
+  (2.95%) with the scan-only nets (2.21%). After the south-edge scan pins and
+  the runs to the partitions' scan pins, 4% leaves 0.68 um of branch a link,
+  where the orders now average 0.94 um (partition) and 1.22 um (top), so
+  the target needs a pin or floorplan change (`runs/top_scan_wire.rst`).
+- The release databases were built stage by stage while their scripts
+  changed, and no one commit makes them (`runs/rebuild.rst`). With the stage
+  keys, make rebuilt the partition from the committed files and gave the
+  signed-off result again, identical in its DEF, and sign-off passes it
+  (`make signoff-segment`, 20 minutes). The top's rebuild on the partition's
+  final views (the release's were written before the partition's last pad
+  step) is not finished: its base, ECO, sign-off and checks, and so the wall
+  time of a whole `make signoff`, are still to run.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. It hands over the best
+Release 1.0 is commit `1734789`. It hands over the best
 routed databases of both levels, and the design is not signed off: the top's
 mutation score is below its bar, and its scan-only wire is above 4% of the
 whole design's.
@@ -155,6 +171,9 @@ whole design's.
 | views | `make handoff` wrote all 27 views from the final results of both levels (`build/handoff/MANIFEST`, 9 minutes) |
 | open list | `signoff/pending` |
 
-`make signoff` and `make handoff` from a clean checkout were not run. Summed
-from the logs of the runs that made the databases, one serial rebuild takes
-about 15 hours, longer than a working session (`runs/release.rst`).
+`make signoff` and `make handoff` from a clean checkout were not run for the
+release. Summed from the logs of the runs that made its databases, one serial
+rebuild takes about 15 hours (`runs/release.rst`). Later commits key every
+flow stage on the content of its inputs, so a checkout reuses a build folder
+whose stages are current: the partition's stages, rebuilt by make in 3 h 51 min
+at 12 threads, were found current in 1.4 s from a fresh clone (`runs/rebuild.rst`).
