@@ -416,6 +416,15 @@ routed run replaces them.
      - 0
      - 8,602
      - ``rebuild.rst``
+   * - top base rebuilt by make on the rebuilt partition's views (3569a56, 12 threads, M6 free over the SRAMs)
+     - global route
+     - +3.7
+     - 0
+     - 15.0
+     - 0
+     - \-
+     - \-
+     - ``rebuild.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

@@ -125,3 +125,13 @@ attempt started before the partition's ECO had finished, on the release's
 views, to save time; when the new views came out different, its key no longer
 matched, and it was stopped in its detailed route and started again.
 
+On the new views the base reached global routing in 51 minutes with 0
+overflow, setup slack +3.7 ps and hold repaired to +15.0 ps (the flow's own
+estimates, 421,542 um of global route), the same figures as the stopped
+attempt on the release's views. This is the first build with M6 kept free
+over the top's SRAMs from global routing on (``693540f``). The release's base
+read +4.5 ps and +15.0 ps at the same stage, with 422,053 um (its logs in the
+build folder). The
+detailed route, the ECO rounds, the top's sign-off and the project checks on
+the rebuilt top had not run when this record was written, so the wall time of
+a whole ``make signoff`` is not yet measured.
