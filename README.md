@@ -160,8 +160,8 @@ The top is not signed off. Every open item is listed with its figure in
 
 Release 1.0 is commit `1734789`. It hands over the best
 routed databases of both levels, and the design is not signed off: the top's
-mutation score is below its bar, and its scan-only wire is above 4% of the
-whole design's.
+mutation score is below its bar, and its scan wire (scan-only nets with the
+branches of shared nets) is above 4% of the whole design's.
 
 | item | state |
 |---|---|
