@@ -20,18 +20,15 @@ mkdir -p "$out"
 # kit cells in the RTL (the clock gate) take the kit's simulation model
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-read -r top files < <(python3 -c "
+# the bench's top, its files, the include folders of the design and of its
+# bench as sign-off passes them, and the first clock's period
+{ read -r top; read -r files; read -r includes; read -r period; } < <(python3 -c "
 import json
 d = json.load(open('$json'))
-print(d['bench']['top'], ' '.join(d['files'] + d['bench']['files']))")
-
-# include folders of the design and of its bench, as sign-off passes them
-includes=$(python3 -c "
-import json
-d = json.load(open('$json'))
-print(' '.join('-I' + folder for folder in d['inc'] + d['bench']['inc']))")
-
-period=$(python3 -c "import json; print(json.load(open('$json'))['clocks'][0]['period_ns'])")
+print(d['bench']['top'])
+print(' '.join(d['files'] + d['bench']['files']))
+print(' '.join('-I' + folder for folder in d['inc'] + d['bench']['inc']))
+print(d['clocks'][0]['period_ns'])")
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
   --top-module "$top" -Mdir "$out/obj" $includes -v "$cells" $files -o "$top" > "$out/build.log" 2>&1 \
