@@ -425,6 +425,15 @@ routed run replaces them.
      - \-
      - \-
      - ``rebuild.rst``
+   * - top rebuilt by make with stage keys (bd23612, 12 threads): base and both ECO rounds, sign-off's timing, layout and deck checks
+     - ECO, final (routed)
+     - +20.1
+     - 0
+     - +5.1 (FF)
+     - \-
+     - 0
+     - 68,222
+     - ``rebuild.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

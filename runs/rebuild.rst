@@ -120,18 +120,104 @@ with ``--record``.
 Top
 ---
 
-The top's base runs again under ``make top-gds`` on the new views. A first
-attempt started before the partition's ECO had finished, on the release's
-views, to save time; when the new views came out different, its key no longer
-matched, and it was stopped in its detailed route and started again.
+A first attempt at the top's base started before the partition's ECO had
+finished, on the release's views, to save time. When the new views came out
+different its key no longer matched, and it was stopped in its detailed
+route. ``make top-eco`` then ran from ``bd23612`` on the new views, at 12
+threads, with nothing else on the machine until the ECO's last report: the
+base from 17:33 and the ECO from 19:40, done at 21:59.
 
-On the new views the base reached global routing in 51 minutes with 0
-overflow, setup slack +3.7 ps and hold repaired to +15.0 ps (the flow's own
-estimates, 421,542 um of global route), the same figures as the stopped
-attempt on the release's views. This is the first build with M6 kept free
-over the top's SRAMs from global routing on (``693540f``). The release's base
-read +4.5 ps and +15.0 ps at the same stage, with 422,053 um (its logs in the
-build folder). The
-detailed route, the ECO rounds, the top's sign-off and the project checks on
-the rebuilt top had not run when this record was written, so the wall time of
-a whole ``make signoff`` is not yet measured.
+============================  ==========  ===========================================
+step                          wall time   result
+============================  ==========  ===========================================
+base, synthesis to GDS        2 h 07 min  global route 0 overflow, 421,542 um,
+                                          setup +3.7 ps, hold +15.0 ps (flow's
+                                          estimates); detailed route 1 h 09 min,
+                                          0 violations, 338,560 um; final report
+                                          hold -145.5 ps TNS on 44 endpoints
+ECO, first round              58 min      73 buffers on 52 slew nets, 93 hold
+                                          buffers, 172 cells legalised (largest
+                                          move 17.6 um, 3 over 10 um), 146 nets
+                                          routed again, 0 violations in 5 passes
+                                          with no stop on pins without access
+ECO, second round and GDS     1 h 21 min  15 buffers on 10 slew nets, 48 hold pads,
+                                          0 nets across the SRAMs, 76 cells
+                                          legalised (largest move 10.9 um), 59 nets
+                                          routed again, 0 violations in 6 passes
+============================  ==========  ===========================================
+
+This is the first build with M6 kept free over the top's SRAMs from global
+routing on (``693540f``). The release's second round found one sample FIFO
+net across the survivor memory and gave it two detour buffers
+(``top_eco_repair.rst``); the rebuild's found none::
+
+    [INFO FLW-9062] 0 nets across SRAMs, 0 detour buffers.
+    [INFO FLW-9045] 59 nets to route again
+
+Checks of the rebuilt top
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off ran on the ECO result with ``--only timing,layout,decks`` (12
+cores, its own output folder), which leaves out the function and logic
+groups (bench, coverage, mutants, gatesim, equivalence, RTL match,
+structure, crossings) and the project group, so its verdict is PARTIAL::
+
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  macros       15 of 15 items passed, 222 s
+    PASS  electrical   25 of 25 items passed, 647 s
+    PASS  slack        96 of 96 items passed, 649 s
+    PASS  constrained  33 of 33 items passed, 899 s
+    PASS  clocks       44 of 44 items passed, 900 s
+    PASS  exceptions   3 of 3 items passed, 902 s
+    PASS  sdc          40 of 40 items passed, 902 s
+    PASS  routing      6 of 6 items passed, 1124 s
+    PASS  power        5 of 5 items passed, 1215 s
+    PASS  lvs          7 of 7 items passed, 1286 s
+    PASS  ir           2 of 2 items passed, 1484 s
+    PASS  drc          4 of 4 items passed, 2876 s
+    figures: ... power_mw=219.17 period_ns=0.943 setup_slack_ns=0.020096 hold_slack_ns=0.005146 ...
+    SIGNOFF PARTIAL cca_top (not signed off): 16 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, rebuilt, levels, goals, faults, record
+
+The deck ran on 238 of the die's 1,188 windows, with the project's M4
+height rule over the whole layout, as in the release's runs. The router
+left 0 markers.
+
+The project's own checks ran by hand on the same databases, each with the
+command that ``scripts/project_checks.sh`` gives it: floorplan rules, the
+top's Vt share, the top's scan chains, flat timing in every mode and corner
+(3 threads) and the scan shift simulation of the top's 32 chains. All pass
+but scan wire. The shift simulation had not finished when this record was
+written. The four-state reset check and the BIST simulation through the TAP
+were not run on the rebuilt netlists. ``make handoff`` wrote all 27 views
+again from the rebuilt results of both levels.
+
+========================  =========================  =========================
+figure                    release top                rebuilt top
+========================  =========================  =========================
+setup, SS                 +15.4 ps                   +20.1 ps
+hold, FF / TT / SS        +4.5 / +15.2 / +16.7 ps    +5.1 / +20.0 / +34.8 ps
+worst slew, SS            316.4 ps                   317.6 ps
+IR drop VDD / VSS         2.00% / 1.27%              2.00% / 1.27%
+power, whole design       219.2 mW (est.)            219.2 mW (est.)
+flat setup, hold at FF    +6.2 / +1.3 ps             +6.2 / +1.3 ps
+partition clock pins      18.2 to 52.2 ps            18.0 to 51.7 ps
+SLVT share                18.8%                      18.8%
+scan wire, whole design   5.17%                      5.15%
+instance area             68,223 um2                 68,222 um2
+========================  =========================  =========================
+
+Flat timing is still bounded inside the partitions (hold +1.3 ps at FF,
+setup +6.2 ps at SS), as in the partition's own run. The scan wire check
+fails as before::
+
+    INFO wire_length: cca_top: scan-only nets 19082 um (1723 nets) and scan branches of shared nets 7210 um (5985 nets) of 326154 um of signal wire, 8.06%; clock wire 13144 um aside
+    FAIL wire_length: whole design: 54423 um of scan wire in 1055820 um of signal wire, 5.15% (limit 4%)
+
+The rebuilt top is drawn in ``cca_top_rebuild.png``
+(``scripts/layout_picture.py`` on the ECO result's database).
+
+The rebuilt top now stands in the build folder in place of the release's,
+whose databases are kept apart. A whole ``make signoff`` on these stages,
+which should find every flow stage current, has not run, so its wall time
+is still not measured.

@@ -9,14 +9,16 @@ clock: an L-shaped top, `cca_top`, holding four copies of one hardened
 partition, `cca_segment`, with 19 SRAM macros, full scan, March C- memory BIST
 and an IEEE 1149.1 TAP.
 
-![routed top](runs/cca_top_routed.png)
+![routed top](runs/cca_top_rebuild.png)
 
 The partition, `cca_segment`, is signed off: a whole recorded run of
 `signoff` on its ECO result gives SIGNOFF PASS (`runs/segment_rebuild.rst`).
-The top, `cca_top`, is not signed off. It was rebuilt on that partition,
-routed and taken through two ECO rounds. In a whole recorded sign-off run of
-the result every check passes its items except mutants, which score 25 of 30
-against a bar of 26 and are listed in `signoff/pending`
+The top, `cca_top`, is not signed off. Make rebuilt it from commit `bd23612`
+on that partition's views, routed and through its two ECO rounds, and
+sign-off's timing, layout and deck checks pass every item on the result
+(`runs/rebuild.rst`). The one sign-off check that the top misses is mutants,
+25 of 30 against a bar of 26 on the RTL, listed in `signoff/pending`; in the
+last whole run, on the release's top, every other check passed
 (`runs/top_eco_repair.rst`).
 RTL, models and testbenches of both levels are complete and pass, and the
 RTL is frozen at commit `3b9d8f6`, with one later change at the top (`55901f4`: every MAC output port driven
@@ -31,34 +33,35 @@ Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of the commit that carries this table.
 The partition's layout figures come from the frozen RTL with the flow and ECO
 stage of `df4ad22` (`runs/segment_rebuild.rst`), and make rebuilt the same
-layout, identical in its DEF, from `3569a56` (`runs/rebuild.rst`). The top's come from the top
-RTL of `55901f4` with the flow of `586971f`, routed on the base views of that
-partition, its SRAM pads as in `df4ad22` (`runs/top_rebuild.rst`), and the
-two ECO rounds of `aab6eea` on the partition's final abstract
-(`runs/top_eco.rst`, `runs/top_eco_repair.rst`).
+layout, identical in its DEF, from `3569a56` (`runs/rebuild.rst`). The top's come from `make top-eco` at
+`bd23612` on that partition's views, base and both ECO rounds
+(`runs/rebuild.rst`), where sign-off ran its timing, layout and deck checks
+and the project ran its floorplan, Vt, chain, scan shift and flat timing
+checks. The BIST and four-state reset simulations on the netlists last ran on
+the release's top (`runs/netlist_sims.rst`).
 Figures marked *est.* rest on the SRAMs' typical-only views or on the flow's
 own analysis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +6.2 ps (sign-off, est.); top +15.4 ps (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
-| hold at SS and FF | slack >= 0 | partition +1.3 ps at FF; top +4.5 ps at FF, +15.2 ps at TT, +16.7 ps at SS | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
-| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS, hold +1.3 ps at FF in every mode; clock pins 18.2 to 52.2 ps | `runs/top_eco_repair.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +6.2 ps (sign-off, est.); top +20.1 ps (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
+| hold at SS and FF | slack >= 0 | partition +1.3 ps at FF; top +5.1 ps at FF, +20.0 ps at TT, +34.8 ps at SS | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
+| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS, hold +1.3 ps at FF in every mode; clock pins 18.0 to 51.7 ps | `runs/rebuild.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
-| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and through the TAP at the slow and fast corners on the final netlists of both levels | `tb_top test=bist`, `runs/netlist_sims.rst` |
+| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and through the TAP at the slow and fast corners on the release's final netlists of both levels | `tb_top test=bist`, `runs/netlist_sims.rst` |
 | partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
 | top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
-| SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/top_eco_repair.rst`, `runs/segment_rebuild.rst` |
+| SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/rebuild.rst`, `runs/segment_rebuild.rst` |
 | starting utilization | 52% | partition 52.4%, top's region 52.0% (56.0% after the ECO rounds) | specification, Outline |
-| slew | <= 320 ps | partition met (worst 278 ps); top met (worst 316.4 ps at SS) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS at `u_sym_ram` (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
-| power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/top_eco_repair.rst` |
+| slew | <= 320 ps | partition met (worst 278 ps); top met (worst 317.6 ps at SS) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
+| power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
 | coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.7% | sign-off coverage, in CI |
 | mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
-| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the top's final result | `runs/top_eco_repair.rst` |
-| scan-only wire | <= 4% of the whole design's routed wire | whole 5.17% (partition 3.86%, top 8.09% of its own wire) | `runs/top_eco_repair.rst` |
-| DRC, LVS | clean | both levels pass (the top's DRC with the own M4 height rule as well) | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/top_eco_repair.rst` |
+| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the release top's final result | `runs/rebuild.rst`, `runs/top_eco_repair.rst` |
+| scan-only wire | <= 4% of the whole design's routed wire | whole 5.15% (partition 3.86%, top 8.06% of its own wire) | `runs/rebuild.rst` |
+| DRC, LVS | clean | both levels pass (the top's DRC with the own M4 height rule as well) | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/rebuild.rst` |
 
 ## Building
 
@@ -111,13 +114,14 @@ and `model/gen_top_cases.py`.
   without the SRAMs' metal, and a project deck that holds every M4 shape of
   the whole layout to the height rule, which sign-off runs with the kit's
   (`runs/sram_pads.rst`).
-- The top rebuilt on the signed-off partition, routed and taken through two
-  ECO rounds on the partition's final abstract, with a whole recorded
-  sign-off run (`runs/top_eco_repair.rst`): slack in every mode and corner,
-  slew, routing, LVS, DRC, IR drop, clocks, macros, exceptions and every
-  other check pass their items, mutants aside.
+- The top on the signed-off partition, routed and taken through two ECO
+  rounds on the partition's final abstract. The release's top had a whole
+  recorded sign-off run in which every check passed its items, mutants aside
+  (`runs/top_eco_repair.rst`). Make rebuilt it from `bd23612` in 4 h 26 min
+  at 12 threads, and sign-off's timing, layout and deck checks pass every
+  item on the rebuild (`runs/rebuild.rst`).
 - Flat timing of the top with its four partitions in every mode and corner
-  (`runs/top_eco_repair.rst`).
+  (`runs/rebuild.rst`).
 - Scan at both levels: 32 balanced chains with lockup latches at every change
   of tree, and the shift simulation through every chain on the partition's
   and the top's final netlists.
@@ -139,7 +143,7 @@ The top is not signed off. Every open item is listed with its figure in
 - The top's mutants score 25 of 30 over all modules (bar 26), the one
   sign-off check that the top does not pass. Better tests raised the score
   from 23 to 25, and each survivor left is explained in `doc/test.rst`.
-- Scan wire is 5.17% of the whole design's routed wire against 4%, counting
+- Scan wire is 5.15% of the whole design's routed wire against 4%, counting
   the branches that functional nets carry to the next flop's scan input
   (2.95%) with the scan-only nets (2.21%). After the south-edge scan pins and
   the runs to the partitions' scan pins, 4% leaves 0.68 um of branch a link,
@@ -147,12 +151,14 @@ The top is not signed off. Every open item is listed with its figure in
   the target needs a pin or floorplan change (`runs/top_scan_wire.rst`).
 - The release databases were built stage by stage while their scripts
   changed, and no one commit makes them (`runs/rebuild.rst`). With the stage
-  keys, make rebuilt the partition from the committed files and gave the
-  signed-off result again, identical in its DEF, and sign-off passes it
-  (`make signoff-segment`, 20 minutes). The top's rebuild on the partition's
-  final views (the release's were written before the partition's last pad
-  step) is not finished: its base, ECO, sign-off and checks, and so the wall
-  time of a whole `make signoff`, are still to run.
+  keys, make rebuilt both levels from the committed files. The partition came
+  out identical in its DEF and passes sign-off (`make signoff-segment`,
+  20 minutes). The top was rebuilt on the partition's final views, and passes
+  sign-off's timing, layout and deck checks with more slack than the release's.
+  A whole sign-off run of the rebuilt top, its BIST and four-state reset
+  simulations on the netlists, and the wall time of one whole
+  `make signoff`, which should find every flow stage current, are still to
+  run.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
 
@@ -167,7 +173,7 @@ branches of shared nets) is above 4% of the whole design's.
 |---|---|
 | `cca_segment` | `signoff run --release`: SIGNOFF PASS (`runs/release.rst`) |
 | `cca_top` | `signoff run --release`: SIGNOFF FAIL, 29 checks passed and mutants failed (25 of 30 against 26), the one item on the pending list; the recorded run of the same result passes every other check's items (`runs/release.rst`, `runs/top_eco_repair.rst`) |
-| flow | the databases come from the commits named under Targets; one later flow change, M6 kept free over the top SRAMs from global routing on (`693540f`), has not been exercised by a rebuild |
+| flow | the release's top came from the flow of `586971f` and the ECO rounds of `aab6eea` (`runs/top_rebuild.rst`, `runs/top_eco_repair.rst`); make has since rebuilt both levels from `bd23612`, M6 kept free over the top SRAMs from global routing on (`693540f`) included, with the figures under Targets (`runs/rebuild.rst`) |
 | views | `make handoff` wrote all 27 views from the final results of both levels (`build/handoff/MANIFEST`, 9 minutes) |
 | open list | `signoff/pending` |
 
