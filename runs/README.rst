@@ -425,7 +425,7 @@ routed run replaces them.
      - \-
      - \-
      - ``rebuild.rst``
-   * - top rebuilt by make with stage keys (bd23612, 12 threads): base and both ECO rounds, sign-off's timing, layout and deck checks
+   * - top rebuilt by make with stage keys (bd23612, 12 threads): base and both ECO rounds, sign-off's timing, layout, deck and netlist checks
      - ECO, final (routed)
      - +20.1
      - 0

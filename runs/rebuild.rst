@@ -183,12 +183,26 @@ The deck ran on 238 of the die's 1,188 windows, with the project's M4
 height rule over the whole layout, as in the release's runs. The router
 left 0 markers.
 
+Two more runs judged the new netlist, ``--only equiv,structure,size`` and
+``--only crossings,rtl,gatesim``::
+
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  equiv        6 of 6 items passed, 48 s
+    PASS  crossings    16 of 16 items passed, 96 s
+    PASS  rtl          7 of 7 items passed, 493 s
+    PASS  gatesim      24 of 24 items passed, 868 s
+
+The checks of the RTL and bench alone (lock, design, bench, coverage,
+mutants) did not run on this build. Their inputs are unchanged, and CI runs
+them. The project group (levels, goals, record and the rest) needs a whole
+run, which has not been made.
+
 The project's own checks ran by hand on the same databases, each with the
 command that ``scripts/project_checks.sh`` gives it: floorplan rules, the
 top's Vt share, the top's scan chains, flat timing in every mode and corner
-(3 threads) and the scan shift simulation of the top's 32 chains. All pass
-but scan wire. The shift simulation had not finished when this record was
-written. The four-state reset check and the BIST simulation through the TAP
+(3 threads) and the scan shift simulation of the top's 32 chains (2,972
+cycles, longest chain 980 flops). All pass but scan wire. The four-state reset check and the BIST simulation through the TAP
 were not run on the rebuilt netlists. ``make handoff`` wrote all 27 views
 again from the rebuilt results of both levels.
 

@@ -15,8 +15,8 @@ The partition, `cca_segment`, is signed off: a whole recorded run of
 `signoff` on its ECO result gives SIGNOFF PASS (`runs/segment_rebuild.rst`).
 The top, `cca_top`, is not signed off. Make rebuilt it from commit `bd23612`
 on that partition's views, routed and through its two ECO rounds, and
-sign-off's timing, layout and deck checks pass every item on the result
-(`runs/rebuild.rst`). The one sign-off check that the top misses is mutants,
+sign-off's timing, layout, deck and netlist checks pass every item on the
+result (`runs/rebuild.rst`). The one sign-off check that the top misses is mutants,
 25 of 30 against a bar of 26 on the RTL, listed in `signoff/pending`; in the
 last whole run, on the release's top, every other check passed
 (`runs/top_eco_repair.rst`).
@@ -35,8 +35,8 @@ The partition's layout figures come from the frozen RTL with the flow and ECO
 stage of `df4ad22` (`runs/segment_rebuild.rst`), and make rebuilt the same
 layout, identical in its DEF, from `3569a56` (`runs/rebuild.rst`). The top's come from `make top-eco` at
 `bd23612` on that partition's views, base and both ECO rounds
-(`runs/rebuild.rst`), where sign-off ran its timing, layout and deck checks
-and the project ran its floorplan, Vt, chain, scan shift and flat timing
+(`runs/rebuild.rst`), where sign-off ran its timing, layout, deck and
+netlist checks and the project ran its floorplan, Vt, chain, scan shift and flat timing
 checks. The BIST and four-state reset simulations on the netlists last ran on
 the release's top (`runs/netlist_sims.rst`).
 Figures marked *est.* rest on the SRAMs' typical-only views or on the flow's
@@ -59,7 +59,7 @@ own analysis.
 | power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
 | coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.7% | sign-off coverage, in CI |
 | mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
-| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the release top's final result | `runs/rebuild.rst`, `runs/top_eco_repair.rst` |
+| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the top's final result | `runs/rebuild.rst`, `runs/top_eco_repair.rst` |
 | scan-only wire | <= 4% of the whole design's routed wire | whole 5.15% (partition 3.86%, top 8.06% of its own wire) | `runs/rebuild.rst` |
 | DRC, LVS | clean | both levels pass (the top's DRC with the own M4 height rule as well) | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/rebuild.rst` |
 
@@ -118,8 +118,8 @@ and `model/gen_top_cases.py`.
   rounds on the partition's final abstract. The release's top had a whole
   recorded sign-off run in which every check passed its items, mutants aside
   (`runs/top_eco_repair.rst`). Make rebuilt it from `bd23612` in 4 h 26 min
-  at 12 threads, and sign-off's timing, layout and deck checks pass every
-  item on the rebuild (`runs/rebuild.rst`).
+  at 12 threads, and sign-off's timing, layout, deck and netlist checks pass
+  every item on the rebuild (`runs/rebuild.rst`).
 - Flat timing of the top with its four partitions in every mode and corner
   (`runs/rebuild.rst`).
 - Scan at both levels: 32 balanced chains with lockup latches at every change
@@ -154,7 +154,8 @@ The top is not signed off. Every open item is listed with its figure in
   keys, make rebuilt both levels from the committed files. The partition came
   out identical in its DEF and passes sign-off (`make signoff-segment`,
   20 minutes). The top was rebuilt on the partition's final views, and passes
-  sign-off's timing, layout and deck checks with more slack than the release's.
+  sign-off's timing, layout, deck and netlist checks, with more slack than
+  the release's.
   A whole sign-off run of the rebuilt top, its BIST and four-state reset
   simulations on the netlists, and the wall time of one whole
   `make signoff`, which should find every flow stage current, are still to
