@@ -217,6 +217,7 @@ power, whole design       219.2 mW (est.)            219.2 mW (est.)
 flat setup, hold at FF    +6.2 / +1.3 ps             +6.2 / +1.3 ps
 partition clock pins      18.2 to 52.2 ps            18.0 to 51.7 ps
 SLVT share                18.8%                      18.8%
+top region utilisation    56.0%                      56.1%
 scan wire, whole design   5.17%                      5.15%
 instance area             68,223 um2                 68,222 um2
 ========================  =========================  =========================

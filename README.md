@@ -53,7 +53,7 @@ own analysis.
 | partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
 | top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
 | SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/rebuild.rst`, `runs/segment_rebuild.rst` |
-| starting utilization | 52% | partition 52.4%, top's region 52.0% (56.0% after the ECO rounds) | specification, Outline |
+| starting utilization | 52% | partition 52.4%, top's region 52.0% (56.1% after the ECO rounds) | specification, Outline; `runs/rebuild.rst` |
 | slew | <= 320 ps | partition met (worst 278 ps); top met (worst 317.6 ps at SS) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
 | static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
 | power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
@@ -147,7 +147,7 @@ The top is not signed off. Every open item is listed with its figure in
   the branches that functional nets carry to the next flop's scan input
   (2.95%) with the scan-only nets (2.21%). After the south-edge scan pins and
   the runs to the partitions' scan pins, 4% leaves 0.68 um of branch a link,
-  where the orders now average 0.94 um (partition) and 1.22 um (top), so
+  where the orders average 0.94 um (partition) and 1.22 um (the release's top), so
   the target needs a pin or floorplan change (`runs/top_scan_wire.rst`).
 - The release databases were built stage by stage while their scripts
   changed, and no one commit makes them (`runs/rebuild.rst`). With the stage
