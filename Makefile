@@ -340,9 +340,10 @@ handoff: gds
 # Every stage whose inputs' content changed, then the sign-off of each level
 # and the project's own checks. The partition's sign-off runs beside the
 # top's flow, the top's beside the project's checks and the hand-off; the
-# partition must pass before the top is judged.
+# partition must pass before the top is judged. A failing check does not
+# keep the others from running.
 signoff:
-	$(MAKE) -j 4 signoff-segment signoff-top signoff-checks handoff
+	$(MAKE) -k -j 4 signoff-segment signoff-top signoff-checks handoff
 
 signoff-segment: $(KEYS)/views.done
 	$(SIGNOFF) run signoff/cca_segment.toml

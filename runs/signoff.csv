@@ -14,16 +14,16 @@ cca_segment,synth_cells,50733
 cca_segment,timed_endpoints,51964
 cca_segment,wire_length_um,192142
 cca_top,bench_bist_cycles,2694
-cca_top,cell_area_um2,6389.52
+cca_top,cell_area_um2,6388.88
 cca_top,core_area_um2,115825
 cca_top,die_area_um2,116582
 cca_top,excepted_endpoints,723
 cca_top,exceptions,59
-cca_top,hold_slack_ns,0.004488
+cca_top,hold_slack_ns,0.005146
 cca_top,max_delays_ns,10.943
 cca_top,period_ns,0.943
-cca_top,power_mw,219.17
-cca_top,setup_slack_ns,0.015445
+cca_top,power_mw,219.175
+cca_top,setup_slack_ns,0.020096
 cca_top,synth_cells,46031
 cca_top,timed_endpoints,50660
-cca_top,wire_length_um,339973
+cca_top,wire_length_um,338855
