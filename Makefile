@@ -339,11 +339,15 @@ handoff: gds
 
 # Every stage whose inputs' content changed, then the sign-off of each level
 # and the project's own checks. The partition's sign-off runs beside the
-# top's flow, the top's beside the project's checks and the hand-off; the
-# partition must pass before the top is judged. A failing check does not
-# keep the others from running.
+# project's checks and the hand-off, and the top's after them, alone: beside
+# the checks' netlist simulations its compiles ran out of memory on a 47 GB
+# machine. A failing check keeps no other from running; the top's levels
+# check reads the partition's verdict.
 signoff:
-	$(MAKE) -k -j 4 signoff-segment signoff-top signoff-checks handoff
+	$(MAKE) -k -j 3 signoff-segment signoff-checks handoff; \
+	status=$$?; \
+	$(MAKE) $(KEYS)/top-eco.done && $(SIGNOFF) run signoff/cca_top.toml || status=1; \
+	exit $$status
 
 signoff-segment: $(KEYS)/views.done
 	$(SIGNOFF) run signoff/cca_segment.toml

@@ -233,6 +233,31 @@ The rebuilt top is drawn in ``cca_top_rebuild.png``
 (``scripts/layout_picture.py`` on the ECO result's database).
 
 The rebuilt top now stands in the build folder in place of the release's,
-whose databases are kept apart. A whole ``make signoff`` on these stages,
-which should find every flow stage current, has not run, so its wall time
-is still not measured.
+whose databases are kept apart.
+
+Recorded run of the rebuilt top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A whole ``signoff run signoff/cca_top.toml --record`` (14 cores, beside a
+CI run on a clean clone) judged the same results in 3,880 s and wrote their
+figures to ``signoff.csv``. Every check passed but mutants, which is on the
+pending list, so the verdict is OPEN. The project group ran with it, and
+levels read the partition's PASS::
+
+    PASS  equiv        6 of 6 items passed, 994 s
+    PASS  lvs          7 of 7 items passed, 1692 s
+    PASS  bench        17 of 17 items passed, 2038 s
+    PASS  coverage     3 of 3 items passed, 2106 s
+    PASS  gatesim      24 of 24 items passed, 2270 s
+    PASS  ir           2 of 2 items passed, 2675 s
+    OPEN  mutants      1 of 2 items passed, 3784 s
+    PASS  drc          4 of 4 items passed, 3880 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN cca_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+The recorded figures against the release's: setup slack 0.015445 to
+0.020096 ns, hold slack 0.004488 to 0.005146 ns, power 219.17 to 219.175 mW,
+cell area 6,389.52 to 6,388.88 um2 and wire 339,973 to 338,855 um. The
+others are unchanged. The record check was not applicable in this run, since
+it wrote the record.
