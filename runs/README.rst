@@ -434,6 +434,24 @@ routed run replaces them.
      - 0
      - 68,222
      - ``rebuild.rst``
+   * - the same top, whole sign-off run with ``--record``: SIGNOFF OPEN, mutants the one open item
+     - ECO, final (routed)
+     - +20.1
+     - 0
+     - +5.1 (FF)
+     - \-
+     - 0
+     - 68,222
+     - ``rebuild.rst``
+   * - ``make signoff`` from a fresh clone of ba7b3d6, every stage current, 1 h 57 min: partition PASS, top OPEN (mutants), project checks pass but scan wire
+     - ECO, final (routed)
+     - +20.1
+     - 0
+     - +5.1 (FF)
+     - \-
+     - 0
+     - 68,222
+     - ``rebuild.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

@@ -286,6 +286,33 @@ with 2, 4, 2 and 2 requests, 3, 6, 3 and 3 reports and 161, 160, 160 and 230
 subchannel samples in ``all``, ``core``, ``sample`` and ``tck``, the figures of
 the routed base.
 
+Rebuilt final layouts
+^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` from a fresh clone of ``ba7b3d6`` ran both checks again
+through ``scripts/project_checks.sh``, on the top that make rebuilt from
+``bd23612`` (``rebuild.rst``) with the rebuilt partition under each
+instance. The SDF annotates every driver that has a load (``sdf annotation
+0 0 1858``), and the mean ``core_clk`` arrival is 453.3 ps at the slow
+corner and 267.5 ps at the fast. The BIST script ended ``6 passed, 0
+failed``, with the figures and fail bits of the release's final netlist:
+
+=============  ======  ===========  ======================  ======
+run            corner  bist_cycles  fail bits read          result
+=============  ======  ===========  ======================  ======
+pass           slow    2,694        none                    PASS
+fault_segment  slow    2,694        u_segment1.u_history    PASS
+fault_top      slow    2,694        u_survivor              PASS
+traffic        slow    2,694        none                    PASS
+reset          slow    2,688        u_sym_ram               PASS
+pass_fast      fast    2,694        none                    PASS
+=============  ======  ===========  ======================  ======
+
+The top's four-state reset check passed all four sequences (``4 passed, 0
+failed``) with the same requests, reports and subchannel samples as on the
+release's netlist, and the partition's passed both, with no unknown
+subchannel data.
+
 Failing inputs
 --------------
 

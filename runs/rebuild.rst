@@ -261,3 +261,74 @@ The recorded figures against the release's: setup slack 0.015445 to
 cell area 6,389.52 to 6,388.88 um2 and wire 339,973 to 338,855 um. The
 others are unchanged. The record check was not applicable in this run, since
 it wrote the record.
+
+One make signoff from a fresh clone
+-----------------------------------
+
+A fresh clone, with its ``build`` linked to the same build folder, ran
+``make signoff`` and then ``make handoff``, with nothing else on the
+machine. Every stage key was rewritten with the same content, so no flow
+stage ran, and the run judged the databases above.
+
+The first attempt, from ``178e755``, ran the top's sign-off beside the
+project's checks, as the Makefile then did. Its compiles for the bench and
+gate-level runs and the checks' netlist simulations (17 GB of ``vvp``) went
+over the machine's 47 GB, and the kernel killed the top's sign-off 35 minutes
+in::
+
+    Out of memory: Killed process 5898 (python3) total-vm:13329068kB, anon-rss:9248608kB
+    make[1]: *** [Makefile:352: signoff-top] Killed
+
+The partition's sign-off (PASS) and the project's checks ran to their end
+in that attempt (3,954 s). ``ba7b3d6`` runs the top's sign-off after the
+checks, alone, and the second attempt, from a fresh clone of ``ba7b3d6``,
+went through:
+
+==============================================  ==========  ===========================
+step                                            wall time   result
+==============================================  ==========  ===========================
+stage keys, both levels                         < 1 min     every stage current
+partition sign-off, beside the checks           26 min      SIGNOFF PASS, record passes
+project checks, five groups side by side        60 min      all pass but scan wire
+hand-off, beside the checks                     12 min      27 views and the manifest
+top sign-off, alone                             57 min      SIGNOFF OPEN, mutants open
+``make signoff``, whole                         1 h 57 min
+``make handoff`` after it                       7 min       27 views and the manifest
+==============================================  ==========  ===========================
+
+The whole ``make signoff`` took 7,016 s and exits with an error, since the
+project's scan wire check fails. The top's run gave the recorded figures,
+and its record check passed::
+
+    PASS  ir           2 of 2 items passed, 2272 s
+    PASS  routing      6 of 6 items passed, 2279 s
+    PASS  drc          4 of 4 items passed, 3357 s
+    OPEN  mutants      1 of 2 items passed, 3408 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN cca_top (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The partition's run gave ``SIGNOFF PASS cca_segment: 28 passed``, its
+record check included.
+
+In the clone the lock check of both levels is not applicable, since it
+compares the project with the locked files beside the working checkout,
+which a clone elsewhere does not have. CI runs it.
+
+The project's checks, on the same databases as the runs above, gave::
+
+    Vt: 49292 cells, LVT 10341, RVT 29673, SLVT 9278 (18.8%, limit 28.0%)
+    utilization of the top's region: 56.1% (6345 um2 of cells on 11319 um2 of rows)
+    PASS balance: 32 chains of 978 to 980 flops, longest 0.20% over shortest (limit 2%)
+    FAIL wire_length: whole design: 54423 um of scan wire in 1055820 um of signal wire, 5.15% (limit 4%)
+    top: SCAN PASS: 32 chains
+    FLAT PASS
+    6 passed, 0 failed, 2459 s     (BIST through the TAP)
+    4 passed, 0 failed             (four-state reset, top)
+    2 passed, 0 failed             (four-state reset, partition)
+
+Flat timing gives setup +6.2 ps at SS and hold +1.3 ps at FF in func,
+capture and bist, and in shift setup +457.2 ps and hold +1.3 ps. The
+netlist simulations are in ``netlist_sims.rst``. Scan wire stays open
+(``signoff/pending``).

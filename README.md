@@ -11,15 +11,15 @@ and an IEEE 1149.1 TAP.
 
 ![routed top](runs/cca_top_rebuild.png)
 
-The partition, `cca_segment`, is signed off: a whole recorded run of
-`signoff` on its ECO result gives SIGNOFF PASS (`runs/segment_rebuild.rst`).
-The top, `cca_top`, is not signed off. Make rebuilt it from commit `bd23612`
-on that partition's views, routed and through its two ECO rounds, and
-sign-off's timing, layout, deck and netlist checks pass every item on the
-result (`runs/rebuild.rst`). The one sign-off check that the top misses is mutants,
-25 of 30 against a bar of 26 on the RTL, listed in `signoff/pending`; in the
-last whole run, on the release's top, every other check passed
-(`runs/top_eco_repair.rst`).
+The partition, `cca_segment`, is signed off. The top, `cca_top`, is not.
+One `make signoff` from a fresh clone of commit `ba7b3d6` found every flow
+stage current and judged both levels in 1 h 57 min (`runs/rebuild.rst`):
+SIGNOFF PASS for the partition, and SIGNOFF OPEN for the top, where 28
+checks pass and mutants, 25 of 30 against a bar of 26 on the RTL, is the one
+open item (`signoff/pending`). The project's own checks in the same run all
+pass but scan wire, which is 5.15% of the whole design's routed wire against
+4%. The databases are the ones that make rebuilt from `bd23612`, both
+levels routed and through their ECO stages.
 RTL, models and testbenches of both levels are complete and pass, and the
 RTL is frozen at commit `3b9d8f6`, with one later change at the top (`55901f4`: every MAC output port driven
 straight from a flop, from a sign-off setup miss). The outline is derived in
@@ -34,11 +34,9 @@ The benches' figures come from the RTL of the commit that carries this table.
 The partition's layout figures come from the frozen RTL with the flow and ECO
 stage of `df4ad22` (`runs/segment_rebuild.rst`), and make rebuilt the same
 layout, identical in its DEF, from `3569a56` (`runs/rebuild.rst`). The top's come from `make top-eco` at
-`bd23612` on that partition's views, base and both ECO rounds
-(`runs/rebuild.rst`), where sign-off ran its timing, layout, deck and
-netlist checks and the project ran its floorplan, Vt, chain, scan shift and flat timing
-checks. The BIST and four-state reset simulations on the netlists last ran on
-the release's top (`runs/netlist_sims.rst`).
+`bd23612` on that partition's views, base and both ECO rounds, judged by
+the sign-off runs and the project's checks of `make signoff` from a fresh
+clone of `ba7b3d6` (`runs/rebuild.rst`, `runs/netlist_sims.rst`).
 Figures marked *est.* rest on the SRAMs' typical-only views or on the flow's
 own analysis.
 
@@ -49,7 +47,7 @@ own analysis.
 | flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS, hold +1.3 ps at FF in every mode; clock pins 18.0 to 51.7 ps | `runs/rebuild.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
-| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and through the TAP at the slow and fast corners on the release's final netlists of both levels | `tb_top test=bist`, `runs/netlist_sims.rst` |
+| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and through the TAP at the slow and fast corners on the final netlists of both levels | `tb_top test=bist`, `runs/netlist_sims.rst` |
 | partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
 | top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
 | SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/rebuild.rst`, `runs/segment_rebuild.rst` |
@@ -59,7 +57,7 @@ own analysis.
 | power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
 | coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.7% | sign-off coverage, in CI |
 | mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
-| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the top's final result | `runs/rebuild.rst`, `runs/top_eco_repair.rst` |
+| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the top's final result | `runs/rebuild.rst` |
 | scan-only wire | <= 4% of the whole design's routed wire | whole 5.15% (partition 3.86%, top 8.06% of its own wire) | `runs/rebuild.rst` |
 | DRC, LVS | clean | both levels pass (the top's DRC with the own M4 height rule as well) | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/rebuild.rst` |
 
@@ -115,11 +113,12 @@ and `model/gen_top_cases.py`.
   the whole layout to the height rule, which sign-off runs with the kit's
   (`runs/sram_pads.rst`).
 - The top on the signed-off partition, routed and taken through two ECO
-  rounds on the partition's final abstract. The release's top had a whole
-  recorded sign-off run in which every check passed its items, mutants aside
-  (`runs/top_eco_repair.rst`). Make rebuilt it from `bd23612` in 4 h 26 min
-  at 12 threads, and sign-off's timing, layout, deck and netlist checks pass
-  every item on the rebuild (`runs/rebuild.rst`).
+  rounds on the partition's final abstract. Make rebuilt it from `bd23612`
+  in 4 h 26 min at 12 threads, and a whole recorded sign-off run of the
+  rebuild passes every check but mutants (`runs/rebuild.rst`).
+- One `make signoff` from a fresh clone, every flow stage found current:
+  1 h 57 min for the sign-off of both levels, the project's checks and the
+  hand-off, then `make handoff` alone in 7 minutes (`runs/rebuild.rst`).
 - Flat timing of the top with its four partitions in every mode and corner
   (`runs/rebuild.rst`).
 - Scan at both levels: 32 balanced chains with lockup latches at every change
@@ -127,10 +126,11 @@ and `model/gen_top_cases.py`.
   and the top's final netlists.
 - BIST of all 19 macros through the TAP on the final netlists of both
   levels, at the slow and fast corners, with injected faults read on their
-  own bits, BIST under traffic and a core reset during BIST
-  (`runs/netlist_sims.rst`).
+  own bits, BIST under traffic and a core reset during BIST, on the rebuilt
+  layouts in `make signoff` (`runs/netlist_sims.rst`).
 - The four-state reset check on the RTL and on the final netlists of both
-  levels, all four of the top's sequences included (`runs/netlist_sims.rst`).
+  levels, all four of the top's sequences included, on the rebuilt layouts
+  in `make signoff` (`runs/netlist_sims.rst`).
 - Integration notes (`doc/integration.rst`), and `make handoff`, which wrote
   all 27 views of both levels with their manifest from the final results in
   9 minutes.
@@ -149,17 +149,11 @@ The top is not signed off. Every open item is listed with its figure in
   the runs to the partitions' scan pins, 4% leaves 0.68 um of branch a link,
   where the orders average 0.94 um (partition) and 1.22 um (the release's top), so
   the target needs a pin or floorplan change (`runs/top_scan_wire.rst`).
-- The release databases were built stage by stage while their scripts
-  changed, and no one commit makes them (`runs/rebuild.rst`). With the stage
-  keys, make rebuilt both levels from the committed files. The partition came
-  out identical in its DEF and passes sign-off (`make signoff-segment`,
-  20 minutes). The top was rebuilt on the partition's final views, and passes
-  sign-off's timing, layout, deck and netlist checks, with more slack than
-  the release's.
-  A whole sign-off run of the rebuilt top, its BIST and four-state reset
-  simulations on the netlists, and the wall time of one whole
-  `make signoff`, which should find every flow stage current, are still to
-  run.
+- Release 1.0's databases were built stage by stage while their scripts
+  changed, and no one commit makes them (`runs/rebuild.rst`). The rebuilt
+  databases, which make reproduces from the committed files, have had the
+  whole `make signoff` above but no `signoff run --release` of the partition,
+  and no release has been cut from them.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
 
@@ -179,7 +173,7 @@ branches of shared nets) is above 4% of the whole design's.
 | open list | `signoff/pending` |
 
 `make signoff` and `make handoff` from a clean checkout were not run for the
-release. Summed from the logs of the runs that made its databases, one serial
+release's databases; they ran later on the rebuilt ones (see Closed). Summed from the logs of the runs that made its databases, one serial
 rebuild takes about 15 hours (`runs/release.rst`). Later commits key every
 flow stage on the content of its inputs, so a checkout reuses a build folder
 whose stages are current: the partition's stages, rebuilt by make in 3 h 51 min
