@@ -62,7 +62,7 @@ TOP_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.
 	SEGMENT_VIEWS=$(SEGMENT_VIEWS)
 # end top-flow
 
-.PHONY: all synth place route gds views handoff signoff signoff-segment signoff-top signoff-checks checks ci model clean \
+.PHONY: all synth place route gds views handoff signoff signoff-segment signoff-top signoff-top-alone signoff-checks checks ci model clean \
 	segment-synth segment-place segment-route segment-gds segment-eco segment-early segment-check \
 	top-synth top-place top-route top-gds top-eco synth-sweep
 
@@ -338,16 +338,22 @@ handoff: gds
 		--segment $(SEGMENT_RESULTS) --top $(TOP_RESULTS) --rules $(wildcard $(FLOW_HOME)/platforms/asap7/*.rules)
 
 # Every stage whose inputs' content changed, then the sign-off of each level
-# and the project's own checks. The partition's sign-off runs beside the
-# project's checks and the hand-off, and the top's after them, alone: beside
-# the checks' netlist simulations its compiles ran out of memory on a 47 GB
-# machine. A failing check keeps no other from running; the top's levels
-# check reads the partition's verdict.
+# and the project's own checks. The partition's sign-off runs once its views
+# are written, beside the top's flow, the project's checks and the hand-off.
+# The top's runs after them, alone, since beside the checks' netlist
+# simulations its compiles ran out of memory on a 47 GB machine. A failing
+# check keeps no other from running; the top's levels check reads the
+# partition's verdict.
 signoff:
 	$(MAKE) -k -j 3 signoff-segment signoff-checks handoff; \
 	status=$$?; \
-	$(MAKE) $(KEYS)/top-eco.done && $(SIGNOFF) run signoff/cca_top.toml || status=1; \
+	$(MAKE) signoff-top-alone || status=1; \
 	exit $$status
+
+# the top's run of make signoff; it reaches the tools only through $(MAKE),
+# so that make -n signoff runs nothing
+signoff-top-alone: $(KEYS)/top-eco.done
+	$(SIGNOFF) run signoff/cca_top.toml
 
 signoff-segment: $(KEYS)/views.done
 	$(SIGNOFF) run signoff/cca_segment.toml
