@@ -332,3 +332,29 @@ Flat timing gives setup +6.2 ps at SS and hold +1.3 ps at FF in func,
 capture and bist, and in shift setup +457.2 ps and hold +1.3 ps. The
 netlist simulations are in ``netlist_sims.rst``. Scan wire stays open
 (``signoff/pending``).
+
+Release runs on the rebuilt databases
+-------------------------------------
+
+A ``signoff run signoff/cca_top.toml --release`` of the rebuilt top was
+started after ``make signoff``. Beside it, ``make -n signoff`` ran a second,
+whole sign-off of the top, because make runs a recipe line that holds
+``$(MAKE)`` even under ``-n``, and in ``ba7b3d6`` the top's run stood on
+that line. The two went over the machine's memory, and the kernel killed the
+release run after 1,601 s, with 13 checks passed and none failed::
+
+    Out of memory: Killed process 21019 (python3) total-vm:20098376kB, anon-rss:14590556kB
+
+``1dbd6d0`` moves the top's run into a target of its own that the recipe
+calls through ``$(MAKE)``, so that ``make -n signoff`` only prints. The
+order and the commands that run are those of the measured run. The top's
+release run was not repeated. By its rule it fails on any open item, and
+mutants is open.
+
+The partition's release run, ``signoff run signoff/cca_segment.toml
+--release`` from the working checkout, alone on the machine, passed in
+1,198 s::
+
+    PASS  routing      6 of 6 items passed, 1186 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cca_segment: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

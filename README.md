@@ -152,8 +152,9 @@ The top is not signed off. Every open item is listed with its figure in
 - Release 1.0's databases were built stage by stage while their scripts
   changed, and no one commit makes them (`runs/rebuild.rst`). The rebuilt
   databases, which make reproduces from the committed files, have had the
-  whole `make signoff` above but no `signoff run --release` of the partition,
-  and no release has been cut from them.
+  whole `make signoff` above, and the partition's `signoff run --release`
+  passes on them. The top's release run on them was killed for memory and
+  not repeated (`runs/rebuild.rst`), and no release has been cut from them.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
 
