@@ -174,7 +174,8 @@ branches of shared nets) is above 4% of the whole design's.
 | open list | `signoff/pending` |
 
 `make signoff` and `make handoff` from a clean checkout were not run for the
-release's databases; they ran later on the rebuilt ones (see Closed). Summed from the logs of the runs that made its databases, one serial
+release's databases; they ran later on the rebuilt ones (see Closed).
+Summed from the logs of the runs that made its databases, one serial
 rebuild takes about 15 hours (`runs/release.rst`). Later commits key every
 flow stage on the content of its inputs, so a checkout reuses a build folder
 whose stages are current: the partition's stages, rebuilt by make in 3 h 51 min
