@@ -144,6 +144,72 @@ keep the links inside leaves. The committed stitching gave the same split
 (3,022 and 2,912 links). The new order shortens the hold buffers' nets
 (3,640 um against 7,197 um) but does not remove them.
 
+The orders' long links
+----------------------
+
+A later probe read every scan link of the layouts that make rebuilt (the
+partition's ECO result and the top's second ECO round, ``runs/rebuild.rst``)
+with the chain check's per-net report (``scripts/scan_chains.tcl`` with
+``BRANCH_REPORT``). The check's own lines were unchanged (5.15% of the whole
+design). Its branches, by length:
+
+==================  ======================  ======================
+branch of a link    partition               top
+==================  ======================  ======================
+under 0.5 um        2,522 links, 499 um     2,486 links, 440 um
+0.5 to 1 um         1,789 links, 1,321 um   1,490 links, 1,088 um
+1 to 2 um           1,558 links, 2,140 um   1,224 links, 1,694 um
+2 to 4 um           389 links, 998 um       502 links, 1,341 um
+4 to 20 um          62 links, 461 um        264 links, 1,825 um
+over 20 um          10 links, 552 um        19 links, 822 um
+all                 6,330 links, 5,971 um   5,985 links, 7,210 um
+==================  ======================  ======================
+
+Links of up to 4 um average 0.79 um at both levels. Of the partition's ten
+links over 20 um (21 to 102 um, 552 um together), three run from a flop near
+the foot of the core to their chain's lockup latch beside the ``scan_out``
+pins; the others cross the core within a chain, some into a shift hold
+buffer. The top's 19 links over 20 um are mostly from flops of the sample
+FIFO and of the boundary registers, which stand apart from the rest of the
+region's flops. The partition's ECO re-stitch
+(``flow/segment/eco.tcl``) builds each chain's order by nearest neighbour
+from its ``scan_in`` net and only then improves it with two-opt and or-opt
+over ten neighbours a flop. The tour ends wherever the nearest neighbour
+leaves it, and those moves cannot bring that end back to the latch, which
+stays at the pin edge. This is a weakness of the partition's re-stitch, not
+of the check.
+
+``scripts/scan_order_probe.tcl`` prices each partition chain with the
+re-stitch's own cost (estimated branch, from the pins' positions) in the
+present order, in the re-stitch's order built again, and in the first
+stitch's serpentine (down the west half of the chain's flops, up the east
+half) improved by the same passes:
+
+==========  ========  ===========  ===========
+chains      present   re-stitch    serpentine
+==========  ========  ===========  ===========
+estimate    5,985 um  6,084 um     5,101 um
+links over  12        14           2
+20 um
+==========  ========  ===========  ===========
+
+A serpentine start would save about 880 um of branch a partition, some
+3,500 um over the four instances, or 0.33 points of the whole design. It
+changes the partition's ECO stage, and so both levels' databases; it was not
+built. The top's second stitching already starts from such a serpentine.
+
+The probe bounds what any order of the present placements can give. With
+every link held to 0.79 um of branch, the average of the links under 4 um
+at both levels, the branches would total about 5,000 um a partition and
+4,790 um at the top; with the top's scan-only nets as they are (19,082 um)
+and the partitions' (4 x 1,062 um), the whole design would carry about
+48,100 um of scan wire in 1,055,820 um, 4.56%. Halving the top's shift hold
+buffers as well (3,640 um at global routing in the stitch run above) leaves
+it near 4.4%. Reaching
+4% takes shorter links than the placements offer, so a placement that puts
+each chain's next flop beside the previous one's output, or fewer scan pins'
+runs across the partitions, not another order.
+
 Checks
 ------
 

@@ -4,6 +4,8 @@
 #   SEGMENT_CHAINS  at the top, the partition's own chain order file
 #   ROUTE_GUIDE     before detailed routing, the global route's guides, for an
 #                   estimate of the scan wire
+#   BRANCH_REPORT   optional: a file to list every scan-only net and every
+#                   shared net's scan branch, one line each, in um
 # Each check prints one PASS or FAIL line; any failure exits with 1.
 
 set failures 0
@@ -758,6 +760,20 @@ if {$source ne ""} {
   file delete $wire_report
 }
 
+set branch_report ""
+if {[info exists ::env(BRANCH_REPORT)]} {
+  if {[catch {open $::env(BRANCH_REPORT) w} branch_report]} {
+    stop "cannot write $::env(BRANCH_REPORT)"
+  }
+  puts $branch_report "# $design from [file tail $database]: kind net length_um pins"
+}
+proc report_branch {kind net length} {
+  if {$::branch_report ne ""} {
+    puts $::branch_report [format "%s %s %.3f %d" $kind [$net getName] $length \
+      [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]]
+  }
+}
+
 set signal_length 0.0
 set clock_length 0.0
 set scan_length 0.0
@@ -791,6 +807,7 @@ foreach net [$block getNets] {
   if {[scan_only_net $net]} {
     set scan_length [expr {$scan_length + $length}]
     incr scan_nets
+    report_branch scan_only $net $length
     continue
   }
   set has_scan 0
@@ -809,6 +826,11 @@ foreach net [$block getNets] {
   }
   set branch_length [expr {$branch_length + double($branch) / $microns}]
   incr branch_nets
+  report_branch branch $net [expr {double($branch) / $microns}]
+}
+
+if {$branch_report ne ""} {
+  close $branch_report
 }
 
 proc share {scan signal} {

@@ -148,7 +148,10 @@ The top is not signed off. Every open item is listed with its figure in
   (2.95%) with the scan-only nets (2.21%). After the south-edge scan pins and
   the runs to the partitions' scan pins, 4% leaves 0.68 um of branch a link,
   where the orders average 0.94 um (partition) and 1.22 um (the release's top), so
-  the target needs a pin or floorplan change (`runs/top_scan_wire.rst`).
+  the target needs a pin or floorplan change (`runs/top_scan_wire.rst`). A
+  probe of every link of the rebuilt layouts puts the best that any order of
+  the present placements could give at about 4.4 to 4.6%; a serpentine start
+  in the partition's ECO re-stitch would save 0.33 points and was not built.
 - Release 1.0's databases were built stage by stage while their scripts
   changed, and no one commit makes them (`runs/rebuild.rst`). The rebuilt
   databases, which make reproduces from the committed files, have had the
