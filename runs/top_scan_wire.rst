@@ -210,16 +210,19 @@ it near 4.4%. Reaching
 each chain's next flop beside the previous one's output, or fewer scan pins'
 runs across the partitions, not another order.
 
-The scan flop itself sets a floor under that. In the kit's LEF,
+The scan flop gives a reference point below that. In the kit's LEF,
 ``SDFHx1_ASAP7_75t_L`` is 1.35 um wide, with ``QN`` on its east edge and
 ``SI`` about 0.5 um from its west edge, so two flops abutted in chain order in
-one row are about 0.5 um apart, pin to pin. With every link at 0.5 um of branch
-(6,330 in each partition instance, 5,985 at the top) and the scan-only nets as
-they are, the whole design
-would carry about 39,000 um of scan wire, 3.69%. That limit needs every chain
-laid out flop against flop; placements that serve the logic stand well above
-it, so the specification's measure, with the branches, leaves no margin under
-4% on this floorplan. The scan-only nets alone are 2.21% of the whole design.
+one row are about 0.5 um apart, pin to pin. With every link at 0.5 um of
+branch (6,330 in each partition instance, 5,985 at the top) and the scan-only
+nets as they are, the whole design would carry about 39,000 um of scan wire,
+3.69%. It is not a strict bound: a link carries less where the previous
+flop's functional net already passes the next flop's scan input, as 2,522 of
+the partition's links do now (under 0.5 um, 499 um together). But it would
+take the chains laid out flop against flop to come near it, and placements
+that serve the logic stand well above, so the specification's measure, with
+the branches, leaves little or no margin under 4% on this floorplan. The
+scan-only nets alone are 2.21% of the whole design.
 
 Checks
 ------
