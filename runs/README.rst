@@ -452,6 +452,15 @@ routed run replaces them.
      - 0
      - 68,222
      - ``rebuild.rst``
+   * - the same top, ``signoff run --release`` alone (63 min): SIGNOFF FAIL, mutants the one failing check, 29 passed
+     - ECO, final (routed)
+     - +20.1
+     - 0
+     - +5.1 (FF)
+     - \-
+     - 0
+     - 68,222
+     - ``rebuild.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

@@ -348,8 +348,7 @@ release run after 1,601 s, with 13 checks passed and none failed::
 ``1dbd6d0`` moves the top's run into a target of its own that the recipe
 calls through ``$(MAKE)``, so that ``make -n signoff`` only prints. The
 order and the commands that run are those of the measured run. The top's
-release run was not repeated. By its rule it fails on any open item, and
-mutants is open.
+release run was repeated later, below.
 
 The partition's release run, ``signoff run signoff/cca_segment.toml
 --release`` from the working checkout, alone on the machine, passed in
@@ -358,3 +357,27 @@ The partition's release run, ``signoff run signoff/cca_segment.toml
     PASS  routing      6 of 6 items passed, 1186 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS cca_segment: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was repeated later, ``signoff run
+signoff/cca_top.toml --release -j 14`` from the working checkout at
+``04fb262`` on the same databases, in 63 minutes. Beside it ran only short
+reads of the layouts by the chain check and a probe, at one or two threads;
+the commits made during it changed the pending list's text, not its rows,
+and files that sign-off does not read::
+
+    PASS  slack        96 of 96 items passed, 685 s
+    PASS  lvs          7 of 7 items passed, 1432 s
+    PASS  clocks       44 of 44 items passed, 1445 s
+    PASS  ir           2 of 2 items passed, 1800 s
+    PASS  routing      6 of 6 items passed, 2065 s
+    PASS  gatesim      24 of 24 items passed, 2710 s
+    PASS  drc          4 of 4 items passed, 3706 s
+    FAIL  mutants      1 of 2 items passed, 3789 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_bist_cycles=2694 synth_cells=46031 ... wire_length_um=3.3886e+05 power_mw=219.17 period_ns=0.943 setup_slack_ns=0.020096 hold_slack_ns=0.005146 ...
+    SIGNOFF FAIL cca_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars the top fails on its one open item, the mutation
+score, as release 1.0's top did, and every other check passes with the
+figures of the recorded run above.
