@@ -152,27 +152,45 @@ The top is not signed off. Every open item is listed with its figure in
   probe of every link of the rebuilt layouts puts the best that any order of
   the present placements could give at about 4.4 to 4.6%; a serpentine start
   in the partition's ECO re-stitch would save 0.33 points and was not built.
-- Release 1.0's databases were built stage by stage while their scripts
-  changed, and no one commit makes them (`runs/rebuild.rst`). The rebuilt
-  databases, which make reproduces from the committed files, have had the
-  whole `make signoff` above, and the partition's `signoff run --release`
-  passes on them. The top's release run on them was killed for memory and
-  not repeated (`runs/rebuild.rst`), and no release has been cut from them.
+- Under the release bars the top fails on its mutation score alone, in
+  release 1.1 as in release 1.0 (see below).
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
 
+## Release 1.1
+
+Release 1.1 is commit `908587c`. It hands over the databases that make
+rebuilds from the committed files: at that commit every flow stage's key
+matches the one of the build that made them (partition from `3569a56`, top
+from `bd23612`, `runs/rebuild.rst`), so a checkout of it runs the same
+stages on the same inputs at 12 threads. The partition's rebuild came out
+identical in its DEF to an earlier build; the top's has been built once.
+The design is not
+signed off: the top's mutation score is below its bar, and its scan wire
+(scan-only nets with the branches of shared nets) is above 4% of the whole
+design's.
+
+| item | state |
+|---|---|
+| `cca_segment` | `signoff run --release`: SIGNOFF PASS, 29 checks (`runs/rebuild.rst`, Release runs on the rebuilt databases) |
+| `cca_top` | `signoff run --release`: SIGNOFF FAIL, 29 checks passed and mutants failed (25 of 30 against 26), an item of the pending list (`runs/rebuild.rst`, Release runs on the rebuilt databases) |
+| whole flow | `make signoff` from a fresh clone, every stage current: partition PASS, top OPEN (mutants), project checks all pass but scan wire (5.15%), 1 h 57 min; `make handoff` after it, 27 views in 7 min (`runs/rebuild.rst`) |
+| from empty | the stages that make the databases ran under make with content keys: partition base and ECO 3 h 51 min, top base and ECO 4 h 26 min, at 12 threads (`runs/rebuild.rst`); one `make signoff` from an empty build folder, which runs them all in series, has not been run |
+| open list | `signoff/pending` |
+
 ## Release 1.0
 
-Release 1.0 is commit `1734789`. It hands over the best
-routed databases of both levels, and the design is not signed off: the top's
-mutation score is below its bar, and its scan wire (scan-only nets with the
-branches of shared nets) is above 4% of the whole design's.
+Release 1.0 is commit `1734789`. It handed over the best
+routed databases of the time, built stage by stage while their scripts
+changed, so that no one commit makes them (`runs/rebuild.rst`); release 1.1
+replaces them. The design was not signed off: the top's mutation score was
+below its bar, and its scan wire above 4% of the whole design's.
 
 | item | state |
 |---|---|
 | `cca_segment` | `signoff run --release`: SIGNOFF PASS (`runs/release.rst`) |
 | `cca_top` | `signoff run --release`: SIGNOFF FAIL, 29 checks passed and mutants failed (25 of 30 against 26), the one item on the pending list; the recorded run of the same result passes every other check's items (`runs/release.rst`, `runs/top_eco_repair.rst`) |
-| flow | the release's top came from the flow of `586971f` and the ECO rounds of `aab6eea` (`runs/top_rebuild.rst`, `runs/top_eco_repair.rst`); make has since rebuilt both levels from `bd23612`, M6 kept free over the top SRAMs from global routing on (`693540f`) included, with the figures under Targets (`runs/rebuild.rst`) |
+| flow | the release's top came from the flow of `586971f` and the ECO rounds of `aab6eea` (`runs/top_rebuild.rst`, `runs/top_eco_repair.rst`) |
 | views | `make handoff` wrote all 27 views from the final results of both levels (`build/handoff/MANIFEST`, 9 minutes) |
 | open list | `signoff/pending` |
 
