@@ -145,13 +145,14 @@ The top is not signed off. Every open item is listed with its figure in
   from 23 to 25, and each survivor left is explained in `doc/test.rst`.
 - Scan wire is 5.15% of the whole design's routed wire against 4%, counting
   the branches that functional nets carry to the next flop's scan input
-  (2.95%) with the scan-only nets (2.21%). After the south-edge scan pins and
-  the runs to the partitions' scan pins, 4% leaves 0.68 um of branch a link,
-  where the orders average 0.94 um (partition) and 1.22 um (the release's top), so
-  the target needs a pin or floorplan change (`runs/top_scan_wire.rst`). A
-  probe of every link of the rebuilt layouts puts the best that any order of
-  the present placements could give at about 4.4 to 4.6%; a serpentine start
-  in the partition's ECO re-stitch would save 0.33 points and was not built.
+  (2.95%) with the scan-only nets (2.21%). A probe of every link of the
+  rebuilt layouts finds the links under 4 um at 0.79 um of branch on average
+  at both levels; with every link held to that, the whole design would still
+  be at about 4.56%, and with every chain laid flop against flop (0.5 um a
+  link) at 3.69%. So no order of the present placements reaches 4%; it would
+  take a change of placement, pins or floorplan (`runs/top_scan_wire.rst`).
+  A serpentine start in the partition's ECO re-stitch would save 0.33 points
+  and was not built.
 - Under the release bars the top fails on its mutation score alone, in
   release 1.1 as in release 1.0 (see below).
 - The partition and the top are about twice their first estimates, stated as
@@ -165,10 +166,9 @@ matches the one of the build that made them (partition from `3569a56`, top
 from `bd23612`, `runs/rebuild.rst`), so a checkout of it runs the same
 stages on the same inputs at 12 threads. The partition's rebuild came out
 identical in its DEF to an earlier build; the top's has been built once.
-The design is not
-signed off: the top's mutation score is below its bar, and its scan wire
-(scan-only nets with the branches of shared nets) is above 4% of the whole
-design's.
+The design is not signed off: the top's mutation score is below its bar,
+and its scan wire (scan-only nets with the branches of shared nets) is above
+4% of the whole design's.
 
 | item | state |
 |---|---|
