@@ -452,6 +452,15 @@ routed run replaces them.
      - 0
      - 68,222
      - ``rebuild.rst``
+   * - top base made again by make from a fresh clone (ee8fef8, 12 threads, 2 h 03 min): DEF and netlists identical to the first build's
+     - base, final (routed)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``rebuild.rst``
    * - the same top, ``signoff run --release`` alone (63 min): SIGNOFF FAIL, mutants the one failing check, 29 passed
      - ECO, final (routed)
      - +20.1

@@ -154,6 +154,27 @@ net across the survivor memory and gave it two detour buffers
     [INFO FLW-9062] 0 nets across SRAMs, 0 detour buffers.
     [INFO FLW-9045] 59 nets to route again
 
+Repeat of the top's base
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's base stage was made a second time from a fresh clone of
+``ee8fef8``, whose stage inputs are those of ``bd23612``, in a build folder
+of its own that held only a copy of the partition's results and views with
+their stage keys, so that only ``make $(KEYS)/top-base.done`` ran. It took
+2 h 03 min at 12 threads with nothing else heavy on the machine. Against the
+first build's base, with the clone's folder name put back in the files that
+carry it:
+
+- the synthesized netlist and the final netlist are identical byte for byte;
+- the DEF written from the global route's database and from the final
+  database are identical byte for byte (global route 421,542 um in both);
+- the final SPEF differs only in its date line, and the final SDC only in the
+  order of two derate lines of the 64x28 SRAM.
+
+So the top's base repeats exactly at 12 threads, as the partition's stages
+did. The top's ECO stage was not repeated (it takes 2 h 19 min), so its
+repeatability has not been shown.
+
 Checks of the rebuilt top
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -165,7 +165,9 @@ rebuilds from the committed files: at that commit every flow stage's key
 matches the one of the build that made them (partition from `3569a56`, top
 from `bd23612`, `runs/rebuild.rst`), so a checkout of it runs the same
 stages on the same inputs at 12 threads. The partition's rebuild came out
-identical in its DEF to an earlier build; the top's has been built once.
+identical in its DEF to an earlier build, and a second build of the top's
+base from a fresh clone came out identical in its DEF and netlists; the
+top's ECO stage has been built once.
 The design is not signed off: the top's mutation score is below its bar,
 and its scan wire (scan-only nets with the branches of shared nets) is above
 4% of the whole design's.
