@@ -198,17 +198,20 @@ A serpentine start would save about 880 um of branch a partition, some
 changes the partition's ECO stage, and so both levels' databases; it was not
 built. The top's second stitching already starts from such a serpentine.
 
-The probe bounds what any order of the present placements can give. With
+The probe also gives a scale for what orders of the present placements can
+do; it is an estimate, not a bound. With
 every link held to 0.79 um of branch, the average of the links under 4 um
 at both levels, the branches would total about 5,000 um a partition and
 4,790 um at the top; with the top's scan-only nets as they are (19,082 um)
 and the partitions' (4 x 1,062 um), the whole design would carry about
 48,100 um of scan wire in 1,055,820 um, 4.56%. Halving the top's shift hold
 buffers as well (3,640 um at global routing in the stitch run above) leaves
-it near 4.4%. Reaching
-4% takes shorter links than the placements offer, so a placement that puts
-each chain's next flop beside the previous one's output, or fewer scan pins'
-runs across the partitions, not another order.
+it near 4.4%. With the scan-only nets as they are (23,330 um), 4% leaves
+18,900 um for the branches of all 31,305 links, 0.60 um a link on average,
+against 0.79 um for the links under 4 um today. That calls for shorter links
+than these placements offer: a placement that puts each chain's next flop
+beside the previous one's output, or fewer scan pins' runs across the
+partitions, more than another order.
 
 The scan flop gives a reference point below that. In the kit's LEF,
 ``SDFHx1_ASAP7_75t_L`` is 1.35 um wide, with ``QN`` on its east edge and

@@ -149,8 +149,9 @@ The top is not signed off. Every open item is listed with its figure in
   rebuilt layouts finds the links under 4 um at 0.79 um of branch on average
   at both levels; with every link held to that, the whole design would still
   be at about 4.56%, and with every chain laid flop against flop (0.5 um a
-  link) at 3.69%. So no order of the present placements reaches 4%; it would
-  take a change of placement, pins or floorplan (`runs/top_scan_wire.rst`).
+  link) at 3.69%. 4% needs 0.60 um a link on average, so the estimate points
+  to a change of placement, pins or floorplan rather than another order
+  (`runs/top_scan_wire.rst`).
   A serpentine start in the partition's ECO re-stitch would save 0.33 points
   and was not built.
 - Under the release bars the top fails on its mutation score alone, in
