@@ -64,11 +64,14 @@ module segment_bist (
 
   // The controllers take the reset a cycle late from a register, which keeps
   // rst_n off their paths. They are idle after it, and the select that hands
-  // them the SRAMs is reset at once.
+  // them the SRAMs is reset at once. Outside test mode they are also held in
+  // reset while the select is low, so that a run cut short by bist_mode
+  // falling leaves no done or fail flags. The register follows bist_mode, one
+  // cycle ahead of the select, so that a start in the first cycle is taken.
   reg march_reset_n;
 
   always @(posedge clk) begin
-    march_reset_n <= rst_n;
+    march_reset_n <= rst_n & (bist_mode | test_mode);
   end
 
   wire [3:0] done;
