@@ -70,7 +70,8 @@
       "+test=reset",
       "+test=registers",
       "+test=bist",
-      "+test=bist_fault +mem_fault=u_macro"
+      "+test=bist_fault +mem_fault=u_macro",
+      "+test=bist_abort"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,7 @@ module tb_segment;
   localparam logic [3:0] KIND_LTF_TIMING = 4'd2;
   localparam int LTF_DECISION_DELAY = 135;
   localparam int RELEASE_CYCLES = 16;
+  localparam int BIST_CYCLES = 2566;
   localparam int LATENCY_SPACING = 48;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -546,11 +547,41 @@ module tb_segment;
   logic bist_mode_seen;
   logic bist_mode_delay;
 
+  // bist_done shows only a run started while bist_mode has stayed high, from BIST_CYCLES after its start,
+  // and with it bist_fail is the result of the macros. A start after a finished run clears the flags two
+  // cycles later, so the old ones may still show in those two.
+  logic [3:0] bist_fail_expected;
+  longint bist_start_cycle;
+  bit bist_restarted;
+  longint bist_done_cycle;
+  logic bist_done_last;
+
   task automatic monitor_bist();
+    bit finished;
+    finished = bist_start_cycle >= 0 && cycle - bist_start_cycle >= BIST_CYCLES;
     if (checks_on && !bist_done && bist_fail !== 4'd0)
       fail($sformatf("bist_fail %04b without bist_done", bist_fail));
     if (checks_on && bist_done && !bist_mode_seen)
       fail("bist_done high after the select fell");
+    if (checks_on && bist_done && bist_mode && bist_mode_delay && !finished
+        && !(bist_restarted && cycle - bist_start_cycle <= 2)) begin
+      if (bist_start_cycle < 0)
+        fail("bist_done with no bist_start since bist_mode rose");
+      else
+        fail($sformatf("bist_done %0d cycles after bist_start, a run takes %0d", cycle - bist_start_cycle,
+                       BIST_CYCLES));
+    end
+    if (checks_on && bist_done && bist_fail !== bist_fail_expected)
+      fail($sformatf("bist_fail %04b with bist_done, expected %04b", bist_fail, bist_fail_expected));
+    if (bist_done && !bist_done_last)
+      bist_done_cycle = cycle;
+    bist_done_last = bist_done;
+    if (!rst_n || !bist_mode || test_mode) begin
+      bist_start_cycle = -1;
+    end else if (bist_start) begin
+      bist_restarted = finished;
+      bist_start_cycle = cycle;
+    end
     bist_mode_delay <= bist_mode && rst_n;
     bist_mode_seen <= bist_mode_delay || (bist_mode && rst_n);
   endtask
@@ -567,11 +598,13 @@ module tb_segment;
     rst_n_last = rst_n;
   end
 
-  task automatic run_bist_once(input logic [3:0] expected_fail, output longint cycles);
+  // bist_start comes start_delay cycles after bist_mode rises, in the same cycle for 0
+  task automatic run_bist_once(input logic [3:0] expected_fail, input int start_delay, output longint cycles);
     longint start;
-    int ignored_reads;
     @(negedge core_clk);
     bist_mode = 1'b1;
+    bist_start = start_delay == 0;
+    start = cycle;
 
     // requests are ignored from the first cycle with bist_mode high
     cfg_valid = 1'b1;
@@ -579,12 +612,15 @@ module tb_segment;
     cfg_addr = REG_ID;
     @(negedge core_clk);
     cfg_valid = 1'b0;
-    last_request_cycle = cycle;
-    wait_cycles(random_range(0, 3));
-    bist_start = 1'b1;
-    start = cycle;
-    @(negedge core_clk);
     bist_start = 1'b0;
+    last_request_cycle = cycle;
+    if (start_delay > 0) begin
+      wait_cycles(start_delay - 1);
+      bist_start = 1'b1;
+      start = cycle;
+      @(negedge core_clk);
+      bist_start = 1'b0;
+    end
     while (!bist_done && cycle - start < 40000) begin
       if (cycle - last_request_cycle > 20 && random_range(0, 7) == 0)
         cfg_access(1'b0, 8'(random_range(0, 20)), 32'd0);
@@ -592,13 +628,27 @@ module tb_segment;
     end
     cycles = cycle - start;
     sample_playing = 1'b0;
-    if (!bist_done)
+
+    // a read in progress can hold the loop past the rise, so the cycle is the monitor's, which it takes at
+    // the next rising edge
+    if (!bist_done) begin
       fail("bist_done never rose");
+    end else begin
+      wait_cycles(1);
+      cycles = bist_done_cycle - start;
+      if (cycles != BIST_CYCLES)
+        fail($sformatf("bist_done %0d cycles after bist_start, expected %0d", cycles, BIST_CYCLES));
+    end
     if (bist_fail !== expected_fail)
       fail($sformatf("bist_fail %04b, expected %04b", bist_fail, expected_fail));
     wait_cycles(random_range(5, 40));
     if (!bist_done || bist_fail !== expected_fail)
       fail("bist_done or bist_fail did not hold while bist_mode stayed high");
+    leave_bist();
+  endtask
+
+  // bist_mode falls, then the release hold as after a finished run
+  task automatic leave_bist();
     bist_mode = 1'b0;
     requests_while_held(2);
     if (bist_done || bist_fail !== 4'd0)
@@ -680,6 +730,11 @@ module tb_segment;
     bist_start = 1'b0;
     bist_mode_seen = 1'b0;
     bist_mode_delay = 1'b0;
+    bist_fail_expected = 4'd0;
+    bist_start_cycle = -1;
+    bist_restarted = 1'b0;
+    bist_done_cycle = -1;
+    bist_done_last = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 8'd0;
@@ -752,16 +807,22 @@ module tb_segment;
     wait_cycles(4);
   endtask
 
-  task automatic run_bist(input bit with_fault);
+  // the fail bits that the macro models give
+  task automatic bist_expectation(input bit with_fault, output logic [3:0] expected);
     string pattern;
-    logic [3:0] expected;
-    longint cycles;
-    watchdog_ns = $realtime + 400000.0;
     expected = 4'd0;
     if ($value$plusargs("mem_fault=%s", pattern))
       fault_bits(pattern, expected);
     else if (with_fault)
-      fail("bist_fault run without +mem_fault");
+      fail($sformatf("%s run without +mem_fault", test));
+    bist_fail_expected = expected;
+  endtask
+
+  task automatic run_bist(input bit with_fault);
+    logic [3:0] expected;
+    longint cycles;
+    watchdog_ns = $realtime + 400000.0;
+    bist_expectation(with_fault, expected);
 
     // BIST in the middle of traffic, then the partition behaves as after a reset
     load_case("cfo_large");
@@ -769,9 +830,49 @@ module tb_segment;
     design_idle = 1'b0;
     play(TIMING_LINE, 1'b0);
     wait_cycles(random_range(3000, 9000));
-    run_bist_once(expected, cycles);
+    run_bist_once(expected, random_range(1, 4), cycles);
     sample_playing = 1'b0;
     $display("bist: %0d cycles from bist_start to bist_done", cycles);
+    if (!with_fault) begin
+      while (!functional)
+        @(negedge core_clk);
+      run_case("cfo_large", TIMING_LINE, 0);
+    end
+  endtask
+
+  // BIST cut short by bist_mode falling, early in the run or late, and entered again 500 to 3,500 cycles
+  // after the cut run would have ended, with the start three cycles later or in the first cycle
+  task automatic run_bist_abort(input bit with_fault);
+    logic [3:0] expected;
+    longint start;
+    longint cycles;
+    int abort_cycles;
+    int gap_cycles;
+    watchdog_ns = $realtime + 400000.0;
+    bist_expectation(with_fault, expected);
+    for (int trial = 0; trial < 8; trial++) begin
+      abort_cycles = trial[0] ? random_range(1410, 2244) : random_range(50, 575);
+      gap_cycles = random_range(500, 3500);
+      @(negedge core_clk);
+      bist_mode = 1'b1;
+      wait_cycles(5);
+      bist_start = 1'b1;
+      start = cycle;
+      @(negedge core_clk);
+      bist_start = 1'b0;
+      while (cycle - start < abort_cycles)
+        @(negedge core_clk);
+      leave_bist();
+
+      // the functional logic uses the macros while the cut run would still be going
+      sample_noise = 1'b1;
+      while (cycle - start < BIST_CYCLES + gap_cycles)
+        @(negedge core_clk);
+      sample_noise = 1'b0;
+      run_bist_once(expected, trial[1] ? 0 : 3, cycles);
+      $display("%s: cut at %0d cycles, again %0d cycles after its end, start delay %0d, bist_done at %0d cycles",
+               test, abort_cycles, gap_cycles, trial[1] ? 0 : 3, cycles);
+    end
     if (!with_fault) begin
       while (!functional)
         @(negedge core_clk);
@@ -894,7 +995,11 @@ module tb_segment;
     case (test)
       "registers": run_registers();
       "bist": run_bist(1'b0);
-      "bist_fault": run_bist(1'b1);
+      "bist_fault": begin
+        run_bist(1'b1);
+        run_bist_abort(1'b1);
+      end
+      "bist_abort": run_bist_abort(1'b0);
       "workload": begin
         watchdog_ns = 1.0e6;
         run_case("workload", TIMING_LINE, 0);
