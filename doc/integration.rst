@@ -274,7 +274,8 @@ the controllers in *Test structure*.
 step   TAP operation                                          result
 =====  =====================================================  ==============================================
 1      ``trst_n`` low for one ``tck`` period, or five         Test-Logic-Reset, with IDCODE selected and the
-       ``tms`` ones                                           BIST enable and status cleared
+       ``tms`` ones                                           BIST enable cleared. ``trst_n`` also clears
+                                                              the BIST status
 2      Shift-IR ``1000`` (BIST_CTRL), Update-IR               BIST_CTRL selected
 3      Shift-DR of one bit, 1, then Update-DR                 BIST enable set, the select rises a few core
                                                               cycles later and all 19 controllers start

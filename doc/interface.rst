@@ -100,9 +100,14 @@ Partition macro index for ``bist_fail``: 0 is HB4 bank 0 (64x28), 1 is HB4
 bank 1 (64x28), 2 is the sample history (128x64), 3 is the metric store
 (256x64).
 
-``bist_start`` is taken only in a cycle in which ``bist_mode`` is also high.
-A start during a run restarts all four controllers and clears their done and
-fail flags.
+``bist_start`` is taken only in a cycle in which ``bist_mode`` is also high,
+including the first such cycle. A start during or after a run restarts all
+four controllers and clears their done and fail flags, and ``bist_done`` and
+``bist_fail`` are 0 from the third cycle after the start. The controllers are
+held in reset while ``bist_mode`` is low outside test mode, so ``bist_done``
+shows only a run that was started after ``bist_mode`` last rose. When
+``bist_mode`` falls and rises again, ``bist_done`` and ``bist_fail`` stay 0
+until a run started after the rise has finished.
 
 Partition register bus
 ----------------------
@@ -302,7 +307,14 @@ port                closed from       reopens after a  reopens after    first va
                     or *S*
 ``mac_out_valid``   *E*\ :sub:`0`     *E*\ :sub:`7`    *F* + 20         1, with the bitmap change
                     or *S*                                              packet of the zero bitmap
-                                                                        (0x4000000000000000)
+                                                                        (0x4000000000000000), or
+                                                                        with the response to a
+                                                                        read of target 15 or of an
+                                                                        unknown target accepted
+                                                                        in the cycle that starts
+                                                                        at *E*\ :sub:`4` (cycle
+                                                                        *F* + 17), which goes
+                                                                        ahead of it
 ``mac_busy``        *E*\ :sub:`0`     *E*\ :sub:`4`    *F* + 17         0x0000
                     or *S*
 ==================  ================  ===============  ===============  ==========================
@@ -406,6 +418,8 @@ address  name                   access  reset         bits
 0x0D     ``TIMER_SELECT``       RW      0x00000000    [3:0] subchannel shown in ``TIMER_VALUE``
 0x0E     ``TIMER_VALUE``        RO      live          [12:0] busy timer, microseconds;
                                                       [28:16] detect-hold cap left, microseconds
+                                                      (0 while the subchannel is not in detect
+                                                      hold)
 0x0F     ``SCRATCH``            RW      0x00000000    [31:0] no function; for link tests
 =======  =====================  ======  ============  ====================================================
 

@@ -468,9 +468,15 @@ when it is seen together with the select. ``bist_done`` is high when the
 select is high and all four controllers are done, and ``bist_fail[m]`` is the
 fail flag of macro *m* (*Interface*, Partition ports) while ``bist_done`` is
 high and 0 otherwise. Both are registered outputs and fall in the cycle
-after the select falls. The controllers keep their done and fail flags until
-the next ``bist_start`` or reset. The 256x64 store bounds the run: from the
-cycle after ``bist_start`` to ``bist_done`` takes 2,566 cycles.
+after the select falls. Outside test mode the controllers are held in reset in
+every cycle in which the select is low, so they keep their done and fail flags
+only until the next ``bist_start``, a reset or the fall of the select.
+``bist_done`` therefore shows only a run that was started while the select has
+stayed high, and after ``bist_mode`` rises again without a new start,
+``bist_done`` and ``bist_fail`` are 0. The controllers' reset is registered
+from ``bist_mode`` at the same edge as the select, so a start in the first
+cycle of ``bist_mode`` is still taken. The 256x64 store bounds the run, and
+``bist_done`` is first high 2,566 cycles after the cycle of ``bist_start``.
 
 The front end, the back end and the registers leave reset in the state
 described above: floors at 511, no detection, sample index 0, history not

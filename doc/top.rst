@@ -48,9 +48,9 @@ never fills. It fills only when ``core_clk`` is slower than three times the
 sample rate. A word read from the FIFO is registered once and then loaded into
 four broadcast registers, one set beside each partition, which drive
 ``in_valid``, ``in_i`` and ``in_q``. Samples leave in order, each at most
-once. From the ``sample_clk`` edge that captures a sample to the cycle in
-which ``in_valid`` shows it, the delay is one ``sample_clk`` period plus four
-to five core cycles, plus up to two cycles of pacing.
+once. From the ``sample_clk`` edge that captures a sample to the ``core_clk``
+edge at which ``in_valid`` rises for it, the delay is one ``sample_clk``
+period plus three to four core cycles, plus up to two cycles of pacing.
 
 The FIFO keeps running while the BIST select or its release delay holds the
 functional logic in reset. The broadcast registers are part of that logic, so
