@@ -129,8 +129,8 @@ A copy of ``core_rst_n`` passes through its own reset synchronizer into
 the synchronized done is treated as already seen, so a done that is still in
 the synchronizer from before the reset is not taken as a new rise. A core
 reset therefore can never be read through BIST_STATUS as a pass; done reads 1
-again only after a BIST run that starts after the reset has completed. A TAP
-reset clears the status as well.
+again only after a BIST run that starts after the reset has completed.
+``trst_n`` clears the status as well.
 
 Fault injection in the macro models
 -----------------------------------
@@ -327,7 +327,7 @@ steps:
 ==================================================  =========================================
 step                                                cycles
 ==================================================  =========================================
-sample FIFO to ``in_valid``                         one ``sample_clk`` period and 4 to 5,
+sample FIFO to the edge that samples ``in_valid``  one ``sample_clk`` period and 4 to 5,
                                                     up to 2 more of pacing
 ``in_valid`` to ``sub_valid`` of subchannel *k*     20 + 12\ *k*
 boundary and decoder input registers                2
