@@ -2,9 +2,13 @@
 
     openroad -python -no_init -exit flow/top/bump_sources.py DATABASE.odb flow/top/bump_sources.toml
 
-Each rail has a bump every 50 um in x and y, and the VSS array sits half a pitch off the VDD
-array in both directions. A bump counts only where its whole pad lies inside the outline. It
-is given as points every 2 um along each of its net's M9 straps under the pad.
+The bumps form one array on a 50 um pitch in x and y, with VDD and VSS alternating along
+both axes. A bump counts only where its whole pad lies inside the outline and over an M9
+strap of its own net. It is given as points every 2 um along each of its net's M9 straps
+under the pad.
+
+The chip's alignment of the array against the block is not known, so the array takes the
+alignment that leaves the rail with fewer bumps the fewest, and then the fewest bumps in all.
 """
 
 import sys
@@ -45,7 +49,8 @@ def pad_inside(x, y):
 def straps(net_name):
     """M9 straps of a net, as boxes in um."""
     found = []
-    for swire in block.findNet(net_name).getSWires():
+    net = block.findNet(net_name)
+    for swire in net.getSWires() if net else []:
         for box in swire.getWires():
             if not box.isVia() and box.getTechLayer().getName() == LAYER:
                 found.append((box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale))
@@ -57,37 +62,63 @@ def under_pad(net_straps, x, y):
             and s[1] <= y - PAD / 2 and s[3] >= y + PAD / 2]
 
 
-def sites(net_straps, origin_x, origin_y):
-    found = []
+grid = {name: straps(name) for name in ("VDD", "VSS")}
+for name, found in grid.items():
+    if not found:
+        sys.exit(f"bump_sources: no {LAYER} straps on {name} in {source}")
+
+# The outline is rectilinear and the straps are boxes, so the bumps change only where a pad
+# edge crosses a strap edge or an outline edge. One offset between each pair of such
+# crossings, modulo the pitch, covers every alignment.
+edges_x = [x for s in grid["VDD"] + grid["VSS"] for x in (s[0] - PAD / 2, s[2] + PAD / 2)]
+edges_y = [y for s in grid["VDD"] + grid["VSS"] for y in (s[1] + PAD / 2, s[3] - PAD / 2)]
+edges_x += [x + sign * PAD / 2 for x, _ in outline for sign in (-1, 1)]
+edges_y += [y + sign * PAD / 2 for _, y in outline for sign in (-1, 1)]
+
+
+def offsets(edges):
+    cuts = sorted({round(edge % PITCH, 6) for edge in edges})
+    cuts.append(cuts[0] + PITCH)
+    return [round(((low + high) / 2) % PITCH, 6) for low, high in zip(cuts, cuts[1:]) if high > low]
+
+
+def arrays(origin_x, origin_y):
+    """Bumps of both checkerboard colourings at one offset: site (0, 0) on VDD, then on VSS."""
+    colourings = ({"VDD": [], "VSS": []}, {"VDD": [], "VSS": []})
     for column in range(int(width // PITCH) + 1):
         for row in range(int(height // PITCH) + 1):
             x = origin_x + column * PITCH
             y = origin_y + row * PITCH
-            if pad_inside(x, y) and under_pad(net_straps, x, y):
-                found.append((x, y))
-    return found
+            if not pad_inside(x, y):
+                continue
+            for colouring, first, second in zip(colourings, ("VDD", "VSS"), ("VSS", "VDD")):
+                net_name = first if (column + row) % 2 == 0 else second
+                if under_pad(grid[net_name], x, y):
+                    colouring[net_name].append((x, y))
+    return colourings
 
 
-grid = {name: straps(name) for name in ("VDD", "VSS")}
-for name, found in grid.items():
-    if not found:
-        sys.exit(f"bump_sources: no {LAYER} straps on {name}")
-
-# The arrays move together, VSS half a pitch off VDD, to the offset that gives the rail
-# with fewer bumps the most.
-best = None
-for step_x in range(int(PITCH)):
-    for step_y in range(int(PITCH)):
-        vdd = sites(grid["VDD"], step_x, step_y)
-        vss = sites(grid["VSS"], step_x + PITCH / 2, step_y + PITCH / 2)
-        score = (min(len(vdd), len(vss)), len(vdd) + len(vss))
-        if best is None or score > best[0]:
-            best = (score, {"VDD": vdd, "VSS": vss})
-arrays = best[1]
+worst = best = None
+for origin_x in offsets(edges_x):
+    for origin_y in offsets(edges_y):
+        for colour, bumps in enumerate(arrays(origin_x, origin_y)):
+            score = (min(len(bumps["VDD"]), len(bumps["VSS"])), len(bumps["VDD"]) + len(bumps["VSS"]))
+            choice = (score, origin_x, origin_y, colour, bumps)
+            if worst is None or score < worst[0]:
+                worst = choice
+            if best is None or score > best[0]:
+                best = choice
+score, origin_x, origin_y, colour, chosen = worst
+if score[0] == 0:
+    sys.exit(f"bump_sources: a rail has no bump at offset ({origin_x:.3f}, {origin_y:.3f}) um in {source}")
+for label, (_, x, y, first, bumps) in (("worst", worst), ("best", best)):
+    print(f"bump_sources: {label} offset ({x:.3f}, {y:.3f}) um with site (0, 0) on "
+          f"{('VDD', 'VSS')[first]}: VDD {len(bumps['VDD'])}, VSS {len(bumps['VSS'])} bumps")
 
 lines = [f"# generated by flow/top/bump_sources.py from {source.split('/')[-1]}, "
-         f"{width:.3f} x {height:.3f} um; do not edit", "[power]"]
-for net_name, bumps in arrays.items():
+         f"{width:.3f} x {height:.3f} um, bumps at offset ({origin_x:.3f}, {origin_y:.3f}) um with site (0, 0) "
+         f"on {('VDD', 'VSS')[colour]}; do not edit", "[power]"]
+for net_name, bumps in chosen.items():
     points = []
     for x, y in bumps:
         for strap in under_pad(grid[net_name], x, y):
