@@ -87,20 +87,24 @@ Power
 The block's supply pins, ``VDD`` and ``VSS``, are its M9 straps. M8
 (horizontal) and M9 (vertical) form a mesh over the whole L outside the notch.
 Each strap is 1.96 um wide, with a ``VDD`` and a ``VSS`` strap 1.04 um apart
-and one pair every 6.0 um. M7 straps of 0.544 um at a 5.4 um pitch take the
-mesh down to the partitions' M6 power pins and to the top's own M5 and M6
-straps, and each top SRAM has M5 and M6 straps of its own up to M7.
+and one pair every 6.0 um. M7 straps of 0.544 um take the mesh down to the
+partitions' M6 power pins, a pair every 5.4 um, and to the top's own M5 and
+M6 straps, a pair every 2.7 um. Each top SRAM has M5 and M6 straps of its own
+up to M7.
 
-Each rail is fed from bumps on a 50 um pitch, with the ``VSS`` array half a
-pitch off the ``VDD`` array in both directions. A bump is used only where its
-whole 16 um pad lies inside the outline. Sign-off takes each bump as a set of
-source points every 2 um along each of its net's M9 straps under the pad,
-because M9's sheet resistance makes the pad's width count.
-``flow/top/bump_sources.py`` reads the floorplan database, chooses the offset
-of the two arrays that gives the rail with fewer bumps the most, and writes
-the points to ``flow/top/bump_sources.toml``, which the top's sign-off
-configuration includes. If the chip's bumps lie elsewhere, the block's drop
-must be analysed again with the chip's bump positions.
+The block is fed from one bump array on a 50 um pitch in x and y, in which
+``VDD`` and ``VSS`` alternate along both axes. A bump is used only where its
+whole 16 um pad lies inside the outline and over an M9 strap of its own net.
+Sign-off takes each bump as a set of source points every 2 um along each of
+its net's M9 straps under the pad, because M9's sheet resistance makes the
+pad's width count. The chip's alignment of the array is not fixed, so
+``flow/top/bump_sources.py`` reads the floorplan database, takes the
+alignment that leaves the rail with fewer bumps the fewest, and then the
+fewest bumps in all, and writes the points to ``flow/top/bump_sources.toml``,
+which the top's sign-off configuration includes. On the present outline that
+is 13 ``VDD`` and 12 ``VSS`` bumps, against 20 and 19 at the best alignment.
+If the chip's bumps lie elsewhere, the block's drop must be analysed again
+with the chip's bump positions.
 
 The block's static drop is 2.0% at the top level and 0.4% inside a partition,
 at the power of all subchannels detecting back-to-back preambles, so 2.4% in

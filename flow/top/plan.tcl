@@ -66,9 +66,13 @@ proc notch_box {plan} {
 }
 
 # Positions (um) of the tracks of a layer between two x or y values, leaving out those
-# that a supply strap of that layer covers, with two tracks of clearance.
+# that a supply strap of that layer covers, with two tracks of clearance. Only straps that
+# start within 5 um of the pins' edge count (the south edge for M7, the west edge for M4).
+# The top's own area carries twice as many M7 straps as P2, under which the south pins sit.
 proc free_tracks {layer_name low high offset pitch} {
   set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set reach [ord::microns_to_dbu 5.0]
   set vertical [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "VERTICAL"}]
   set clearance [expr {2 * $pitch}]
   set blocked [dict create]
@@ -79,6 +83,10 @@ proc free_tracks {layer_name low high offset pitch} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {($vertical && [$box yMin] > [$die yMin] + $reach) ||
+            (!$vertical && [$box xMin] > [$die xMin] + $reach)} {
           continue
         }
         if {$vertical} {
