@@ -101,10 +101,11 @@ segment-gds: $(KEYS)/segment-base.done
 # stage segment-eco
 # ECO on the routed partition: the slew fix and the chains re-stitched by
 # nearest neighbour, rerouted incrementally. A second round, on the first
-# round's own extraction, buffers scan inputs on nets still over the slew
-# limit. Then the flow's final report and GDS of the eco variant.
+# round's own extraction, repairs setup by sizing and buffers scan inputs on
+# nets still over the slew limit. Then the flow's final report and GDS of the
+# eco variant.
 SEGMENT_ECO_INPUTS = flow/segment/eco.tcl flow/segment/eco_route.tcl flow/segment/eco_repair.tcl \
-	flow/segment/scan_order.tcl flow/segment/eco_steps.tcl flow/common/sram_pads.tcl \
+	flow/segment/scan_order.tcl flow/segment/eco_steps.tcl flow/top/eco_edits.tcl flow/common/sram_pads.tcl \
 	flow/common/sram_pads_eco.tcl
 SEGMENT_ECO_PRODUCTS = $(SEGMENT_RESULTS)/6_final.odb $(SEGMENT_RESULTS)/6_final.gds \
 	$(SEGMENT_RESULTS)/6_final.v $(SEGMENT_RESULTS)/6_final.spef $(SEGMENT_RESULTS)/6_final.sdc

@@ -1,27 +1,51 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SEGMENT_FLOW)/scan_order.tcl
 source $::env(SEGMENT_FLOW)/eco_steps.tcl
+source $::env(PROJECT_ROOT)/flow/top/eco_edits.tcl
 
 # the first round's result with its own extraction at each corner
 load_eco_database $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_final.spef
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-set violators [slew_violators]
-puts "before: [llength $violators] pins over the slew limit"
+# The design is read without the flow's own loader, which is what bars the weak cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
+puts "before: [llength [slew_violators]] pins over the slew limit"
+report_worst_slack -max
+report_worst_slack -min
+
+record_design
 
 remove_fillers
 global_route -start_incremental
 
+# Setup on the routed result, with a margin for the difference between this
+# session's timing and sign-off's extraction. Sizing and swaps only: a buffer
+# removal needs the net's global route, which the stored routes do not give
+# for every net (RSZ-0074).
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+report_worst_slack -max
+report_worst_slack -min
+
 # A scan link that runs far from a weak flop can put the flop's whole output
-# net over the slew limit. The scan input goes behind a buffer beside the
-# driver, which then sees only the short functional net.
+# net over the slew limit, or slow a path that the sizing left short of its
+# margin. The scan input goes behind a buffer beside the driver, which then
+# sees only the short functional net.
 set nets {}
-foreach pin $violators {
+foreach pin [slew_violators] {
   dict set nets [[sta::sta_to_db_pin [get_pins $pin]] getNet] 1
 }
+foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 10000 -endpoint_path_count 1] {
+  if {[catch {sta::sta_to_db_pin [get_property $path startpoint]} start] || $start eq "NULL"} {
+    continue
+  }
+  set output [[$start getInst] findITerm QN]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    dict set nets [$output getNet] 1
+  }
+}
 set count 0
-set changed {}
 foreach net [dict keys $nets] {
   set driver [$net getFirstOutput]
   foreach iterm [$net getITerms] {
@@ -34,18 +58,12 @@ foreach net [dict keys $nets] {
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name scan_slew_$count -net_name scan_slew_net_$count
     utl::info FLW 927 "$pin_name moved behind scan_slew_$count beside [[$driver getInst] getName]."
-    lappend changed $net
     incr count
   }
 }
 
-legalize_new_cells {scan_slew_*}
-
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+legalize_edited
+clear_edited_nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 
 route_eco

@@ -1,8 +1,9 @@
-# every net's pins and places, and every cell's master, before the edits
+# every net's pins with their cells' places and masters, before the edits
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
