@@ -607,9 +607,9 @@ module cca_top (
     .mem_rdata(surv_rdata)
   );
 
-  // The MAC output registers take the closed value one cycle ahead, from the
-  // next cycle's BIST hold. A core reset asserts asynchronously, so it closes
-  // them only at the next clock edge.
+  // The MAC port registers take the closed value one cycle ahead, from the
+  // next cycle's BIST hold. A core reset closes mac_out_valid and mac_busy at
+  // the next clock edge, and mac_in_ready at once through its own clear.
   wire port_close = !core_reset_n || functional_hold_next;
 
   // busy timers
@@ -664,6 +664,7 @@ module cca_top (
   mac_request u_mac_request (
     .clk(core_clk),
     .rst_n(functional_rst_n),
+    .core_reset_n(core_reset_n),
     .in_valid(mac_in_valid),
     .in_data(mac_in_data),
     .port_close(port_close),

@@ -1,6 +1,7 @@
 module mac_request (
   input clk,
   input rst_n,
+  input core_reset_n,
   input in_valid,
   input [63:0] in_data,
   input port_close,
@@ -40,7 +41,8 @@ module mac_request (
   reg [7:0] access_address;
   reg slot_busy;
 
-  wire accept = in_valid && ready;
+  // a core reset clears the port register at once but ready only at the next edge
+  wire accept = in_valid && ready && core_reset_n;
 
   // request register
   always @(posedge clk) begin
@@ -119,8 +121,13 @@ module mac_request (
       ready <= ready_next;
   end
 
-  always @(posedge clk) begin
-    if (!rst_n || port_close)
+  // The core reset clears the port register asynchronously, so that the MAC
+  // sees the link closed at the first edge after core_rst_n falls. The flop
+  // has no scan twin in ASAP7 and stays off the chains.
+  always @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      port_ready <= 1'b0;
+    else if (!rst_n || port_close)
       port_ready <= 1'b0;
     else
       port_ready <= ready_next;

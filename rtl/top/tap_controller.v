@@ -70,19 +70,22 @@ module tap_controller (
   reg [3:0] instruction;
 
   always @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       ir_shift <= 4'b0001;
+    else if (state == CAPTURE_IR)
+      ir_shift <= 4'b0001;
+    else if (state == SHIFT_IR)
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
+
+  // Update-IR and Test-Logic-Reset act on the falling edge, so they take effect with tck stopped low
+  always @(negedge tck or negedge rst_n) begin
+    if (!rst_n)
       instruction <= IDCODE;
-    end else begin
-      if (state == CAPTURE_IR)
-        ir_shift <= 4'b0001;
-      else if (state == SHIFT_IR)
-        ir_shift <= {tdi, ir_shift[3:1]};
-      if (state == TEST_LOGIC_RESET)
-        instruction <= IDCODE;
-      else if (state == UPDATE_IR)
-        instruction <= ir_shift;
-    end
+    else if (state == TEST_LOGIC_RESET)
+      instruction <= IDCODE;
+    else if (state == UPDATE_IR)
+      instruction <= ir_shift;
   end
 
   // BIST status, copied when the synchronized done rises
@@ -147,7 +150,8 @@ module tap_controller (
     end
   end
 
-  always @(posedge tck or negedge rst_n) begin
+  // BIST enable, updated on the falling edge like the instruction
+  always @(negedge tck or negedge rst_n) begin
     if (!rst_n)
       enable <= 1'b0;
     else if (state == TEST_LOGIC_RESET)

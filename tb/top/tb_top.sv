@@ -4,7 +4,9 @@ module tb_top;
 
   logic sample_clk;
   logic core_clk;
-  logic tck;
+  logic tck_free;
+  bit tck_stopped;
+  wire tck = tck_free && !tck_stopped;
   logic test_mode;
   logic scan_en;
   logic [31:0] scan_in;
@@ -429,8 +431,17 @@ module tb_top;
   always @(posedge core_clk)
     reset_at_last_edge <= !core_rst_n;
 
+  // A fall at least the MAC output budget ahead of the next edge closes mac_in_ready at that edge,
+  // so that no request is taken there.
+  localparam real READY_CLOSE_NS = 0.5;
+
   always @(negedge core_rst_n) begin
+    realtime fall_time;
+    fall_time = $realtime;
     @(posedge core_clk);
+    if (reset_acted && mac_in_ready && $realtime - fall_time >= READY_CLOSE_NS)
+      fail($sformatf("mac_in_ready high at the first core_clk edge, %0.3f ns after core_rst_n fell",
+                     $realtime - fall_time));
     #0.001;
     if (reset_acted && !core_rst_n && (mac_busy !== 16'hffff || mac_in_ready !== 1'b0 || mac_out_valid !== 1'b0))
       fail($sformatf("mac_busy %04h, mac_in_ready %b, mac_out_valid %b after the first edge of a core reset",
@@ -563,18 +574,10 @@ module tb_top;
       if (tap_known && tdo_en !== (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR))
         fail($sformatf("tdo_en %b in TAP state %s", tdo_en, tap_state.name()));
       case (tap_state)
-        TAP_RESET: begin
-          ir_reference <= IR_IDCODE;
-          if (bist_enable_reference)
-            bist_disable_cycle <= core_cycle;
-          bist_enable_reference <= 1'b0;
-        end
         TAP_CAPTURE_IR:
           ir_shift <= 4'b0001;
         TAP_SHIFT_IR:
           ir_shift <= {tdi, ir_shift[3:1]};
-        TAP_UPDATE_IR:
-          ir_reference <= ir_shift;
         TAP_CAPTURE_DR: begin
           capture_dr_cycle <= core_cycle;
           capture_dr_time <= $realtime;
@@ -582,6 +585,25 @@ module tb_top;
         end
         TAP_SHIFT_DR:
           dr_last_bit <= tdi;
+        default: ;
+      endcase
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  // IEEE 1149.1 latches the instruction and the data register outputs on the falling edge of tck
+  // in Update-IR and Update-DR, and resets them on the falling edge in Test-Logic-Reset
+  always @(negedge tck) begin
+    if (trst_n) begin
+      case (tap_state)
+        TAP_RESET: begin
+          ir_reference <= IR_IDCODE;
+          if (bist_enable_reference)
+            bist_disable_cycle <= core_cycle;
+          bist_enable_reference <= 1'b0;
+        end
+        TAP_UPDATE_IR:
+          ir_reference <= ir_shift;
         TAP_UPDATE_DR: begin
           update_dr_cycle <= core_cycle;
           if (ir_reference == IR_BIST_CTRL) begin
@@ -594,7 +616,6 @@ module tb_top;
         end
         default: ;
       endcase
-      tap_state <= tap_next(tap_state, tms);
     end
   end
 
@@ -779,7 +800,7 @@ module tb_top;
     clock_from_start(sample_clk, sample_period);
 
   initial
-    clock_from_start(tck, tck_period);
+    clock_from_start(tck_free, tck_period);
 
   task automatic start_clocks();
     clocks_go = 1'b1;
@@ -938,6 +959,102 @@ module tb_top;
     tap_data(32, 64'd0, captured);
     if (captured[31:0] !== idcode[31:0])
       fail($sformatf("data register %08h after five tms ones, expected IDCODE %08h", captured[31:0], idcode[31:0]));
+  endtask
+
+  // tck stops low right after a falling edge and restarts with tms set for its next rising edge
+  task automatic tck_stop();
+    @(negedge tck);
+    tck_stopped = 1'b1;
+  endtask
+
+  task automatic tck_restart(input logic mode);
+    tms = mode;
+    tdi = 1'b0;
+    @(negedge tck_free);
+    tck_stopped = 1'b0;
+    @(posedge tck);
+    #1;
+  endtask
+
+  // the BIST enable written through an Update-DR at which tck stops
+  task automatic dr_update_stopped(input logic enable);
+    logic ignored;
+    tap_to_capture(1'b0);
+    tap_cycle(1'b0, 1'b0, ignored);
+    tap_cycle(1'b1, enable, ignored);
+    tap_cycle(1'b1, 1'b0, ignored);
+    tck_stop();
+  endtask
+
+  // waits with tck stopped for the link to reach the given state; returns the core cycles taken
+  task automatic wait_link(input bit closed, input int limit_cycles, output int cycles);
+    cycles = 0;
+    while (cycles < limit_cycles && (closed ? (mac_in_ready !== 1'b0 || mac_busy !== 16'hffff) : mac_in_ready !== 1'b1)) begin
+      @(posedge core_clk);
+      #0.001;
+      cycles++;
+    end
+  endtask
+
+  localparam int SELECT_CYCLES_MAX = 8;
+  localparam int REOPEN_CYCLES_MAX = BIST_REOPEN + SELECT_CYCLES_MAX;
+
+  task automatic run_tap_update();
+    logic ignored;
+    logic [63:0] captured;
+    int cycles;
+    watchdog_ns = $realtime + 100000.0;
+    tap_reset_by_tms();
+
+    // Update-IR with tck stopped: the DR scan after the restart acts on BIST_CTRL
+    tap_to_capture(1'b1);
+    tap_cycle(1'b0, 1'b0, ignored);
+    for (int position = 0; position < 4; position++)
+      tap_cycle(position == 3, IR_BIST_CTRL[position], ignored);
+    tap_cycle(1'b1, 1'b0, ignored);
+    tck_stop();
+    repeat (50) @(posedge core_clk);
+    tck_restart(1'b0);
+    if (mac_in_ready !== 1'b1)
+      fail("mac_in_ready low before the BIST enable was written");
+
+    // Update-DR sets the enable, and the select closes the link with tck stopped
+    dr_update_stopped(1'b1);
+    wait_link(1'b1, 300, cycles);
+    if (cycles > SELECT_CYCLES_MAX)
+      fail($sformatf("link still open %0d core cycles after the falling edge in Update-DR, tck stopped", cycles));
+    repeat (300) @(posedge core_clk);
+    tck_restart(1'b0);
+
+    // Update-DR clears it, and the link reopens after the release delay with tck stopped
+    dr_update_stopped(1'b0);
+    wait_link(1'b0, 300, cycles);
+    if (cycles > REOPEN_CYCLES_MAX)
+      fail($sformatf("link still closed %0d core cycles after the enable was cleared in Update-DR, tck stopped", cycles));
+    out_hold_exempt = 1'b1;
+    tck_restart(1'b0);
+
+    // Test-Logic-Reset clears it, entered at the fifth tms one from Shift-IR
+    bist_enable(1'b1);
+    wait_link(1'b1, 300, cycles);
+    tap_to_capture(1'b1);
+    tap_cycle(1'b0, 1'b0, ignored);
+    for (int step = 0; step < 5; step++)
+      tap_cycle(1'b1, 1'b0, ignored);
+    tck_stop();
+    wait_link(1'b0, 300, cycles);
+    if (cycles > REOPEN_CYCLES_MAX)
+      fail($sformatf("link still closed %0d core cycles after Test-Logic-Reset was entered, tck stopped", cycles));
+    out_hold_exempt = 1'b1;
+    tck_restart(1'b0);
+
+    // Test-Logic-Reset also selected IDCODE, and the link carries requests again
+    tap_data(32, 64'd0, captured);
+    if (captured[31:0] !== 32'h1cca_0001)
+      fail($sformatf("IDCODE %08h after Test-Logic-Reset with tck stopped", captured[31:0]));
+    mac_write(TARGET_TOP, 8'h0f, 32'h0bad_cafe);
+    mac_read(TARGET_TOP, 8'h0f, 8'h41);
+    wait_requests_done(400);
   endtask
 
   task automatic run_bist();
@@ -1154,6 +1271,61 @@ module tb_top;
       fail($sformatf("SAMPLES_DROPPED reads %0d after a sample reset with no sample sent", value));
 
     slow_core_burst();
+  endtask
+
+  // A request waits at the port until mac_in_ready rises, and core_rst_n falls 100 ps after that
+  // edge. No request may be taken at the next edge. The request stays with the MAC through the
+  // reset and is taken once the port reopens, so a read is answered and a write takes effect.
+  localparam real RESET_AFTER_EDGE_NS = 0.1;
+
+  task automatic request_at_reset(input logic [63:0] packet, input string label);
+    int accepted;
+    bit waiting;
+    longint start;
+    wait_requests_done(2000);
+
+    // a read ahead of it keeps mac_in_ready low until its response has left
+    mac_read(TARGET_TOP, 8'h00, 8'h31);
+    request_queue.push_back(packet);
+    waiting = 1'b0;
+    start = core_cycle;
+    while (!waiting && core_cycle - start < 400) begin
+      @(posedge core_clk);
+      #(RESET_AFTER_EDGE_NS);
+      waiting = mac_in_valid && mac_in_ready && mac_in_data === packet;
+    end
+    if (!waiting) begin
+      fail($sformatf("%s: mac_in_ready never rose under the held request", label));
+      return;
+    end
+
+    accepted = requests_accepted;
+    fork
+      assert_core_reset(core_reset_min_ns);
+    join_none
+    @(posedge core_clk);
+    #0.001;
+    if (requests_accepted != accepted)
+      fail($sformatf("%s: request taken at the first edge after core_rst_n fell", label));
+    wait (core_rst_n);
+
+    start = core_cycle;
+    while (requests_accepted == accepted && core_cycle - start < 200)
+      @(posedge core_clk);
+    #0.001;
+    if (requests_accepted == accepted)
+      fail($sformatf("%s: request held across the core reset never taken", label));
+    wait_requests_done(400);
+  endtask
+
+  task automatic run_reset_request();
+    watchdog_ns = $realtime + 100000.0;
+    request_at_reset(request_packet(OP_WRITE, TARGET_TOP, 8'h00, 8'h0f, 32'h5a5a_c3c3), "SCRATCH write");
+    mac_read(TARGET_TOP, 8'h0f, 8'h32);
+    wait_requests_done(400);
+    request_at_reset(request_packet(OP_READ, TARGET_TOP, 8'h33, 8'h0f, 32'd0), "top read");
+    request_at_reset(request_packet(OP_READ, 4'd2, 8'h34, 8'h02, 32'd0), "partition read");
+    request_at_reset(request_packet(OP_READ, 4'd9, 8'h35, 8'h00, 32'd0), "unknown target read");
   endtask
 
   // Words captured while the core reset holds the write side are all dropped. With the core clock
@@ -2417,14 +2589,20 @@ module tb_top;
     start_clocks();
     power_up_reset();
     case (test)
-      "tap": run_tap();
+      "tap": begin
+        run_tap();
+        run_tap_update();
+      end
       "bist": begin
         run_tap();
         run_bist();
       end
       "bist_fault": run_bist();
       "config": run_config();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_reset_request();
+      end
       "reset_mix": run_reset_mix();
       "workload": run_cases('{"workload"});
       "bist_traffic": run_bist_traffic();
