@@ -188,13 +188,18 @@ the benches name them (``tb_segment`` and ``tb_top``, ``test=NAME``).
      - medium
      - Every MAC output is driven directly by a flop, with the forcing at its
        D input. The flops take the next cycle's BIST hold, so BIST closes and
-       reopens the ports in the same cycles as before. A core reset, which is
-       asserted asynchronously, now closes them at the next rising edge of
-       ``core_clk``.
+       reopens the ports in the same cycles as before. A core reset closes
+       ``mac_out_valid`` and ``mac_busy`` at the next rising edge of
+       ``core_clk``. The synchronized core reset also clears the
+       ``mac_in_ready`` flop asynchronously, so that no request is accepted
+       at that edge.
      - ``tb_top``: every run checks the closed ports from the first edge of
-       a core reset, and ``bist`` and ``bist_traffic`` their closing and
-       reopening around BIST; output setup in the top's sign-off, from the
-       next routed build
+       a core reset and ``mac_in_ready`` low at that edge, ``resets`` a
+       request held while ``core_rst_n`` falls 100 ps after an edge,
+       ``bist`` and ``bist_traffic`` their closing and reopening around BIST,
+       and ``tap`` the same with the BIST enable updated while ``tck`` is
+       stopped; output setup in the top's sign-off, from the next routed
+       build
    * - T2
      - Flat timing of the routed top misses hold inside partitions 0 and 1
        (-8.8 ps at SS, -13.0 ps at FF) where the partition alone passes.

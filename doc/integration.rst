@@ -187,14 +187,17 @@ must run during a core or sample reset, which must last at least 4 sample
 periods plus 4 core periods (16.3 ns at the mission rates, 80 ns with both
 clocks at the 10 ns shift period). ``trst_n`` must last one ``tck`` period.
 The resets may be asserted and released in any order and may overlap. Each
-resets its own domain alone, as *Top datapath*, Resets describes. After
-``core_rst_n`` rises, ``mac_in_ready`` rises at the fourth rising edge of
-``core_clk`` (*Interface*, MAC ports in reset and BIST).
+resets its own domain alone, as *Top datapath*, Resets describes. When
+``core_rst_n`` falls, ``mac_in_ready`` falls with it, without waiting for a
+clock edge, because the core reset synchronizer clears its flop
+asynchronously. After ``core_rst_n`` rises, ``mac_in_ready`` rises at the
+fourth rising edge of ``core_clk`` (*Interface*, MAC ports in reset and
+BIST).
 
 In scan the tester holds ``core_rst_n`` and ``sample_rst_n`` high and
-``trst_n`` low, because the TAP and the reset synchronizers are not scanned.
-During memory BIST ``core_rst_n`` and ``trst_n`` stay high, since either one
-stops the run.
+``trst_n`` low, because the TAP, the reset synchronizers and the
+``mac_in_ready`` port register are not scanned. During memory BIST
+``core_rst_n`` and ``trst_n`` stay high, since either one stops the run.
 
 Configuration after reset
 -------------------------
@@ -294,8 +297,8 @@ step   TAP operation                                          result
 Each controller takes 10 *N* + 4 cycles for *N* words, so the 256-word metric
 stores bound the run at 2,564 cycles, and the select, the start pulse and the
 done synchronizer add a few more. The top testbench reads done through the TAP
-2,694 core cycles after the Update-DR that sets the enable. A DR scan of one
-bit reads done alone, which makes a short poll.
+2,704 core cycles after the falling edge of ``tck`` in the Update-DR that sets
+the enable. A DR scan of one bit reads done alone, which makes a short poll.
 
 The status shifts out least significant bit first: done, then the fail bits of
 the top's channel-estimate buffer, symbol buffer and survivor memory (bits 1

@@ -282,28 +282,38 @@ MAC ports in reset and BIST
 
 ``mac_in_ready``, ``mac_out_valid``, ``mac_out_data`` and ``mac_busy`` are
 each driven directly by a flop on ``core_clk``, with no logic between the flop
-and the pin, so they change only at rising edges of ``core_clk``. A core reset
-and the BIST hold close the link through the D inputs of these flops. While
-the link is closed, ``mac_in_ready`` and ``mac_out_valid`` are low and
-``mac_busy`` is all ones.
+and the pin. They change only at rising edges of ``core_clk``, except that
+``mac_in_ready`` also falls as soon as ``core_rst_n`` is asserted, because the
+synchronized core reset clears its flop asynchronously. The BIST hold closes
+the link through the D inputs of these flops, and so does a core reset for
+``mac_out_valid`` and ``mac_busy``. While the link is closed,
+``mac_in_ready`` and ``mac_out_valid`` are low and ``mac_busy`` is all ones.
 
-``core_rst_n`` is asserted asynchronously, but the ports close only at the
-next rising edge of ``core_clk``. Edges are counted from the change of
-``core_rst_n``: *E*\ :sub:`0` is the first rising edge after it falls, and
+``core_rst_n`` is asserted asynchronously. Edges are counted from the change
+of ``core_rst_n``: *E*\ :sub:`0` is the first rising edge after it falls, and
 *E*\ :sub:`n` is the *n*-th rising edge after it rises. A change that comes
 too close to an edge to meet its setup time is counted from the next edge.
+``mac_out_valid`` and ``mac_busy`` close at *E*\ :sub:`0`. ``mac_in_ready``
+is low at *E*\ :sub:`0`, so no request is transferred there, when
+``core_rst_n`` falls ahead of *E*\ :sub:`0` by at least the MAC output budget
+(*Integration notes*, Port budgets) plus the delay from ``core_rst_n``
+through the reset synchronizer's clear to the pin. After a later fall
+``mac_in_ready`` can still be high at *E*\ :sub:`0`, and a request
+transferred there is lost.
+
 The BIST hold closes the link from the cycle in which the BIST select rises
 (cycle *S*), with no delay, because the flops take the hold of the next cycle
 at their D inputs. Cycle *F* is the first cycle in which the select reads low
 again after the enable was cleared through the TAP or by a TAP reset
-(*Test structure*, BIST control). A port changes at the edge named in the
-table, or at the edge that starts the cycle named.
+(*Test structure*, BIST control). A port changes at the edge or fall named in
+the table, or at the edge that starts the cycle named.
 
 ==================  ================  ===============  ===============  ==========================
 port                closed from       reopens after a  reopens after    first value when open
                                       core reset       BIST
 ==================  ================  ===============  ===============  ==========================
-``mac_in_ready``    *E*\ :sub:`0`     *E*\ :sub:`4`    *F* + 17         1
+``mac_in_ready``    fall of           *E*\ :sub:`4`    *F* + 17         1
+                    ``core_rst_n``
                     or *S*
 ``mac_out_valid``   *E*\ :sub:`0`     *E*\ :sub:`7`    *F* + 20         1, with the bitmap change
                     or *S*                                              packet of the zero bitmap
@@ -319,31 +329,35 @@ port                closed from       reopens after a  reopens after    first va
                     or *S*
 ==================  ================  ===============  ===============  ==========================
 
-Before *E*\ :sub:`0`, and before *S*, every port keeps the value that function
-gives it. After it reopens, each port follows its rules in function. The
-first reports are the same after either event, because the BIST hold also
-resets ``CONTROL``, whose bit 1 enables bitmap change reports. A transfer at
-*E*\ :sub:`0` still takes place at the ports: a request accepted there is
-discarded, and a report packet taken there is delivered to the MAC. A core
-reset during BIST clears the select and the release delay, and the ports
-then reopen as after any core reset. If the BIST enable is still set when the
-reset ends, the select rises again at *E*\ :sub:`3`, so the link stays closed
-and reopens as after BIST.
+Before *E*\ :sub:`0` (for ``mac_in_ready``, before ``core_rst_n`` falls), and
+before *S*, every port keeps the value that function gives it. After it
+reopens, each port follows its rules in function. The first reports are the
+same after either event, because the BIST hold also resets ``CONTROL``, whose
+bit 1 enables bitmap change reports. A report packet on the link when
+``core_rst_n`` falls can still be taken at *E*\ :sub:`0`, and is then
+delivered to the MAC. A core reset during BIST clears the select and the
+release delay, and the ports then reopen as after any core reset. If the BIST
+enable is still set when the reset ends, the select rises again at
+*E*\ :sub:`3`, so the link stays closed and reopens as after BIST.
 
 ``mac_out_data`` is not reset and carries no packet while ``mac_out_valid`` is
-low. It is unknown after power-up until the first packet is presented. It
-takes at most one new word at *E*\ :sub:`0` or *E*\ :sub:`1` of a core reset,
-and at most one in cycle *S*, *S* + 1 or *S* + 2 of a BIST hold, and keeps it
-until the next packet is presented.
+low. It is unknown after power-up until the first packet is presented. In a
+core reset it takes at most one new word, with ``mac_out_valid`` low, at
+*E*\ :sub:`0` or at the rising edge after it (a read response or report that
+was on its way to the output register when ``core_rst_n`` fell). In a BIST
+hold it takes at most one, in cycle *S*, *S* + 1 or *S* + 2. It keeps that
+word until the next packet is presented.
 
 TAP
 ---
 
 The TAP follows IEEE 1149.1 (IEEE Standard for Test Access Port and
 Boundary-Scan Architecture, clause 6 for the controller). ``tdo`` and
-``tdo_en`` change on the falling edge of ``tck``. The instruction register is
-4 bits and captures ``0001``. ``trst_n`` and five ``tms`` ones both reset the
-controller, which then selects IDCODE.
+``tdo_en`` change on the falling edge of ``tck``. The instruction and the BIST
+enable change on the falling edge of ``tck`` in Update-IR, Update-DR and
+Test-Logic-Reset, so an update takes effect with ``tck`` stopped low. The
+instruction register is 4 bits and captures ``0001``. ``trst_n`` and five
+``tms`` ones both reset the controller, which then selects IDCODE.
 
 ============  ===========  =====  ==============================================
 instruction   code         DR     function

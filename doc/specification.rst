@@ -147,11 +147,13 @@ Resets
 
 ``core_rst_n``, ``sample_rst_n`` and ``trst_n`` each reset one domain alone.
 Each is asynchronous at the port and reaches its domain through a reset
-synchronizer. All other flops use synchronous reset, because ASAP7 scan flops
-have no asynchronous reset. A port refuses transfers while the logic behind it
-is in reset. What each reset does alone and its minimum length are given in
-*Top datapath*, Resets; the lengths cover the sample FIFO's reset round trip.
-A partition's ``rst_n`` is the top's synchronized core reset, registered.
+synchronizer. The TAP's flops and the ``mac_in_ready`` port register take a
+synchronizer's output as an asynchronous reset and are not scanned. All other
+flops use synchronous reset, because ASAP7 scan flops have no asynchronous
+reset. A port refuses transfers while the logic behind it is in reset. What
+each reset does alone and its minimum length are given in *Top datapath*,
+Resets; the lengths cover the sample FIFO's reset round trip. A partition's
+``rst_n`` is the top's synchronized core reset, registered.
 
 Memory BIST
 -----------
@@ -269,8 +271,8 @@ within 2% of the shortest and chains are stitched by placement. Wherever a
 chain passes from one clock tree to another (top to partition, partition to
 top, core to sample, sample to core) the last flop before the crossing is
 followed by a lockup latch that is transparent while the launching clock is
-low. The TAP and the reset synchronizers are not scanned. Details are in
-*Test structure*.
+low. The TAP, the reset synchronizers and the ``mac_in_ready`` port register
+are not scanned. Details are in *Test structure*.
 
 Scan wire is limited over the whole design. It is the routed wire of the nets
 that carry only scan data (scan ports, links into and out of lockup latches

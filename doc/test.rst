@@ -12,14 +12,18 @@ TAP
 ---
 
 The controller follows IEEE Std 1149.1 (IEEE Standard for Test Access Port
-and Boundary-Scan Architecture, clause 6) on the rising edge of ``tck``.
-``trst_n`` resets it asynchronously through its reset synchronizer, which
+and Boundary-Scan Architecture, clause 6). The state, the shift registers and
+the BIST status change on the rising edge of ``tck``. The instruction and the
+BIST enable are updated on the falling edge in Update-IR, Update-DR and
+Test-Logic-Reset, so an update takes effect with ``tck`` stopped low.
+``trst_n`` resets the TAP asynchronously through its reset synchronizer, which
 releases on the second rising edge of ``tck``; five ``tms`` ones also reach
-Test-Logic-Reset. In Test-Logic-Reset the instruction is IDCODE and the BIST
-enable is cleared. ``tdo`` and ``tdo_en`` are flops on the falling edge of
-``tck``. At each falling edge in Shift-IR or Shift-DR, ``tdo_en`` is set and
-``tdo`` takes bit 0 of the shifting register. At a falling edge in any other
-state ``tdo_en`` is cleared and ``tdo`` keeps its value.
+Test-Logic-Reset. At the falling edge in Test-Logic-Reset the instruction
+becomes IDCODE and the BIST enable is cleared. ``tdo`` and ``tdo_en`` are
+flops on the falling edge of ``tck``. At each falling edge in Shift-IR or
+Shift-DR, ``tdo_en`` is set and ``tdo`` takes bit 0 of the shifting register.
+At a falling edge in any other state ``tdo_en`` is cleared and ``tdo`` keeps
+its value.
 
 =============  ===========  =====================================  ===============================
 instruction    DR length    Capture-DR loads                       Update-DR
@@ -167,9 +171,9 @@ Scan is inserted by the flow after synthesis. In the RTL, ``scan_out`` of the
 top and of every partition is tied to 0 and the partitions' ``scan_in`` to 0;
 insertion replaces the flops and stitches the chains. Every flop of the top is
 scanned except the TAP (the ``tck`` domain, including the BIST status
-register and its done synchronizer) and the six reset synchronizers. These
-have asynchronous resets; during scan the tester holds ``core_rst_n`` and
-``sample_rst_n`` high and ``trst_n`` low.
+register and its done synchronizer), the six reset synchronizers and the
+``mac_in_ready`` port register. These have asynchronous resets; during scan
+the tester holds ``core_rst_n`` and ``sample_rst_n`` high and ``trst_n`` low.
 
 There are 32 chains at the boundary. Chain *i* runs from ``scan_in[i]``
 through a balanced share of the top's scanned flops, then into segment
@@ -227,13 +231,19 @@ run               stimulus and main checks
 ``stall``         ``workload`` with ``mac_out_ready`` low for about 47 us and a read issued
                   during the stall; drops, loss report and drop counters
 ``resets``        core and sample reset alone at the minimum length in each of 16 cycles
-                  of a word's transfer, an access in the first cycle after each reset, and
-                  the sample FIFO's drop count and pacing
+                  of a word's transfer, an access in the first cycle after each reset, the
+                  sample FIFO's drop count and pacing, and a ``SCRATCH`` write and three
+                  reads (target 15, partition 2, an unknown target), each held at the port
+                  while ``core_rst_n`` falls 100 ps after the edge at which
+                  ``mac_in_ready`` rises and taken once the port reopens
 ``reset_mix``     each reset alone under traffic, a TAP reset during BIST, and all three
                   overlapping from a random state
 ``tap``           IDCODE, BYPASS, every instruction code, paused shifts, ``trst_n`` and
-                  five ``tms`` ones
-``bist``          ``tap``, then BIST through the TAP; prints ``FIGURE bist_cycles``
+                  five ``tms`` ones, then Update-IR, Update-DR (enable set and cleared)
+                  and Test-Logic-Reset with ``tck`` stopped low after the falling edge,
+                  the link closing and reopening with ``tck`` stopped
+``bist``          ``tap`` without its stopped-``tck`` cases, then BIST through the TAP;
+                  prints ``FIGURE bist_cycles``
 ``bist_fault``    BIST with the metric store of partition 2 failing
 ``bist_traffic``  BIST started under ``workload``, then ``decode_rates_a`` after the release
 ``bist_reset``    a core reset in each ``tck`` cycle around done, with the survivor memory
@@ -243,11 +253,12 @@ run               stimulus and main checks
 Every run checks the link rules (``mac_in_ready`` independent of the request,
 ``mac_out`` held until taken, unused packet bits zero, read responses in
 order), ``mac_busy`` all ones in reset and during BIST and its release, and
-``tdo`` moving only after a falling edge of ``tck``. In a core reset the
-MAC ports are judged closed from the first rising edge of ``core_clk`` after
-``core_rst_n`` falls. Every bitmap change must
-match a change of ``mac_busy``, and in the decode cases also the sample index
-that it carries.
+``tdo`` moving only after a falling edge of ``tck``. In a core reset
+``mac_in_ready`` must already be low at the first rising edge of ``core_clk``
+after ``core_rst_n`` falls, when the fall comes at least 0.5 ns before that
+edge, and every MAC port is judged closed from that edge on. Every bitmap
+change must match a change of ``mac_busy``, and in the decode cases also the
+sample index that it carries.
 
 Decode cases
 ^^^^^^^^^^^^
@@ -327,7 +338,7 @@ steps:
 ==================================================  =========================================
 step                                                cycles
 ==================================================  =========================================
-sample FIFO to the edge that samples ``in_valid``  one ``sample_clk`` period and 4 to 5,
+sample FIFO to the edge that samples ``in_valid``   one ``sample_clk`` period and 4 to 5,
                                                     up to 2 more of pacing
 ``in_valid`` to ``sub_valid`` of subchannel *k*     20 + 12\ *k*
 boundary and decoder input registers                2

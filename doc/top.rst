@@ -173,11 +173,14 @@ Requests
 ``mac_in_ready`` is a register. It is high in a cycle only if, in the cycle
 before, no request was accepted, no request was being decoded, no partition
 access was in progress, the read response slot was free and the functional
-logic was out of reset. It is also low from the first ``core_clk`` edge after
-the core reset is asserted and while the BIST hold is asserted. A request is accepted
-in a cycle with ``mac_in_valid`` and ``mac_in_ready`` high, registered, and
-decoded in the next cycle (the decode cycle). At most one request is accepted
-every three cycles.
+logic was out of reset. It is also low while the BIST hold is asserted, and
+falls as soon as the core reset is asserted. The synchronized core reset
+clears this register asynchronously and also gates the acceptance, so no
+request is accepted at the first ``core_clk`` edge after ``core_rst_n``
+falls. The register is not scanned. A request is accepted in a cycle with
+``mac_in_valid`` and ``mac_in_ready`` high, registered, and decoded in the
+next cycle (the decode cycle). At most one request is accepted every three
+cycles.
 
 =============================  ===================================================
 request                        action in the decode cycle
@@ -265,8 +268,9 @@ Each reaches its own domain through a reset synchronizer that asserts at once
 and releases on the second rising edge of its clock after the port rises. The
 core and sample resets also reach the other domain of the sample FIFO through
 synchronizers of their own, and the core reset reaches the ``tck`` domain
-through one. All other flops reset synchronously from these synchronizer
-outputs.
+through one. The TAP's flops take the ``tck`` synchronizer's output, and the
+``mac_in_ready`` port register the core synchronizer's, as an asynchronous
+reset. All other flops reset synchronously from these synchronizer outputs.
 
 ============  ======================================================================
 reset alone   effect
