@@ -140,7 +140,31 @@ $(KEYS)/segment-eco.done: $(KEYS)/segment-eco.key $(KEYS)/segment-base.done $(ca
 	touch $@
 # end segment-eco
 
-segment-eco: $(KEYS)/segment-eco.done
+# stage segment-eco-timing
+# A third round repairs setup on the second round's own extraction, by sizing
+# and swaps, since the second round's sizing was timed on the first round's
+# wires. It works on the eco variant's result in place, then writes the
+# flow's final report and GDS again.
+SEGMENT_TIMING_INPUTS = flow/segment/eco_timing.tcl flow/segment/eco_route.tcl flow/segment/eco_steps.tcl \
+	flow/top/eco_edits.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl
+
+$(KEYS)/segment-eco-timing.key: FORCE
+	$(STAGE_KEY) $@ -- section:Makefile:segment-flow section:Makefile:segment-eco-timing $(SEGMENT_TIMING_INPUTS)
+
+$(KEYS)/segment-eco-timing.done: $(KEYS)/segment-eco-timing.key $(KEYS)/segment-eco.done \
+		$(call missing,$(SEGMENT_ECO_PRODUCTS))
+	rm -f $@
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_timing || \
+		$(call segment_eco_reroute,timing)
+	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_timing_pads
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+# end segment-eco-timing
+
+segment-eco: $(KEYS)/segment-eco-timing.done
 
 # CI stops the partition at global placement and holds it to its constraints
 segment-early:
@@ -157,7 +181,7 @@ $(KEYS)/views.key: FORCE
 	$(STAGE_KEY) $@ -- section:Makefile:segment-flow section:Makefile:views scripts/write_views.tcl \
 		scripts/trim_abstract.py
 
-$(KEYS)/views.done: $(KEYS)/views.key $(KEYS)/segment-eco.done $(call missing,$(SEGMENT_VIEW_FILES))
+$(KEYS)/views.done: $(KEYS)/views.key $(KEYS)/segment-eco-timing.done $(call missing,$(SEGMENT_VIEW_FILES))
 	rm -f $@
 	rm -rf $(SEGMENT_VIEWS)
 	mkdir -p $(SEGMENT_VIEWS)
