@@ -102,8 +102,10 @@ segment-gds: $(KEYS)/segment-base.done
 # ECO on the routed partition: the slew fix and the chains re-stitched by
 # nearest neighbour, rerouted incrementally. A second round, on the first
 # round's own extraction, repairs setup by sizing and buffers scan inputs on
-# nets still over the slew limit. Then the flow's final report and GDS of the
-# eco variant.
+# nets over the slew limit and on the outputs of flops that start a path short
+# of setup. It runs twice, the second time on the first run's own extraction,
+# since the sizing times the nets it changes on estimates. Then the flow's
+# final report and GDS of the eco variant.
 SEGMENT_ECO_INPUTS = flow/segment/eco.tcl flow/segment/eco_route.tcl flow/segment/eco_repair.tcl \
 	flow/segment/scan_order.tcl flow/segment/eco_steps.tcl flow/top/eco_edits.tcl flow/common/sram_pads.tcl \
 	flow/common/sram_pads_eco.tcl
@@ -136,35 +138,18 @@ $(KEYS)/segment-eco.done: $(KEYS)/segment-eco.key $(KEYS)/segment-base.done $(ca
 	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_pads
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_repair.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_repair_again || \
+		$(call segment_eco_reroute,again)
+	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
+	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_pads_again
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 # end segment-eco
 
-# stage segment-eco-timing
-# A third round repairs setup on the second round's own extraction, by sizing
-# and swaps, since the second round's sizing was timed on the first round's
-# wires. It works on the eco variant's result in place, then writes the
-# flow's final report and GDS again.
-SEGMENT_TIMING_INPUTS = flow/segment/eco_timing.tcl flow/segment/eco_route.tcl flow/segment/eco_steps.tcl \
-	flow/top/eco_edits.tcl flow/common/sram_pads.tcl flow/common/sram_pads_eco.tcl
-
-$(KEYS)/segment-eco-timing.key: FORCE
-	$(STAGE_KEY) $@ -- section:Makefile:segment-flow section:Makefile:segment-eco-timing $(SEGMENT_TIMING_INPUTS)
-
-$(KEYS)/segment-eco-timing.done: $(KEYS)/segment-eco-timing.key $(KEYS)/segment-eco.done \
-		$(call missing,$(SEGMENT_ECO_PRODUCTS))
-	rm -f $@
-	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_timing.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_timing || \
-		$(call segment_eco_reroute,timing)
-	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
-	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_timing_pads
-	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	touch $@
-# end segment-eco-timing
-
-segment-eco: $(KEYS)/segment-eco-timing.done
+segment-eco: $(KEYS)/segment-eco.done
 
 # CI stops the partition at global placement and holds it to its constraints
 segment-early:
@@ -181,7 +166,7 @@ $(KEYS)/views.key: FORCE
 	$(STAGE_KEY) $@ -- section:Makefile:segment-flow section:Makefile:views scripts/write_views.tcl \
 		scripts/trim_abstract.py
 
-$(KEYS)/views.done: $(KEYS)/views.key $(KEYS)/segment-eco-timing.done $(call missing,$(SEGMENT_VIEW_FILES))
+$(KEYS)/views.done: $(KEYS)/views.key $(KEYS)/segment-eco.done $(call missing,$(SEGMENT_VIEW_FILES))
 	rm -f $@
 	rm -rf $(SEGMENT_VIEWS)
 	mkdir -p $(SEGMENT_VIEWS)

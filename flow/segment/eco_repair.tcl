@@ -17,6 +17,16 @@ report_worst_slack -min
 
 record_design
 
+# The flops that start a path short of the margin, taken before the sizing
+# below, which times the nets it changes on estimates.
+set short_starts {}
+foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 10000 -endpoint_path_count 1] {
+  if {[catch {sta::sta_to_db_pin [get_property $path startpoint]} start] || $start eq "NULL"} {
+    continue
+  }
+  lappend short_starts [$start getInst]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -29,23 +39,24 @@ report_worst_slack -max
 report_worst_slack -min
 
 # A scan link that runs far from a weak flop can put the flop's whole output
-# net over the slew limit, or slow a path that the sizing left short of its
-# margin. The scan input goes behind a buffer beside the driver, which then
-# sees only the short functional net.
+# net over the slew limit, or slow a path that starts there. The scan input
+# goes behind a buffer beside the driver, which then sees only the short
+# functional net.
 set nets {}
 foreach pin [slew_violators] {
   dict set nets [[sta::sta_to_db_pin [get_pins $pin]] getNet] 1
 }
-foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 10000 -endpoint_path_count 1] {
-  if {[catch {sta::sta_to_db_pin [get_property $path startpoint]} start] || $start eq "NULL"} {
-    continue
-  }
-  set output [[$start getInst] findITerm QN]
+foreach inst $short_starts {
+  set output [$inst findITerm QN]
   if {$output ne "NULL" && [$output getNet] ne "NULL"} {
     dict set nets [$output getNet] 1
   }
 }
+# the names go on from the buffers of an earlier round
 set count 0
+while {[$block findInst scan_slew_$count] ne "NULL"} {
+  incr count
+}
 foreach net [dict keys $nets] {
   set driver [$net getFirstOutput]
   foreach iterm [$net getITerms] {
