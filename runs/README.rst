@@ -470,6 +470,42 @@ routed run replaces them.
      - 0
      - 68,222
      - ``rebuild.rst``
+   * - partition from the mended RTL (148e45e), base by make at 12 threads, 1 h 59 min
+     - base, final (routed)
+     - -2.67
+     - -3.77
+     - +10.5
+     - 0
+     - 0
+     - 8,553
+     - ``mended_rtl.rst``
+   * - the same partition, ECO first round
+     - ECO, first round (routed)
+     - -44.96
+     - -186.66
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``mended_rtl.rst``
+   * - the same, ECO second round with a setup repair by sizing (d55593b); sign-off timing -12.2 ps at SS, hold +3.3 ps at FF
+     - ECO, final (routed)
+     - -12.23
+     - -31.07
+     - +3.3 (FF)
+     - \-
+     - 0
+     - \-
+     - ``mended_rtl.rst``
+   * - the same, a third round as a stage of its own (6b6aeaf), since replaced
+     - ECO, third round (routed)
+     - -9.38
+     - -24.02
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``mended_rtl.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

@@ -1,0 +1,160 @@
+Mended RTL: the partition made again, and the top's grid and bump model
+=======================================================================
+
+Three RTL faults were mended: the partition's BIST controllers kept running
+after ``bist_mode`` fell and showed false fail flags when BIST was entered
+again (``148e45e``), ``mac_in_ready`` took a request at the first edge after
+``core_rst_n`` fell, which the reset then dropped, and the TAP updated its
+instruction and BIST enable on the rising edge of ``tck`` (``eac904c``). Each
+has a bench case that fails on the previous RTL and passes on the mended one
+(``1d35f05``, ``eac904c``). Both levels' layouts follow their RTL, so both
+are made again. The build folder of this machine was empty, so every stage
+ran from the start at 12 threads.
+
+Bench and CI
+------------
+
+=============================  ===============================  ===============================
+check                          before                           after
+=============================  ===============================  ===============================
+partition runs                 11, all pass                     12, all pass (``bist_abort``)
+partition coverage             99.3% / 98.8%                    99.34% / 98.82%
+partition mutants              27 of 30                         27 of 30, same survivors
+top runs                       12, all pass                     12, all pass (``resets`` and
+                                                                ``tap`` carry the new cases)
+top coverage                   95.4% / 91.7%                    95.45% / 91.72%
+top mutants                    25 of 30                         25 of 30, same survivors
+``bench_bist_cycles``          2,694                            2,704
+=============================  ===============================  ===============================
+
+The BIST figure grew by ten core cycles because the enable now takes effect
+at the falling edge of ``tck`` in Update-DR and the bench counts from that
+edge. The four-state reset check on the RTL passes in all four sequences.
+``.ci/run`` on a clean clone of ``eac904c`` with an empty ``HOME`` passed
+(13 steps, 0 failed).
+
+Partition
+---------
+
+``make views`` ran from ``148e45e`` on an empty build folder.
+
+==============================  ==========  =============================================
+step                            wall time   result (flow's report at SS)
+==============================  ==========  =============================================
+base, synthesis to GDS          1 h 59 min  0 overflow, 0 router violations; setup
+                                            -2.67 ps, TNS -3.77 ps, hold +10.5 ps
+ECO, first round                44 min      3,985 scan-input repeaters removed, chains
+                                            re-stitched (branches estimated at 6,030 um
+                                            against 11,081 um), 202 scan hold buffers,
+                                            6,155 nets routed again; setup -44.96 ps,
+                                            TNS -186.66 ps
+ECO, second round               32 min      23 cells resized, 34 pin swaps, one scan
+                                            input behind a buffer; setup -12.23 ps,
+                                            TNS -31.07 ps; sign-off -12.2 ps at SS,
+                                            hold +3.3 ps at FF
+third round, a stage of its     32 min      3 cells resized, 21 pin swaps; setup
+own (``6b6aeaf``)                           -9.38 ps, TNS -24.02 ps
+==============================  ==========  =============================================
+
+The base missed setup by 2.67 ps, where the previous build of the frozen RTL
+had +8.98 ps, and the ECO's first round took it to -44.96 ps on a correlator
+path whose first flop drives 21 fF at a 208 ps slew. The ECO had no setup
+repair, so its second round gained one while the first round ran: sizing,
+threshold-voltage swaps and pin swaps with a 5 ps margin, on the first
+round's own extraction. Buffer removal and insertion are left out, because
+they build a net's tree from the stored global routes, which do not reach
+every pin of some nets::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_frontend.u_hb4.tap\[3\]$_DFF_P_/QN' and net '_05158_' at grid (65265, 11685):
+    found route to 1 pins, expected 5
+
+A fresh global route in the session gave the same error, and a placement
+estimate read with the extraction gave ``EST-0104 inconsistent parasitics
+state``. These trials ran on copies of the base in a variant folder of
+their own. The make run was held for five minutes between the first round's
+report and the second round while the script was tried, and the stage's key
+was written again before the second round started, so that the stamp names
+the script that ran.
+
+The second round's session read +5.0 ps after its repair, but it timed the
+nets it changed on estimates, and sign-off of its routed result read::
+
+    FAIL  slack        69 of 72 items passed
+            fail setup/func/SS: -0.012232 ns (at least 0),
+            u_frontend.u_hb2.u_multiply_q.middle_sum[10]$_SDFF_PN1_/QN to
+            u_frontend.u_hb2.u_multiply_q.product[32]$_DFF_P_/D; 4 of 12886 endpoints miss
+
+The flow's final report gave the same -12.23 ps, so a third round repairs
+setup again on the second round's own extraction, as a make stage of its
+own after the ECO stage (``segment-eco-timing``), and the views follow it.
+
+The third round left -9.38 ps on the path that the first round had put at
+-44.96 ps: ``u_backend.u_correlator.u_magnitude.larger_reg[2]`` drives
+21.2 fF at a 210 ps slew and 145 ps of delay, against about 70 ps for a flop
+of its kind with a short output net. Scan flops are not resized, so sizing
+alone cannot mend it, and the second round had not buffered its scan input
+because its session read the path as met after the sizing. The third round
+also worked on the ECO's result in place, so it could not be made again
+alone. The ECO stage of ``0d7b613`` therefore runs the second round twice,
+the second time on the first run's own extraction, and each run takes the
+flops that start a path short of 5 ps before its sizing and puts their scan
+inputs behind a buffer beside the flop, as it does for nets over the slew
+limit. ``make views`` started that stage again from its first round; its
+result had not been reached when this record was written, so the
+partition's sign-off, its views and everything that the top builds on them
+are still to run.
+
+Top
+---
+
+The top's layout was not made again. A first ``make top-eco`` on the views of
+the second round's result was stopped in its global placement once that
+partition missed setup, since any later partition changes its views.
+
+The bump model now follows the requirements' 50 um pitch: one array, ``VDD``
+and ``VSS`` alternating along both axes, at the alignment with the fewest
+bumps on the weaker rail (``4754ad2``). It gives 13 ``VDD`` and 12 ``VSS``
+bumps, against 20 and 19 at the best alignment and 30 and 32 in the two
+lattices of the previous model. The drop was estimated with
+``analyze_power_grid`` on a top placed from this checkout's scripts, with an
+abstract of the partition's floorplan, each rail fed only at the bump file's
+points, the partitions at 46.9 mW each and the top's SRAMs at their Liberty
+power plus 1.5 mW (211.4 mW in all). This build of ``analyze_power_grid``
+reports a drop that does not depend on power, so each figure is the voltage
+at zero power less the voltage at full power, node by node; on the previous
+model that gave 1.89% against sign-off's 2.00% on the routed release.
+
+=============================================  ======  ======  ===============
+grid, bumps                                    VDD     VSS     signal tracks
+=============================================  ======  ======  ===============
+release grid, previous bump model              1.89%   1.25%
+release grid, new model                        2.10%   2.07%
+M7 straps 1.2 um wide (not legal, see below)   1.79%   1.81%   none lost
+M7 pairs every 2.7 um over the top's area      1.91%   1.86%   M7 resource
+and channels (``6274d25``)                                     -7.1%, 0 overflow
+=============================================  ======  ======  ===============
+
+The worst point stays at the symbol buffer in the elbow, and most of its
+drop is the SRAMs' own current crossing the top's region from the bumps to
+its west. The deck allows M7 no wider than 640 nm (M7.W.2), so the top's own
+area and channels get twice as many M7 pairs instead; the partitions keep a
+pair every 5.4 um, and a global route of the same placement had no overflow
+with either grid. The drop on an alignment with a bump over the SRAMs was
+1.27%, so the alignment with the fewest bumps is not the worst for drop in
+every case; alignments were not ranked by drop. Sign-off's ``ir`` check has
+not run with the new model.
+
+Not run or not checked
+----------------------
+
+- The partition's ECO stage of ``0d7b613``, its sign-off and its own checks.
+- The top's flow, its sign-off (with the new bump model and grid) and the
+  project's checks on both levels.
+- The drop estimates rest on a scratch placement without a clock tree and on
+  a stub of the partition; the DRC of the denser M7 straps was read on one
+  window of the grid's shapes, without signal wiring.
+- The path from ``core_rst_n`` through the synchronizer's clear to
+  ``mac_in_ready`` runs through clear arcs, which static timing does not
+  follow by default, so the lead that the fall needs before *E*\ :sub:`0` is
+  not measured.

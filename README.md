@@ -11,18 +11,23 @@ and an IEEE 1149.1 TAP.
 
 ![routed top](runs/cca_top_rebuild.png)
 
-The partition, `cca_segment`, is signed off. The top, `cca_top`, is not.
-One `make signoff` from a fresh clone of commit `ba7b3d6` found every flow
-stage current and judged both levels in 1 h 57 min (`runs/rebuild.rst`):
-SIGNOFF PASS for the partition, and SIGNOFF OPEN for the top, where 28
-checks pass and mutants, 25 of 30 against a bar of 26 on the RTL, is the one
-open item (`signoff/pending`). The project's own checks in the same run all
-pass but scan wire, which is 5.15% of the whole design's routed wire against
-4%. The databases are the ones that make rebuilt from `bd23612`, both
-levels routed and through their ECO stages.
-RTL, models and testbenches of both levels are complete and pass, and the
-RTL is frozen at commit `3b9d8f6`, with one later change at the top (`55901f4`: every MAC output port driven
-straight from a flop, from a sign-off setup miss). The outline is derived in
+The design is not signed off at this commit. Three RTL faults were mended
+after release 1.1 (`148e45e`, `eac904c`): the partition's BIST controllers
+kept running after `bist_mode` fell and then showed false fail flags,
+`mac_in_ready` took a request at the first edge of a core reset, and the TAP
+updated its instruction and BIST enable on the rising edge of `tck`. The
+benches of both levels pass on the mended RTL, and the top's grid gained M7
+straps for one bump array on a 50 um pitch (`6274d25`). Both levels' layouts
+must now be made again. The partition's base was made from the mended RTL,
+and its ECO stage gained a setup repair whose result has not been judged;
+the top has not been made again (`runs/mended_rtl.rst`). The layout figures below
+are therefore those of release 1.1, on the previous RTL: there the partition
+passed sign-off, and the top passed every check but mutants, 25 of 30
+against a bar of 26 (`signoff/pending`), with the project's own checks all
+passing but scan wire, 5.15% of the whole design's routed wire against 4%.
+RTL, models and testbenches of both levels are complete and pass. The RTL
+was frozen at commit `3b9d8f6`; later changes are the MAC output registers
+of `55901f4` and the three mends above. The outline is derived in
 the specification (*Floorplan*, Outline). The documents are in `doc/`: the
 specification (`doc/specification.rst`), the interface (`doc/interface.rst`),
 one manual per unit, the design review table and the integration notes.
@@ -31,7 +36,8 @@ one manual per unit, the design review table and the integration notes.
 
 Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of the commit that carries this table.
-The partition's layout figures come from the frozen RTL with the flow and ECO
+The layout figures come from release 1.1, whose RTL is that of `908587c`,
+before the three mends. The partition's layout figures come from that RTL with the flow and ECO
 stage of `df4ad22` (`runs/segment_rebuild.rst`), and make rebuilt the same
 layout, identical in its DEF, from `3569a56` (`runs/rebuild.rst`). The top's come from `make top-eco` at
 `bd23612` on that partition's views, base and both ECO rounds, judged by
@@ -47,15 +53,15 @@ own analysis.
 | flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS, hold +1.3 ps at FF in every mode; clock pins 18.0 to 51.7 ps | `runs/rebuild.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
-| BIST, all 19 macros | <= 40,000 cycles | 2,694 on the RTL, and through the TAP at the slow and fast corners on the final netlists of both levels | `tb_top test=bist`, `runs/netlist_sims.rst` |
+| BIST, all 19 macros | <= 40,000 cycles | 2,704 on the RTL; 2,694 through the TAP at the slow and fast corners on the final netlists of both levels of release 1.1 | `tb_top test=bist`, `runs/netlist_sims.rst` |
 | partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
 | top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
 | SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/rebuild.rst`, `runs/segment_rebuild.rst` |
 | starting utilization | 52% | partition 52.4%, top's region 52.0% (56.1% after the ECO rounds) | specification, Outline; `runs/rebuild.rst` |
 | slew | <= 320 ps | partition met (worst 278 ps); top met (worst 317.6 ps at SS) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS (sign-off, est., release 1.1 with two 50 um bump lattices, one a rail); on one 50 um array at its worst alignment, 13 VDD and 12 VSS bumps, the top's drop is estimated at 2.10% VDD with the release's grid and 1.91% VDD, 1.86% VSS with the denser M7 straps (placed scratch top, not sign-off) | `runs/segment_rebuild.rst`, `runs/rebuild.rst`, `runs/mended_rtl.rst` |
 | power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
-| coverage | 90% lines and branches | partition 99.3% / 98.8%, top 95.4% / 91.7% | sign-off coverage, in CI |
+| coverage | 90% lines and branches | partition 99.34% / 98.82%, top 95.45% / 91.72% | sign-off coverage, in CI |
 | mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
 | scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the top's final result | `runs/rebuild.rst` |
 | scan-only wire | <= 4% of the whole design's routed wire | whole 5.15% (partition 3.86%, top 8.06% of its own wire) | `runs/rebuild.rst` |
@@ -98,9 +104,9 @@ and `model/gen_top_cases.py`.
   test or run for every finding.
 - Bit-accurate Python models of the partition and the decoder, and the cases
   generated from them.
-- RTL of both levels at full size, `CORR_TAPS` = 8, frozen at `3b9d8f6`, and
-  the MAC output registers of `55901f4`.
-- Testbenches: partition 11 runs and top 12 runs, all passing on the RTL,
+- RTL of both levels at full size, `CORR_TAPS` = 8, frozen at `3b9d8f6`, the
+  MAC output registers of `55901f4` and the mends of `148e45e` and `eac904c`.
+- Testbenches: partition 12 runs and top 12 runs, all passing on the RTL,
   with throughput, latency and BIST figures within their targets; coverage
   and mutants of both levels in CI.
 - Constraints for the four modes at both levels.
@@ -137,8 +143,17 @@ and `model/gen_top_cases.py`.
 
 ## Open
 
-The top is not signed off. Every open item is listed with its figure in
-`signoff/pending`. The main ones:
+Neither level is signed off at this commit. Every open item of release 1.1
+is listed with its figure in `signoff/pending`. The main ones:
+
+- Both levels' layouts of the mended RTL. The partition's base ran from
+  `148e45e` and missed setup by 2.67 ps in the flow's report, and its ECO
+  stage then left -44.96 ps after the first round and -12.2 ps at sign-off
+  after a sizing repair. The ECO stage of `0d7b613` repeats the repair on its
+  own extraction and buffers the scan inputs of flops that start a short
+  path; its result, the partition's sign-off, the top's flow on its views, the
+  top's sign-off with the new bump model and the project's checks have not
+  run (`runs/mended_rtl.rst`).
 
 - The top's mutants score 25 of 30 over all modules (bar 26), the one
   sign-off check that the top does not pass. Better tests raised the score
