@@ -62,7 +62,7 @@ TOP_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.
 	SEGMENT_VIEWS=$(SEGMENT_VIEWS)
 # end top-flow
 
-.PHONY: all synth place route gds views handoff signoff signoff-segment signoff-top signoff-top-alone signoff-checks checks ci model clean \
+.PHONY: all synth place route gds views handoff signoff signoff-segment signoff-top signoff-top-alone signoff-checks bump-check checks ci model clean \
 	segment-synth segment-place segment-route segment-gds segment-eco segment-early segment-check \
 	top-synth top-place top-route top-gds top-eco synth-sweep
 
@@ -362,14 +362,23 @@ signoff:
 
 # the top's run of make signoff; it reaches the tools only through $(MAKE),
 # so that make -n signoff runs nothing
-signoff-top-alone: $(KEYS)/top-eco.done
+signoff-top-alone: $(KEYS)/top-eco.done bump-check
 	$(SIGNOFF) run signoff/cca_top.toml
 
 signoff-segment: $(KEYS)/views.done
 	$(SIGNOFF) run signoff/cca_segment.toml
 
-signoff-top: $(KEYS)/top-eco.done | signoff-segment
+signoff-top: $(KEYS)/top-eco.done bump-check | signoff-segment
 	$(SIGNOFF) run signoff/cca_top.toml
+
+# The top's sign-off configuration includes the bump file, which is generated
+# from the top's floorplan and committed; an outline that moved makes it stale.
+bump-check:
+	mkdir -p build
+	$(OPENROAD) -python -no_init -exit flow/top/bump_sources.py $(TOP_BASE)/2_floorplan.odb build/bump_sources.toml
+	cmp build/bump_sources.toml flow/top/bump_sources.toml || \
+		{ echo "bump-check: flow/top/bump_sources.toml does not match $(TOP_BASE)/2_floorplan.odb;" \
+			"build/bump_sources.toml is the file for it"; exit 1; }
 
 signoff-checks: $(KEYS)/top-eco.done $(KEYS)/views.done
 	SEGMENT_RESULTS=$(SEGMENT_RESULTS) TOP_RESULTS=$(TOP_RESULTS) bash scripts/project_checks.sh

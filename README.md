@@ -83,6 +83,7 @@ project's sign-off and is not part of this repository.
 | `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database, which the hand-off takes |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with chain order, SPEF, SDC by mode and pin order of both levels, with a manifest, in `build/handoff` |
 | `make signoff` | every flow stage whose inputs changed in content, then `signoff` of the partition beside the top's flow, the project's own checks and the hand-off, and of the top after them |
+| `make bump-check` | the top's bump file generated again from the top's floorplan and compared with the committed one, which the top's sign-off includes; the top's sign-off targets run it first |
 | `make checks` | the project's own checks alone (`scripts/project_checks.sh`): floorplan rules, Vt share, scan chains, scan wire and shift simulation, four-state reset check on the RTL and both netlists, BIST through the TAP on the final netlists, flat timing with the partitions' clock-pin transition |
 | `make model` | the reference models' self-checks |
 | `scripts/sim_bench.sh segment` or `top` | the testbench runs, as sign-off builds them |
