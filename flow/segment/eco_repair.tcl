@@ -39,9 +39,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # A scan link that runs far from a weak flop can put the flop's whole output
-# net over the slew limit, or slow a path that starts there. The scan input
-# goes behind a buffer beside the driver, which then sees only the short
-# functional net.
+# net over the slew limit, or slow a path that starts there. The scan input,
+# or the first round's hold buffer in front of it, which stands beside the
+# scan input, goes behind a buffer beside the driver, which then sees only the
+# short functional net.
 set nets {}
 foreach pin [slew_violators] {
   dict set nets [[sta::sta_to_db_pin [get_pins $pin]] getNet] 1
@@ -60,7 +61,7 @@ while {[$block findInst scan_slew_$count] ne "NULL"} {
 foreach net [dict keys $nets] {
   set driver [$net getFirstOutput]
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![is_scan_input $iterm]} {
+    if {![$iterm isInputSignal] || !([is_scan_input $iterm] || [string match scan_hold_* [[$iterm getInst] getName]])} {
       continue
     }
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
