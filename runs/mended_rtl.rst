@@ -91,19 +91,29 @@ own after the ECO stage (``segment-eco-timing``), and the views follow it.
 
 The third round left -9.38 ps on the path that the first round had put at
 -44.96 ps: ``u_backend.u_correlator.u_magnitude.larger_reg[2]`` drives
-21.2 fF at a 210 ps slew and 145 ps of delay, against about 70 ps for a flop
-of its kind with a short output net. Scan flops are not resized, so sizing
-alone cannot mend it, and the second round had not buffered its scan input
-because its session read the path as met after the sizing. The third round
-also worked on the ECO's result in place, so it could not be made again
-alone. The ECO stage of ``0d7b613`` therefore runs the second round twice,
-the second time on the first run's own extraction, and each run takes the
-flops that start a path short of 5 ps before its sizing and puts their scan
-inputs behind a buffer beside the flop, as it does for nets over the slew
-limit. ``make views`` started that stage again from its first round; its
-result had not been reached when this record was written, so the
-partition's sign-off, its views and everything that the top builds on them
-are still to run.
+21.2 fF at a 210 ps slew and 145 ps of delay. Its output net runs about
+100 um, from y = 23.6 um to the first round's scan hold buffer at
+y = 120.6 um beside the next flop's scan input, one of the long links that
+the nearest-neighbour re-stitch leaves (*The orders' long links* in
+``top_scan_wire.rst``). Scan flops are not resized, so sizing alone cannot
+mend it, and the second round had not buffered the branch because its
+session read the path as met after the sizing and because the branch ends on
+a buffer, not on a scan input. The third round also worked on the ECO's
+result in place, so it could not be made again alone.
+
+The ECO stage of ``51211af`` therefore runs the second round twice, the
+second time on the first run's own extraction. Each run takes the flops that
+start a path short of 5 ps before its sizing, and puts the scan input or
+scan hold buffer on their output nets behind a buffer beside the flop, as it
+does for nets over the slew limit. A trial of one run on a copy of the first
+round's result buffered six branches, that of ``larger_reg[2]`` among them::
+
+    [INFO FLW-0927] scan_hold_15912354/A moved behind scan_slew_1 beside
+    u_backend.u_correlator.u_magnitude.larger_reg\[2\]$_DFF_P_.
+
+``make views`` started that stage again from its first round; its result had
+not been reached when this record was written, so the partition's sign-off,
+its views and everything that the top builds on them are still to run.
 
 Top
 ---
@@ -148,7 +158,7 @@ not run with the new model.
 Not run or not checked
 ----------------------
 
-- The partition's ECO stage of ``0d7b613``, its sign-off and its own checks.
+- The partition's ECO stage of ``51211af``, its sign-off and its own checks.
 - The top's flow, its sign-off (with the new bump model and grid) and the
   project's checks on both levels.
 - The drop estimates rest on a scratch placement without a clock tree and on

@@ -150,8 +150,8 @@ is listed with its figure in `signoff/pending`. The main ones:
 - Both levels' layouts of the mended RTL. The partition's base ran from
   `148e45e` and missed setup by 2.67 ps in the flow's report, and its ECO
   stage then left -44.96 ps after the first round and -12.2 ps at sign-off
-  after a sizing repair. The ECO stage of `0d7b613` repeats the repair on its
-  own extraction and buffers the scan inputs of flops that start a short
+  after a sizing repair. The ECO stage of `51211af` repeats the repair on its
+  own extraction and buffers the scan branches of flops that start a short
   path; its result, the partition's sign-off, the top's flow on its views, the
   top's sign-off with the new bump model and the project's checks have not
   run (`runs/mended_rtl.rst`).
