@@ -111,6 +111,8 @@ round's result buffered six branches, that of ``larger_reg[2]`` among them::
     [INFO FLW-0927] scan_hold_15912354/A moved behind scan_slew_1 beside
     u_backend.u_correlator.u_magnitude.larger_reg\[2\]$_DFF_P_.
 
+The trial was stopped in its detailed route, so its timing was not read.
+
 ``make views`` started that stage again from its first round; its result had
 not been reached when this record was written, so the partition's sign-off,
 its views and everything that the top builds on them are still to run.
