@@ -152,10 +152,10 @@ is listed with its figure in `signoff/pending`. The main ones:
   stage then left -44.96 ps after the first round and -12.2 ps at sign-off
   after a sizing repair. The ECO stage of `51211af` repeats the repair on its
   own extraction and buffers the scan branches of flops that start a short
-  path; its result, the partition's sign-off, the top's flow on its views, the
-  top's sign-off with the new bump model and the project's checks have not
-  run (`runs/mended_rtl.rst`).
-
+  path. That stage, the partition's sign-off, the top's flow on its views,
+  the top's sign-off with the new bump model and grid (drop estimated at
+  1.91% against 2.0%) and the project's checks have not finished
+  (`runs/mended_rtl.rst`).
 - The top's mutants score 25 of 30 over all modules (bar 26), the one
   sign-off check that the top does not pass. Better tests raised the score
   from 23 to 25, and each survivor left is explained in `doc/test.rst`.
