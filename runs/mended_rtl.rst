@@ -113,8 +113,10 @@ round's result buffered six branches, that of ``larger_reg[2]`` among them::
 
 The trial was stopped in its detailed route, so its timing was not read.
 
-``make views`` started that stage again from its first round; its result had
-not been reached when this record was written, so the partition's sign-off,
+``make views`` started that stage again from its first round, which gave the
+earlier first round's report again (setup -44.96 ps, TNS -186.66 ps), and
+its first repair run buffered the same six branches as the trial. Its result
+had not been reached when this record was written, so the partition's sign-off,
 its views and everything that the top builds on them are still to run.
 
 Top
