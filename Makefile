@@ -121,6 +121,18 @@ segment_eco_reroute = for attempt in 1 2 3; do \
 		test $$attempt -lt 3 || exit 1; \
 	done
 
+# One run of the setup and slew repair on the eco variant's own extraction,
+# the router's markers and the SRAM pads drawn again; $(1) tells the runs'
+# logs apart.
+define segment_eco_repair
+$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_repair.tcl \
+	RUN_LOG_NAME_STEM=6_0_eco_repair$(1) || \
+	$(call segment_eco_reroute,repair$(1))
+test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
+$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
+	RUN_LOG_NAME_STEM=6_0_eco_pads$(1)
+endef
+
 $(KEYS)/segment-eco.key: FORCE
 	$(STAGE_KEY) $@ -- section:Makefile:segment-flow section:Makefile:segment-eco $(SEGMENT_ECO_INPUTS)
 
@@ -132,19 +144,9 @@ $(KEYS)/segment-eco.done: $(KEYS)/segment-eco.key $(KEYS)/segment-base.done $(ca
 		$(call segment_eco_reroute,first)
 	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report
-	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_repair.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_repair || \
-		$(call segment_eco_reroute,repair)
-	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
-	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_pads
+	$(call segment_eco_repair,)
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report
-	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/segment/eco_repair.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_repair_again || \
-		$(call segment_eco_reroute,again)
-	test -f $(SEGMENT_ECO_DRC) && test ! -s $(SEGMENT_ECO_DRC)
-	$(SEGMENT_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_pads_again
+	$(call segment_eco_repair,_again)
 	$(SEGMENT_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 # end segment-eco

@@ -8,9 +8,6 @@ load_eco_database $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.sd
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# The design is read without the flow's own loader, which is what bars the weak cells.
-set_dont_use $::env(DONT_USE_CELLS)
-
 puts "before: [llength [slew_violators]] pins over the slew limit"
 report_worst_slack -max
 report_worst_slack -min

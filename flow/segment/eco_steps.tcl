@@ -128,4 +128,9 @@ proc load_eco_database {database sdc spef {rc_script ""}} {
     read_spef -corner $corner $spef
   }
   set_propagated_clock [all_clocks]
+
+  # The design is read without the flow's own loader, which is what bars the
+  # weak cells; without this the repairs took HB4xp67 delay cells and HB1xp67
+  # repeaters.
+  set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -11,10 +11,6 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 take_partition_abstract $::env(SEGMENT_LEF)
 
-# The design is read without the flow's own loader, which is what bars the weak
-# cells; without this the repairs took HB4xp67 delay cells and HB1xp67 repeaters.
-set_dont_use $::env(DONT_USE_CELLS)
-
 # Sign-off holds every pin to 320 ps, below the kit's own limits.
 set_max_transition 320 [current_design]
 

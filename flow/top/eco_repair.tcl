@@ -8,7 +8,6 @@ set base $::env(ECO_BASE)
 load_eco_database $base/6_final.odb $base/6_final.sdc $base/6_final.spef $::env(TOP_FLOW_DIR)/final_rc.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
-set_dont_use $::env(DONT_USE_CELLS)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 puts "before: [llength [slew_violators]] pins over the slew limit"

@@ -5,7 +5,6 @@ source $::env(TOP_FLOW_DIR)/sram_m6.tcl
 # the ECO's database as saved when its route stopped at pins without access
 set base $::env(ECO_BASE)
 load_eco_database $::env(RESULTS_DIR)/6_0_eco_unrouted.odb $base/6_final.sdc $base/6_final.spef $::env(TOP_FLOW_DIR)/final_rc.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 
 route_eco
 release_sram_m6
