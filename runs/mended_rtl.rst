@@ -115,8 +115,9 @@ The trial was stopped in its detailed route, so its timing was not read.
 
 ``make views`` started that stage again from its first round, which gave the
 earlier first round's report again (setup -44.96 ps, TNS -186.66 ps), and
-its first repair run buffered the same six branches as the trial. Its result
-had not been reached when this record was written, so the partition's sign-off,
+its first repair run buffered the same six branches as the trial. That run
+was stopped in its route when the stage's recipe and the ECO loader were
+rewritten (``219cf0f``), so the stage has no result, so the partition's sign-off,
 its views and everything that the top builds on them are still to run.
 
 Top
