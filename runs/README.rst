@@ -506,6 +506,24 @@ routed run replaces them.
      - 0
      - \-
      - ``mended_rtl.rst``
+   * - partition, ECO stage of c36005f (repair run twice), by make at 12 threads, 1 h 55 min
+     - sign-off, SIGNOFF PASS
+     - +5.04
+     - 0
+     - +3.2 (FF)
+     - \-
+     - 0
+     - \-
+     - ``mended_rtl.rst``
+   * - top on those views, base and ECO by make at 12 threads
+     - ECO, second round (routed); not signed off
+     - +12.07
+     - 0
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``mended_rtl.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

@@ -120,12 +120,48 @@ was stopped in its route when the stage's recipe and the ECO loader were
 rewritten (``219cf0f``), so the stage has no result, so the partition's sign-off,
 its views and everything that the top builds on them are still to run.
 
+The stage of ``c36005f`` ran again under ``make views`` from its first
+round (1 h 55 min at 12 threads). Both repair runs went as planned:
+
+==========================  ===========================================  ==========================
+step                        edits                                        flow's report at SS
+==========================  ===========================================  ==========================
+first round                 as before                                    -44.96 ps, TNS -186.66 ps
+first repair run            23 cells resized, 34 pin swaps, six scan     +0.40 ps, TNS 0
+                            branches behind a buffer
+second repair run           2 cells resized, 1 pin swap, one branch      +5.04 ps, TNS 0
+==========================  ===========================================  ==========================
+
+``repair_timing`` and ``insert_buffer`` take the wire off every net that
+they change, so the edit bookkeeping found no routed net left to clear
+(``FLW-9045 0 nets to route again``); a probe on a copy of the first round's
+result counted 136 changed nets, none still wired. The new buffers' log
+lines give the requested names; the tool makes them unique.
+
+``signoff run signoff/cca_segment.toml --record`` on this result gave
+``SIGNOFF PASS cca_segment: 28 passed`` (``runs/signoff.csv``)::
+
+    PASS  slack        72 of 72 items passed
+    setup/func/SS  0.00504 ns, u_frontend.u_hb4.pair_sum_i[0] to u_multiply_i.low_product[21]
+    hold/func/FF   0.003216 ns, u_backend.u_history.fill[200] to fill[204]/SI
+    slew/func/SS   worst u_backend.u_metric.read_data[55]/SI 0.3188 ns (at most 0.32)
+    drop/VDD       0.34871 % (at most 0.4); drop/VSS 0.21929 %
+
+The partition's own checks on the same result pass: Vt 10.6% SLVT, eight
+chains of 791 to 792 flops with scan wire 3.93% of its own wire, the shift
+simulation through all eight chains, and the four-state reset check on its
+netlist. Layout: ``segment_mended.png``.
+
 Top
 ---
 
-The top's layout was not made again. A first ``make top-eco`` on the views of
-the second round's result was stopped in its global placement once that
-partition missed setup, since any later partition changes its views.
+``make top-eco`` then ran on these views at 12 threads: base 2 h 20 min
+(its detailed route shared the machine with the partition's sign-off), flow's
+report +15.57 ps setup, and the ECO stage to about 13:55, flow's report
++12.07 ps setup, TNS 0, no router markers. ``make bump-check`` on the
+base's floorplan matched the committed bump file. The top's sign-off, the
+project's checks on both levels and the hand-off have not run on it.
+Layout: ``cca_top_mended.png``.
 
 The bump model now follows the requirements' 50 um pitch: one array, ``VDD``
 and ``VSS`` alternating along both axes, at the alignment with the fewest
@@ -163,9 +199,8 @@ not run with the new model.
 Not run or not checked
 ----------------------
 
-- The partition's ECO stage of ``51211af``, its sign-off and its own checks.
-- The top's flow, its sign-off (with the new bump model and grid) and the
-  project's checks on both levels.
+- The top's sign-off (with the new bump model and grid), the project's
+  checks that read the top, and the hand-off.
 - The drop estimates rest on a scratch placement without a clock tree and on
   a stub of the partition; the DRC of the denser M7 straps was read on one
   window of the grid's shapes, without signal wiring.

@@ -1,18 +1,18 @@
 name,figure,value
 cca_segment,bench_cycles_per_sample,3
 cca_segment,bench_latency_cycles,42
-cca_segment,cell_area_um2,7010.87
+cca_segment,cell_area_um2,6987.41
 cca_segment,core_area_um2,14267.4
 cca_segment,die_area_um2,15318.1
 cca_segment,excepted_endpoints,24
 cca_segment,exceptions,13
-cca_segment,hold_slack_ns,0.001339
+cca_segment,hold_slack_ns,0.003216
 cca_segment,period_ns,0.943
-cca_segment,power_mw,46.9747
-cca_segment,setup_slack_ns,0.006154
-cca_segment,synth_cells,50733
-cca_segment,timed_endpoints,51964
-cca_segment,wire_length_um,192142
+cca_segment,power_mw,46.9819
+cca_segment,setup_slack_ns,0.00504
+cca_segment,synth_cells,50448
+cca_segment,timed_endpoints,51963
+cca_segment,wire_length_um,190409
 cca_top,bench_bist_cycles,2694
 cca_top,cell_area_um2,6388.88
 cca_top,core_area_um2,115825

@@ -17,11 +17,14 @@ kept running after `bist_mode` fell and then showed false fail flags,
 `mac_in_ready` took a request at the first edge of a core reset, and the TAP
 updated its instruction and BIST enable on the rising edge of `tck`. The
 benches of both levels pass on the mended RTL, and the top's grid gained M7
-straps for one bump array on a 50 um pitch (`6274d25`). Both levels' layouts
-must now be made again. The partition's base was made from the mended RTL,
-and its ECO stage gained a setup repair whose result has not been judged;
-the top has not been made again (`runs/mended_rtl.rst`). The layout figures below
-are therefore those of release 1.1, on the previous RTL: there the partition
+straps for one bump array on a 50 um pitch (`6274d25`). Both levels were made again
+from the mended RTL by make at `c36005f`: the partition passes sign-off
+(SIGNOFF PASS, setup +5.04 ps, hold +3.2 ps, drop 0.35%) with its own
+checks, and the top's base and ECO stages are routed (flow's report +12.07 ps)
+but its sign-off and the project's checks on it have not run
+(`runs/mended_rtl.rst`, layouts `runs/segment_mended.png`,
+`runs/cca_top_mended.png`). The layout figures below
+are those of release 1.1, on the previous RTL, until the top is signed off: there the partition
 passed sign-off, and the top passed every check but mutants, 25 of 30
 against a bar of 26 (`signoff/pending`), with the project's own checks all
 passing but scan wire, 5.15% of the whole design's routed wire against 4%.
@@ -147,14 +150,10 @@ and `model/gen_top_cases.py`.
 Neither level is signed off at this commit. Every open item of release 1.1
 is listed with its figure in `signoff/pending`. The main ones:
 
-- Both levels' layouts of the mended RTL. The partition's base ran from
-  `148e45e` and missed setup by 2.67 ps in the flow's report, and its ECO
-  stage then left -44.96 ps after the first round and -12.2 ps at sign-off
-  after a sizing repair. The ECO stage of `51211af` repeats the repair on its
-  own extraction and buffers the scan branches of flops that start a short
-  path. That stage, the partition's sign-off, the top's flow on its views,
-  the top's sign-off with the new bump model and grid (drop estimated at
-  1.91% against 2.0%) and the project's checks have not finished
+- The top's sign-off on the mended RTL's layout, with the new bump model and
+  grid (drop estimated at 1.91% against 2.0%), the project's checks on both
+  levels and the hand-off. The partition's layout of the mended RTL passes
+  sign-off, and the top's is routed through both ECO rounds
   (`runs/mended_rtl.rst`).
 - The top's mutants score 25 of 30 over all modules (bar 26), the one
   sign-off check that the top does not pass. Better tests raised the score
