@@ -157,7 +157,7 @@ Top
 
 ``make top-eco`` then ran on these views at 12 threads: base 2 h 20 min
 (its detailed route shared the machine with the partition's sign-off), flow's
-report +15.57 ps setup, and the ECO stage to about 13:55, flow's report
+report +15.57 ps setup, and the ECO stage in 2 h 05 min, flow's report
 +12.07 ps setup, TNS 0, no router markers. ``make bump-check`` on the
 base's floorplan matched the committed bump file. The top's sign-off, the
 project's checks on both levels and the hand-off have not run on it.
