@@ -117,8 +117,7 @@ The trial was stopped in its detailed route, so its timing was not read.
 earlier first round's report again (setup -44.96 ps, TNS -186.66 ps), and
 its first repair run buffered the same six branches as the trial. That run
 was stopped in its route when the stage's recipe and the ECO loader were
-rewritten (``219cf0f``), so the stage has no result, so the partition's sign-off,
-its views and everything that the top builds on them are still to run.
+rewritten (``219cf0f``), so that run has no result.
 
 The stage of ``c36005f`` ran again under ``make views`` from its first
 round (1 h 55 min at 12 threads). Both repair runs went as planned:

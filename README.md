@@ -115,9 +115,11 @@ and `model/gen_top_cases.py`.
   and mutants of both levels in CI.
 - Constraints for the four modes at both levels.
 - The partition, rebuilt from the frozen RTL with its ECO stage: SIGNOFF PASS
-  in a whole recorded run (`runs/segment_rebuild.rst`, `runs/signoff.csv`),
-  with its own checks passing (chains, Vt share, four-state reset on its
-  netlist).
+  in a whole recorded run (`runs/segment_rebuild.rst`), with its own checks
+  passing (chains, Vt share, four-state reset on its netlist). The partition
+  of the mended RTL, made by make at `c36005f`, passes the same way
+  (`runs/mended_rtl.rst`; its figures are the partition's rows of
+  `runs/signoff.csv`).
 - The SRAM pin pads at both levels, legal under the kit's M4 rules with and
   without the SRAMs' metal, and a project deck that holds every M4 shape of
   the whole layout to the height rule, which sign-off runs with the kit's
