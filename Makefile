@@ -17,8 +17,9 @@ SEGMENT_VIEW_FILES = $(SEGMENT_VIEWS)/cca_segment.lef $(SEGMENT_VIEWS)/cca_segme
 TOP_WORK = $(CURDIR)/build/top
 TOP_BASE = $(TOP_WORK)/results/asap7/cca_top/base
 TOP_ECO = $(TOP_WORK)/results/asap7/cca_top/eco
-# the top as handed off: the ECO on the routed base
-TOP_RESULTS = $(TOP_ECO)
+# the top as handed off: the clock round on the ECO of the routed base
+TOP_FINAL = $(TOP_WORK)/results/asap7/cca_top/final
+TOP_RESULTS = $(TOP_FINAL)
 TOP_ECO_DRC = $(TOP_WORK)/reports/asap7/cca_top/eco/6_eco_drc.rpt
 # the first round's result, which the second round starts from
 TOP_ECO_FIRST = $(TOP_WORK)/results/asap7/cca_top/eco_first
@@ -64,7 +65,7 @@ TOP_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.
 
 .PHONY: all synth place route gds views handoff signoff signoff-segment signoff-top signoff-top-alone signoff-checks bump-check checks ci model clean \
 	segment-synth segment-place segment-route segment-gds segment-eco segment-early segment-check \
-	top-synth top-place top-route top-gds top-eco synth-sweep
+	top-synth top-place top-route top-gds top-eco top-final synth-sweep
 
 all: gds
 
@@ -270,10 +271,45 @@ $(KEYS)/top-eco.done: $(KEYS)/top-eco.key $(KEYS)/top-base.done $(call missing,$
 
 top-eco: $(KEYS)/top-eco.done
 
+# stage top-final
+# A round of its own on the ECO stage's result: a buffer halfway along the
+# wire to each register clock pin over the typical corner's slew limit, which
+# sign-off read on one sample input register. It keeps the ECO stage's edits
+# and route, and reroutes only the nets it changes.
+TOP_FINAL_INPUTS = flow/top/eco_clock.tcl flow/top/eco_route.tcl flow/top/eco_edits.tcl \
+	flow/top/sram_m6.tcl flow/top/final_rc.tcl flow/top/route_post.tcl flow/segment/eco_steps.tcl \
+	flow/common/sram_pads_eco.tcl
+TOP_FINAL_PRODUCTS = $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v \
+	$(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_final.sdc
+TOP_FINAL_DRC = $(TOP_WORK)/reports/asap7/cca_top/final/6_eco_drc.rpt
+
+$(KEYS)/top-final.key: FORCE | $(KEYS)/views.done
+	$(STAGE_KEY) $@ -- section:Makefile:top-flow section:Makefile:top-final $(TOP_FINAL_INPUTS)
+
+$(KEYS)/top-final.done: $(KEYS)/top-final.key $(KEYS)/top-eco.done $(call missing,$(TOP_FINAL_PRODUCTS))
+	rm -f $@
+	rm -rf $(call variant_dirs,$(TOP_WORK),cca_top,final)
+	$(TOP_FLOW) FLOW_VARIANT=final run RUN_SCRIPT=$(CURDIR)/flow/top/eco_clock.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_clock ECO_BASE=$(TOP_ECO) || \
+	for attempt in 1 2 3; do \
+		test -f $(TOP_FINAL)/6_0_eco_unrouted.odb || exit 1; \
+		$(TOP_FLOW) FLOW_VARIANT=final run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_clock_route$$attempt ECO_BASE=$(TOP_ECO) && break; \
+		test $$attempt -lt 3 || exit 1; \
+	done
+	test -f $(TOP_FINAL_DRC) && test ! -s $(TOP_FINAL_DRC)
+	$(TOP_FLOW) FLOW_VARIANT=final run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_clock_pads
+	$(TOP_FLOW) FLOW_VARIANT=final do-6_report do-gds
+	touch $@
+# end top-final
+
+top-final: $(KEYS)/top-final.done
+
 synth: segment-synth top-synth
 place: segment-place top-place
 route: segment-route top-route
-gds: segment-eco top-eco
+gds: segment-eco top-final
 
 # hand-off: GDS, LEF, Liberty, netlist, SPEF, SDC, pin and chain order of
 # both levels from their final databases, with a manifest
@@ -364,13 +400,13 @@ signoff:
 
 # the top's run of make signoff; it reaches the tools only through $(MAKE),
 # so that make -n signoff runs nothing
-signoff-top-alone: $(KEYS)/top-eco.done bump-check
+signoff-top-alone: $(KEYS)/top-final.done bump-check
 	$(SIGNOFF) run signoff/cca_top.toml
 
 signoff-segment: $(KEYS)/views.done
 	$(SIGNOFF) run signoff/cca_segment.toml
 
-signoff-top: $(KEYS)/top-eco.done bump-check | signoff-segment
+signoff-top: $(KEYS)/top-final.done bump-check | signoff-segment
 	$(SIGNOFF) run signoff/cca_top.toml
 
 # The top's sign-off configuration includes the bump file, which is generated
@@ -382,7 +418,7 @@ bump-check:
 		{ echo "bump-check: flow/top/bump_sources.toml does not match $(TOP_BASE)/2_floorplan.odb;" \
 			"build/bump_sources.toml is the file for it"; exit 1; }
 
-signoff-checks: $(KEYS)/top-eco.done $(KEYS)/views.done
+signoff-checks: $(KEYS)/top-final.done $(KEYS)/views.done
 	SEGMENT_RESULTS=$(SEGMENT_RESULTS) TOP_RESULTS=$(TOP_RESULTS) bash scripts/project_checks.sh
 
 # the project's own checks alone, on the databases that stand

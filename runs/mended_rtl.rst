@@ -158,9 +158,8 @@ Top
 (its detailed route shared the machine with the partition's sign-off), flow's
 report +15.57 ps setup, and the ECO stage in 2 h 05 min, flow's report
 +12.07 ps setup, TNS 0, no router markers. ``make bump-check`` on the
-base's floorplan matched the committed bump file. The top's sign-off, the
-project's checks on both levels and the hand-off have not run on it.
-Layout: ``cca_top_mended.png``.
+base's floorplan matched the committed bump file. Layout:
+``cca_top_mended.png``.
 
 The bump model now follows the requirements' 50 um pitch: one array, ``VDD``
 and ``VSS`` alternating along both axes, at the alignment with the fewest
@@ -195,11 +194,61 @@ with either grid. The drop on an alignment with a bump over the SRAMs was
 every case; alignments were not ranked by drop. Sign-off's ``ir`` check has
 not run with the new model.
 
+Top sign-off
+------------
+
+``signoff run signoff/cca_top.toml --record`` on the ECO stage's result
+(58 min) failed on two checks, with mutants open as in release 1.1::
+
+    FAIL  clocks       40 of 44 items passed
+            fail slew/func/TT: 61.609 ps (at most 60), u_sample_fifo/input_q[4]$_DFF_P_/CLK; 1 of 6112 pins over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.118 % (at most 2), 14.8 mV at u_survivor_u_macro_clock_buffer (204.93, 224.91)
+            fail drop/VSS: 2.0807 % (at most 2), 14.6 mV at u_survivor_u_macro_clock_buffer (204.93, 224.64)
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF FAIL cca_top (not signed off): 26 passed; failed: ir, clocks; open: mutants
+
+Every other check passed: setup +16.0 ps at SS, hold +4.9 ps at FF, the
+bench (BIST 2,704 cycles), equivalence, crossings, LVS, routing and DRC.
+
+The clock pin belongs to a sample input register at the west edge, 78 um
+from the repeater that the flow's repair put on its leaf net
+(``wire5412``, a ``BUFx12f``); it read 65.7 ps at the slow corner in the
+ECO session, and the next register clock pin 53.0 ps. A stage of its own
+after the ECO stage (``top-final``, ``flow/top/eco_clock.tcl``) puts a
+buffer of the driver's kind halfway along the wire of every register clock
+pin over 55 ps at the slow corner, and routes the changed nets again::
+
+    [INFO FLW-9070] u_sample_fifo/input_q[4]$_DFF_P_/CLK: 65.7 ps, behind clock_slew_0 at (48.63, 132.57).
+    [INFO FLW-9073] hold at u_sample_fifo/input_q[4]$_DFF_P_/D: 46.6 ps
+
+The register was already the latest of the 25 sample port registers
+(216 ps at TT against a mean of 170 ps, with 156 ps allowed), and its hold
+read 31.3 ps before the buffer, on the session's estimates.
+
+The drop misses the top's 2.0% share. The worst point lies at the elbow's
+east side, where ``u_survivor``, ``u_sym_ram`` and ``u_ce_ram`` sit against
+the notch (x 201 to 216 um, y 178 to 227 um). At the worst alignment the
+bump column nearest the notch (x = 208 um) loses every pad above the south
+arm, because a 16 um pad there would cross the notch's edge, so the nearest
+bumps are ``VSS`` at (158.5, 208.3), about 49 um away, and ``VDD`` at
+(155.5, 258.3), about 60 um away. The drop, read in 25 um tiles from
+sign-off's voltage file, rises from 7 mV to 15 mV over the last 50 um
+towards the notch. The placed estimate (1.91%) had a stub of the partition
+and no clock tree, and read 0.2 points low. M8 and M9 already sit at the
+deck's 2 um width and 1 um spacing and M7 at its 640 nm width. Moving the
+SRAMs west towards the bumps at x = 155 um, or denser M5 and M6 straps over
+the elbow, would change the top's floorplan and needs its base made again,
+which was not done; the miss stands in ``signoff/pending`` with its figures.
+With the partition's 0.349% the whole design drops 2.47% at the workload's
+power, which is 3.08% at 1.25 times that power, against the requirements'
+3%.
+
 Not run or not checked
 ----------------------
 
-- The top's sign-off (with the new bump model and grid), the project's
-  checks that read the top, and the hand-off.
+- The project's checks that read the top, and the hand-off, on the
+  ``top-final`` result.
 - The drop estimates rest on a scratch placement without a clock tree and on
   a stub of the partition; the DRC of the denser M7 straps was read on one
   window of the grid's shapes, without signal wiring.

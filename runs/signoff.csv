@@ -13,17 +13,17 @@ cca_segment,setup_slack_ns,0.00504
 cca_segment,synth_cells,50448
 cca_segment,timed_endpoints,51963
 cca_segment,wire_length_um,190409
-cca_top,bench_bist_cycles,2694
-cca_top,cell_area_um2,6388.88
+cca_top,bench_bist_cycles,2704
+cca_top,cell_area_um2,6353.41
 cca_top,core_area_um2,115825
 cca_top,die_area_um2,116582
 cca_top,excepted_endpoints,723
 cca_top,exceptions,59
-cca_top,hold_slack_ns,0.005146
+cca_top,hold_slack_ns,0.004945
 cca_top,max_delays_ns,10.943
 cca_top,period_ns,0.943
-cca_top,power_mw,219.175
-cca_top,setup_slack_ns,0.020096
-cca_top,synth_cells,46031
+cca_top,power_mw,219.38
+cca_top,setup_slack_ns,0.016037
+cca_top,synth_cells,46023
 cca_top,timed_endpoints,50660
-cca_top,wire_length_um,338855
+cca_top,wire_length_um,340086

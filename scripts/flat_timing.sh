@@ -16,7 +16,7 @@ dry_run=${FLAT_DRY_RUN:-0}
 
 # inputs; an empty SPEF is allowed only in a dry run
 segment_results=${SEGMENT_RESULTS:-build/segment/results/asap7/cca_segment/eco}
-top_results=${TOP_RESULTS:-build/top/results/asap7/cca_top/eco}
+top_results=${TOP_RESULTS:-build/top/results/asap7/cca_top/final}
 segment_netlist=${FLAT_SEGMENT_NETLIST:-$segment_results/6_final.v}
 segment_spef=${FLAT_SEGMENT_SPEF-$segment_results/6_final.spef}
 top_netlist=${FLAT_TOP_NETLIST:-$top_results/6_final.v}

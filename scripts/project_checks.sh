@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 segment_results=${SEGMENT_RESULTS:-build/segment/results/asap7/cca_segment/eco}
-top_results=${TOP_RESULTS:-build/top/results/asap7/cca_top/eco}
+top_results=${TOP_RESULTS:-build/top/results/asap7/cca_top/final}
 out=${CHECKS_OUT:-build/checks}
 mkdir -p "$out" build/scan
 

@@ -12,7 +12,7 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 out=${SCAN_OUT:-build/scan}
 threads=${SCAN_THREADS:-2}
 segment_results=${SEGMENT_RESULTS:-build/segment/results/asap7/cca_segment/eco}
-top_results=${TOP_RESULTS:-build/top/results/asap7/cca_top/eco}
+top_results=${TOP_RESULTS:-build/top/results/asap7/cca_top/final}
 models=$flow_home/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 

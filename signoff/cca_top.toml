@@ -6,8 +6,8 @@ segment_views = "build/segment/views"
 
 [files]
 synth = "build/top/results/asap7/cca_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/cca_top/eco/6_final.odb"
-gds = "build/top/results/asap7/cca_top/eco/6_final.gds"
+odb = "build/top/results/asap7/cca_top/final/6_final.odb"
+gds = "build/top/results/asap7/cca_top/final/6_final.gds"
 
 # The kit's deck runs on sampled windows, none of which falls on the SRAMs,
 # so the one rule that the SRAM pin pads broke is also run on the whole layout.
