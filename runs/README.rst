@@ -513,7 +513,7 @@ routed run replaces them.
      - +3.2 (FF)
      - \-
      - 0
-     - \-
+     - 8,279
      - ``mended_rtl.rst``
    * - top on those views, base and ECO by make at 12 threads
      - ECO, second round (routed); not signed off
@@ -522,7 +522,16 @@ routed run replaces them.
      - \-
      - \-
      - 0
+     - 68,186
+     - ``mended_rtl.rst``
+   * - the same top, ``signoff run --record`` (58 min): SIGNOFF FAIL on ir (2.118%) and one clock pin's slew at TT (61.6 ps), mutants open
+     - ECO, final (routed)
+     - +16.0
+     - 0
+     - +4.9 (FF)
      - \-
+     - 0
+     - 68,186
      - ``mended_rtl.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
