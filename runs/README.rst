@@ -533,6 +533,15 @@ routed run replaces them.
      - 0
      - 68,186
      - ``mended_rtl.rst``
+   * - the same top, clock round ``make top-final`` (63 min), one clock pin buffered; ``signoff run --record`` (62 min): SIGNOFF OPEN, 27 passed, ir and mutants open
+     - sign-off (routed)
+     - +16.0
+     - 0
+     - +4.5 (FF)
+     - \-
+     - 0
+     - 68,186
+     - ``mended_rtl.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

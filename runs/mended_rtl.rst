@@ -244,6 +244,32 @@ With the partition's 0.349% the whole design drops 2.47% at the workload's
 power, which is 3.08% at 1.25 times that power, against the requirements'
 3%.
 
+Clock round and second sign-off
+-------------------------------
+
+``make top-final`` ran the clock round on the ECO stage's result in 63 min
+at 12 threads, 44 min of it in the detailed route, which rerouted the one
+changed net and ended with no violations. The flow's final report read
++11.90 ps setup at SS, against +12.07 ps before. The session's estimate put
+the register's hold at 46.6 ps on ``D`` and 53.0 ps on ``SI`` after the
+buffer.
+
+``signoff run signoff/cca_top.toml --record`` on the result (62 min) gave
+``SIGNOFF OPEN cca_top (not signed off): 27 passed; open: mutants, ir``
+(``runs/signoff.csv``)::
+
+    PASS  clocks       44 of 44 items passed
+    slew/func/TT   28.074 ps (at most 60), u_decoder/u_viterbi/best_metric[5]$_DFFE_PP_/CLK
+    setup/func/SS  0.015962 ns, u_sample_fifo/read_binary[1] to u_sample_fifo/output_word[18]/D
+    hold/shift/FF  0.004492 ns, u_sample_fifo/storage[5][9] to u_sample_fifo/output_word[9]/D
+    slew/func/SS   worst port_buffer_202/A 0.3116 ns (at most 0.32)
+    OPEN  ir           drop/VDD: 2.118 %, drop/VSS: 2.0807 %
+
+The buffered register is now 61.9 ps after the mean of the 25 sample port
+registers at SS (282.7 ps against 220.8 ps), within the 156 ps allowed.
+The two open checks are items of ``signoff/pending``: the mutation score,
+as in release 1.1, and the drop above.
+
 Not run or not checked
 ----------------------
 
