@@ -104,7 +104,11 @@ fewest bumps in all, and writes the points to ``flow/top/bump_sources.toml``,
 which the top's sign-off configuration includes. On the present outline that
 is 13 ``VDD`` and 12 ``VSS`` bumps, against 20 and 19 at the best alignment.
 If the chip's bumps lie elsewhere, the block's drop must be analysed again
-with the chip's bump positions.
+with the chip's bump positions. At this alignment the column of bumps
+nearest the notch has no whole pad above the south arm, and the top's drop
+is 2.12% on ``VDD`` and 2.08% on ``VSS``, over its 2.0% share, at the three
+top SRAMs beside the notch. An alignment that puts a bump over those SRAMs
+was estimated at 1.27% on a placed top.
 
 The block's static drop is 2.0% at the top level and 0.4% inside a partition,
 at the power of all subchannels detecting back-to-back preambles, so 2.4% in
