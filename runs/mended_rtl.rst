@@ -270,6 +270,54 @@ registers at SS (282.7 ps against 220.8 ps), within the 156 ps allowed.
 The two open checks are items of ``signoff/pending``: the mutation score,
 as in release 1.1, and the drop above.
 
+Project checks and hand-off
+---------------------------
+
+``make checks`` ran on the partition's ECO result and the top's clock round
+(48 min, five groups side by side), and ``make handoff`` wrote all 27 views
+of both levels with their manifest in 7 min.
+
+==================  ======  ===================================================
+check               result  figures
+==================  ======  ===================================================
+floorplan           pass    channels 11.66 to 11.88 um; routed utilization:
+                            partition 54.8%, top's region 55.8%
+Vt share            pass    SLVT: partition 10.6%, top 19.0%
+scan chains         fail    32 chains of 978 to 979 flops (0.10%), lockups at
+                            33 changes of tree; scan wire 5.19% of the whole
+                            design's wire against 4% (partition 3.93%, top
+                            7.98% of its own)
+shift simulation    pass    every chain of both levels' final netlists
+four-state reset    pass    RTL four sequences, partition netlist two, top
+                            netlist four
+BIST netlist        fail    five runs pass; ``traffic``: ``mac_in_ready still
+                            low after the release delay``
+flat timing         fail    setup -7.2 ps at SS in func and bist, -7.3 ps in
+                            capture, on three endpoints; hold +3.2 ps at FF;
+                            partition clock pins 18.1 to 53.1 ps
+==================  ======  ===================================================
+
+The flat timing misses are the three paths from ``mac_in_valid`` to
+``u_mac_request/request_tag[1]``, ``[2]`` and ``[6]``::
+
+    Startpoint: mac_in_valid (input port clocked by core_clk)
+    Endpoint: u_mac_request/request_tag[6]$_DFFE_PP_
+                          562.0  562.0   clock network delay (propagated)
+                          470.0 1032.0 ^ input external delay
+                          499.1 1442.1   clock network delay (propagated)
+                                  -7.2   slack (VIOLATED)
+
+The SDC counts the MAC ports' 470 ps from the register nearest the mean
+clock arrival. Flat, that mean takes in the partitions' registers, so the
+reference register's clock arrives at 562.0 ps, where sign-off of the top
+alone takes one at 537.9 ps and reads +16.8 ps on the same path. No other
+path across the hierarchy misses. The enable net of these paths
+(``u_mac_request/place4156``, a ``BUFx3`` with 35 loads at a 138 ps slew)
+has room for a larger buffer, which was not built. The miss stands in
+``signoff/pending``.
+
+@BISTTEXT@
+
 Not run or not checked
 ----------------------
 

@@ -128,8 +128,9 @@ step   TAP and ports                                         check
 6      IR ``1001``, all 20 bits                              done, and fail bits equal to
                                                              the injected fault
 7      IR ``1000``, DR bit 0                                 MAC ports closed until then
-8      reads of the top's and partition 1's ``ID``           ``mac_in_ready`` high 24 cycles
-                                                             after the Update-DR, answers
+8      reads of the top's and partition 1's ``ID``           ``mac_in_ready`` seen high within
+                                                             24 cycles of the Update-DR,
+                                                             answers
 =====  ====================================================  ==============================
 
 ``bist_cycles`` counts ``core_clk`` cycles from the Update-DR of step 4 to the

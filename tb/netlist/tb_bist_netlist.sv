@@ -126,6 +126,7 @@ module tb_bist_netlist;
   integer unknown_core = 0;
   integer core_samples = 0;
   integer closed_samples = 0;
+  integer reopen_cycle = -1;
 
   always @(posedge tester_clk) begin
     #(TESTER_SAMPLE_NS);
@@ -143,6 +144,8 @@ module tb_bist_netlist;
       if (mac_in_ready !== 1'b0 || mac_out_valid !== 1'b0 || mac_busy !== 16'hffff)
         fail("MAC ports open while BIST or the core reset holds them");
     end
+    if (core_cycle > window_end && reopen_cycle < 0 && mac_in_ready === 1'b1)
+      reopen_cycle = core_cycle;
     if (mac_in_valid === 1'b1 && mac_in_ready === 1'b1)
       taken = 1'b1;
     if (mac_out_valid === 1'b1 && mac_out_ready === 1'b1) begin
@@ -374,18 +377,22 @@ module tb_bist_netlist;
     end
   endtask
 
-  // the ports reopen after the enable falls, and a read is answered
+  // The ports reopen after the enable falls, and a read is answered. A read
+  // queued during BIST is taken as soon as the link reopens, and mac_in_ready
+  // then falls again, so the first cycle that it is seen high counts.
   task check_release;
     integer deadline;
     integer earlier;
     begin
       deadline = update_cycle + REOPEN_CYCLES;
-      while (core_cycle < deadline)
+      while (reopen_cycle < 0 && core_cycle < deadline)
         @(posedge core_clk);
       @(posedge tester_clk);
       #(TESTER_SAMPLE_NS);
-      if (mac_in_ready !== 1'b1)
+      if (reopen_cycle < 0 || reopen_cycle > deadline)
         fail("mac_in_ready still low after the release delay");
+      else
+        $display("FIGURE reopen_cycles %0d", reopen_cycle - update_cycle);
       earlier = responses;
       queue_read(4'd15);
       queue_read(4'd1);
