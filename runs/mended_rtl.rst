@@ -291,7 +291,8 @@ shift simulation    pass    every chain of both levels' final netlists
 four-state reset    pass    RTL four sequences, partition netlist two, top
                             netlist four
 BIST netlist        fail    five runs pass; ``traffic``: ``mac_in_ready still
-                            low after the release delay``
+                            low after the release delay``; all six pass with
+                            the bench's release check mended (see below)
 flat timing         fail    setup -7.2 ps at SS in func and bist, -7.3 ps in
                             capture, on three endpoints; hold +3.2 ps at FF;
                             partition clock pins 18.1 to 53.1 ps
@@ -316,13 +317,45 @@ path across the hierarchy misses. The enable net of these paths
 has room for a larger buffer, which was not built. The miss stands in
 ``signoff/pending``.
 
-@BISTTEXT@
+The BIST netlist bench's ``traffic`` run failed at its release check::
+
+    FAIL 4216.118 ns, core cycle 4471: mac_in_ready still low after the release delay
+    tb_bist_netlist traffic: 4705 core cycles, 219 tck samples (0 unknown), 4671 core samples (0 unknown), 3834 closed, 26 requests taken, 26 responses, 28 packets
+
+Every read was answered, so the link had reopened. The check sampled
+``mac_in_ready`` once, 24 core cycles after the rising edge of ``tck`` that
+leaves Update-DR. With the TAP's enable now updated at the falling edge in
+Update-DR, the link reopens about ten cycles earlier than it did, and the
+reads that the bench queues during BIST are taken at once, so the port was
+already closed again by a pending read when it was sampled. The other runs
+queue no read there. The check now takes the first cycle after the disable
+in which ``mac_in_ready`` is seen high, and fails if that is later than the
+same 24 cycles. ``scripts/sim_bist_netlist.sh`` with the mended bench on the
+same netlists (36 min, three runs at once) passed all six runs, each
+reopening the link 10 cycles after the disable's Update-DR:
+
+=============  ======  ===========  ==========  =============  ======
+run            corner  bist_cycles  status      reopen_cycles  result
+=============  ======  ===========  ==========  =============  ======
+pass           slow    2,694        0x00001     10             PASS
+fault_segment  slow    2,694        0x00401     10             PASS
+fault_top      slow    2,694        0x00009     10             PASS
+traffic        slow    2,694        0x00001     10             PASS
+reset          slow    2,688        0x00005     10             PASS
+pass_fast      fast    2,694        0x00001     10             PASS
+=============  ======  ===========  ==========  =============  ======
+
+``make checks`` itself was not run again after the bench change.
 
 Not run or not checked
 ----------------------
 
-- The project's checks that read the top, and the hand-off, on the
-  ``top-final`` result.
+- A release run (``signoff run --release``) and ``make signoff`` from a
+  clean checkout on these layouts.
+- An ECO for the three flat-timing misses, and a top made again for the
+  drop.
+- ``make checks`` after the netlist BIST bench's change; the bench's six
+  runs ran alone.
 - The drop estimates rest on a scratch placement without a clock tree and on
   a stub of the partition; the DRC of the denser M7 straps was read on one
   window of the grid's shapes, without signal wiring.

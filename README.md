@@ -9,25 +9,24 @@ clock: an L-shaped top, `cca_top`, holding four copies of one hardened
 partition, `cca_segment`, with 19 SRAM macros, full scan, March C- memory BIST
 and an IEEE 1149.1 TAP.
 
-![routed top](runs/cca_top_rebuild.png)
+![routed top](runs/cca_top_mended.png)
 
 The design is not signed off at this commit. Three RTL faults were mended
 after release 1.1 (`148e45e`, `eac904c`): the partition's BIST controllers
 kept running after `bist_mode` fell and then showed false fail flags,
 `mac_in_ready` took a request at the first edge of a core reset, and the TAP
-updated its instruction and BIST enable on the rising edge of `tck`. The
-benches of both levels pass on the mended RTL, and the top's grid gained M7
-straps for one bump array on a 50 um pitch (`6274d25`). Both levels were made again
-from the mended RTL by make at `c36005f`: the partition passes sign-off
-(SIGNOFF PASS, setup +5.04 ps, hold +3.2 ps, drop 0.35%) with its own
-checks, and the top's base and ECO stages are routed (flow's report +12.07 ps)
-but its sign-off and the project's checks on it have not run
-(`runs/mended_rtl.rst`, layouts `runs/segment_mended.png`,
-`runs/cca_top_mended.png`). The layout figures below
-are those of release 1.1, on the previous RTL, until the top is signed off: there the partition
-passed sign-off, and the top passed every check but mutants, 25 of 30
-against a bar of 26 (`signoff/pending`), with the project's own checks all
-passing but scan wire, 5.15% of the whole design's routed wire against 4%.
+updated its instruction and BIST enable on the rising edge of `tck`. The top's
+drop is now judged on one bump array on a 50 um pitch at its worst alignment,
+and its grid gained M7 straps for it (`6274d25`). Both levels were made again
+from the mended RTL by make, and every flow stage's key at this commit
+matches the build that gave the figures below (`runs/mended_rtl.rst`).
+The partition passes sign-off. The top, after a round that buffered one
+sample register's clock pin (`make top-final`), passes 27 checks, and two
+stand open in `signoff/pending`: the static drop, 2.12% against the top's
+2.0% share, and the mutation score, 25 of 30 against 26. The project's own
+checks on these layouts pass but for scan wire (5.19% against 4%) and flat
+timing, which misses setup by 7.2 ps on three MAC input paths; both are
+listed in `signoff/pending`.
 RTL, models and testbenches of both levels are complete and pass. The RTL
 was frozen at commit `3b9d8f6`; later changes are the MAC output registers
 of `55901f4` and the three mends above. The outline is derived in
@@ -38,37 +37,35 @@ one manual per unit, the design review table and the integration notes.
 ## Targets and measured results
 
 Each figure names the run that made it; the runs are recorded in `runs/`.
-The benches' figures come from the RTL of the commit that carries this table.
-The layout figures come from release 1.1, whose RTL is that of `908587c`,
-before the three mends. The partition's layout figures come from that RTL with the flow and ECO
-stage of `df4ad22` (`runs/segment_rebuild.rst`), and make rebuilt the same
-layout, identical in its DEF, from `3569a56` (`runs/rebuild.rst`). The top's come from `make top-eco` at
-`bd23612` on that partition's views, base and both ECO rounds, judged by
-the sign-off runs and the project's checks of `make signoff` from a fresh
-clone of `ba7b3d6` (`runs/rebuild.rst`, `runs/netlist_sims.rst`).
+The benches' figures come from the RTL of this commit. The layout figures
+come from the builds that make ran on the mended RTL: the partition's base
+and ECO stages from `c36005f`, the top's base and ECO stages from the same
+commit on that partition's views, and the top's clock round from `b1045ae`
+(`runs/mended_rtl.rst`). Sign-off ran on those results with `--record`
+(`runs/signoff.csv`), and `make checks` ran the project's own checks on them.
 Figures marked *est.* rest on the SRAMs' typical-only views or on the flow's
 own analysis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +6.2 ps (sign-off, est.); top +20.1 ps (sign-off, est.) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
-| hold at SS and FF | slack >= 0 | partition +1.3 ps at FF; top +5.1 ps at FF, +20.0 ps at TT, +34.8 ps at SS | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
-| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +6.2 ps at SS, hold +1.3 ps at FF in every mode; clock pins 18.0 to 51.7 ps | `runs/rebuild.rst` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +5.0 ps, top +16.0 ps (sign-off, est.) | `runs/mended_rtl.rst` |
+| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF, +14.3 ps at SS; top +4.5 ps at FF, +19.9 ps at TT, +32.7 ps at SS | `runs/mended_rtl.rst` |
+| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup missed by 7.2 ps at SS on three MAC input paths, which sign-off of the top alone passes at +16.8 ps; every other path met; hold +3.2 ps at FF in every mode; partition clock pins 18.1 to 53.1 ps | `make checks` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
-| BIST, all 19 macros | <= 40,000 cycles | 2,704 on the RTL; 2,694 through the TAP at the slow and fast corners on the final netlists of both levels of release 1.1 | `tb_top test=bist`, `runs/netlist_sims.rst` |
-| partition size | about 24,000 cells (limit 48,000) | 50,733 synthesized (frozen RTL) | specification, Outline |
-| top's own size | about 17,000 cells (limit 34,000) | 46,031 synthesized, partitions aside | specification, Outline |
-| SLVT share | <= 28% of cells | top 18.8%, partition 9.1% (routed) | `runs/rebuild.rst`, `runs/segment_rebuild.rst` |
-| starting utilization | 52% | partition 52.4%, top's region 52.0% (56.1% after the ECO rounds) | specification, Outline; `runs/rebuild.rst` |
-| slew | <= 320 ps | partition met (worst 278 ps); top met (worst 317.6 ps at SS) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.00% VDD, 1.27% VSS (sign-off, est., release 1.1 with two 50 um bump lattices, one a rail); on one 50 um array at its worst alignment, 13 VDD and 12 VSS bumps, the top's drop is estimated at 2.10% VDD with the release's grid and 1.91% VDD, 1.86% VSS with the denser M7 straps (placed scratch top, not sign-off) | `runs/segment_rebuild.rst`, `runs/rebuild.rst`, `runs/mended_rtl.rst` |
-| power | | partition 47.0 mW at the workload; whole design 219.2 mW (est., typical-only SRAM views) | `runs/segment_rebuild.rst`, `runs/rebuild.rst` |
+| BIST, all 19 macros | <= 40,000 cycles | 2,704 on the RTL; 2,694 through the TAP on the final netlists of both levels at the slow and fast corners, the link reopening 10 cycles after the disable | `tb_top test=bist`, `make checks` |
+| partition size | about 24,000 cells (limit 48,000) | 50,448 synthesized | specification, Outline; `runs/signoff.csv` |
+| top's own size | about 17,000 cells (limit 34,000) | 46,023 synthesized, partitions aside | specification, Outline; `runs/signoff.csv` |
+| SLVT share | <= 28% of cells | top 19.0%, partition 10.6% (routed) | `make checks` |
+| starting utilization | 52% | partition 52.4% (frozen RTL), top's region 52.0% (this build's floorplan); routed, partition 54.8% and top's region 55.8% | specification, Outline; `make checks` |
+| slew | <= 320 ps | partition met (worst 318.8 ps at SS); top met (worst 311.6 ps at SS) | `runs/mended_rtl.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.12% VDD, 2.08% VSS, missed (sign-off, est., one 50 um bump array at its worst alignment, 13 VDD and 12 VSS bumps) | `runs/mended_rtl.rst` |
+| power | | partition 47.0 mW at the workload; whole design 219.4 mW (est., typical-only SRAM views) | `runs/signoff.csv` |
 | coverage | 90% lines and branches | partition 99.34% / 98.82%, top 95.45% / 91.72% | sign-off coverage, in CI |
-| mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30 | sign-off mutants, in CI; `doc/test.rst` |
-| scan | 32 chains, within 2% | 32 chains of 978 to 980 flops (0.20%), shift simulation passes on every chain of the partition and of the top's final result | `runs/rebuild.rst` |
-| scan-only wire | <= 4% of the whole design's routed wire | whole 5.15% (partition 3.86%, top 8.06% of its own wire) | `runs/rebuild.rst` |
-| DRC, LVS | clean | both levels pass (the top's DRC with the own M4 height rule as well) | `runs/segment_rebuild.rst`, `runs/sram_pads.rst`, `runs/rebuild.rst` |
+| mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30, missed | sign-off mutants, in CI; `doc/test.rst` |
+| scan | 32 chains, within 2% | 32 chains of 978 to 979 flops (0.10%), shift simulation passes on every chain of both levels' final netlists | `make checks` |
+| scan-only wire | <= 4% of the whole design's routed wire | whole 5.19%, missed (partition 3.93%, top 7.98% of its own wire) | `make checks` |
+| DRC, LVS | clean | both levels pass (the top's DRC with the own M4 height rule as well) | `runs/mended_rtl.rst` |
 
 ## Building
 
@@ -83,7 +80,8 @@ project's sign-off and is not part of this repository.
 | `make segment-place`, `make segment-route`, `make segment-gds` | the partition's flow |
 | `make views` | the partition's LEF and Liberty, one corner a session |
 | `make top-place`, `make top-gds` | the top's flow on the partition's views |
-| `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database, which the hand-off takes |
+| `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database |
+| `make top-final` | the top's clock round on its ECO stage's result, which the hand-off, the checks and sign-off take |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with chain order, SPEF, SDC by mode and pin order of both levels, with a manifest, in `build/handoff` |
 | `make signoff` | every flow stage whose inputs changed in content, then `signoff` of the partition beside the top's flow, the project's own checks and the hand-off, and of the top after them |
 | `make bump-check` | the top's bump file generated again from the top's floorplan and compared with the committed one, which the top's sign-off includes; the top's sign-off targets run it first |
@@ -91,8 +89,9 @@ project's sign-off and is not part of this repository.
 | `make model` | the reference models' self-checks |
 | `scripts/sim_bench.sh segment` or `top` | the testbench runs, as sign-off builds them |
 
-Each flow stage (the partition's base, ECO and views, the top's base and ECO)
-ends in a stamp in `build/keys` that depends on a key file listing the
+Each flow stage (the partition's base, ECO and views, the top's base, ECO and
+clock round) ends in a stamp in `build/keys` that depends on a key file
+listing the
 SHA-256 of everything the stage reads, its own Makefile section and the tools
 (`scripts/stage_key.py`). A checkout of the same files therefore reuses a
 build folder, and a stage runs again when the content of an input changes,
@@ -114,65 +113,65 @@ and `model/gen_top_cases.py`.
   with throughput, latency and BIST figures within their targets; coverage
   and mutants of both levels in CI.
 - Constraints for the four modes at both levels.
-- The partition, rebuilt from the frozen RTL with its ECO stage: SIGNOFF PASS
-  in a whole recorded run (`runs/segment_rebuild.rst`), with its own checks
-  passing (chains, Vt share, four-state reset on its netlist). The partition
-  of the mended RTL, made by make at `c36005f`, passes the same way
-  (`runs/mended_rtl.rst`; its figures are the partition's rows of
-  `runs/signoff.csv`).
+- The partition of the mended RTL, made by make at `c36005f`: SIGNOFF PASS in
+  a whole recorded run, with its own checks passing (floorplan, chains, Vt
+  share, shift simulation, four-state reset on its netlist)
+  (`runs/mended_rtl.rst`).
+- The top of the mended RTL on that partition's views, made by make (base and
+  ECO stages at `c36005f`, clock round at `b1045ae`): a whole recorded
+  sign-off run passes 27 checks, every one but the drop and the mutation
+  score (`runs/mended_rtl.rst`).
 - The SRAM pin pads at both levels, legal under the kit's M4 rules with and
   without the SRAMs' metal, and a project deck that holds every M4 shape of
   the whole layout to the height rule, which sign-off runs with the kit's
   (`runs/sram_pads.rst`).
-- The top on the signed-off partition, routed and taken through two ECO
-  rounds on the partition's final abstract. Make rebuilt it from `bd23612`
-  in 4 h 26 min at 12 threads, and a whole recorded sign-off run of the
-  rebuild passes every check but mutants (`runs/rebuild.rst`).
-- One `make signoff` from a fresh clone, every flow stage found current:
-  1 h 57 min for the sign-off of both levels, the project's checks and the
-  hand-off, then `make handoff` alone in 7 minutes (`runs/rebuild.rst`).
-- Flat timing of the top with its four partitions in every mode and corner
-  (`runs/rebuild.rst`).
-- Scan at both levels: 32 balanced chains with lockup latches at every change
-  of tree, and the shift simulation through every chain on the partition's
-  and the top's final netlists.
+- Scan at both levels: 32 chains of 978 to 979 flops with lockup latches at
+  every change of tree, and the shift simulation through every chain on both
+  levels' final netlists.
 - BIST of all 19 macros through the TAP on the final netlists of both
   levels, at the slow and fast corners, with injected faults read on their
-  own bits, BIST under traffic and a core reset during BIST, on the rebuilt
-  layouts in `make signoff` (`runs/netlist_sims.rst`).
+  own bits, BIST under traffic and a core reset during BIST, on the mended
+  layouts (`runs/mended_rtl.rst`, `runs/netlist_sims.rst`).
 - The four-state reset check on the RTL and on the final netlists of both
-  levels, all four of the top's sequences included, on the rebuilt layouts
-  in `make signoff` (`runs/netlist_sims.rst`).
+  levels, all four of the top's sequences included, on the mended layouts.
 - Integration notes (`doc/integration.rst`), and `make handoff`, which wrote
-  all 27 views of both levels with their manifest from the final results in
-  9 minutes.
+  all 27 views of both levels with their manifest from the mended results in
+  7 minutes.
 
 ## Open
 
-Neither level is signed off at this commit. Every open item of release 1.1
-is listed with its figure in `signoff/pending`. The main ones:
+The design is not signed off at this commit: the partition is, and the top
+is not. Every open item is listed with its figure in `signoff/pending`. The
+main ones:
 
-- The top's sign-off on the mended RTL's layout, with the new bump model and
-  grid (drop estimated at 1.91% against 2.0%), the project's checks on both
-  levels and the hand-off. The partition's layout of the mended RTL passes
-  sign-off, and the top's is routed through both ECO rounds
-  (`runs/mended_rtl.rst`).
-- The top's mutants score 25 of 30 over all modules (bar 26), the one
-  sign-off check that the top does not pass. Better tests raised the score
-  from 23 to 25, and each survivor left is explained in `doc/test.rst`.
-- Scan wire is 5.15% of the whole design's routed wire against 4%, counting
+- The top's static drop is 2.12% `VDD` and 2.08% `VSS` against its 2.0%
+  share, on one bump array on a 50 um pitch at its worst alignment. There
+  the bump column nearest the notch loses every pad above the south arm, so
+  the three top SRAMs against the notch lie about 50 to 60 um from the
+  nearest bumps. M8, M9 and M7 are at the deck's width limits. Moving the
+  SRAMs towards the bumps, or denser M5 and M6 over the elbow, needs the
+  top's base made again (`runs/mended_rtl.rst`).
+- The top's mutants score 25 of 30 over all modules (bar 26). Better tests
+  raised the score from 23 to 25, and each survivor left is explained in
+  `doc/test.rst`.
+- Flat timing of the whole design misses setup by 7.2 ps on three MAC input
+  paths from `mac_in_valid`, which sign-off of the top alone passes at
+  +16.8 ps. Flat, the port's reference register is taken from the mean over
+  the partitions' registers too, 24 ps later. Every other path across the
+  hierarchy meets.
+- Scan wire is 5.19% of the whole design's routed wire against 4%, counting
   the branches that functional nets carry to the next flop's scan input
-  (2.95%) with the scan-only nets (2.21%). A probe of every link of the
-  rebuilt layouts finds the links under 4 um at 0.79 um of branch on average
-  at both levels; with every link held to that, the whole design would still
-  be at about 4.56%, and with every chain laid flop against flop (0.5 um a
-  link) at 3.69%. 4% needs 0.60 um a link on average, so the estimate points
-  to a change of placement, pins or floorplan rather than another order
-  (`runs/top_scan_wire.rst`).
-  A serpentine start in the partition's ECO re-stitch would save 0.33 points
-  and was not built.
-- Under the release bars the top fails on its mutation score alone, in
-  release 1.1 as in release 1.0 (see below).
+  with the scan-only nets. A probe of every link of release 1.1's layouts
+  found the links under 4 um at 0.79 um of branch on average at both
+  levels; with every link held to that, the whole design would still be at
+  about 4.56%, and with every chain laid flop against flop (0.5 um a link)
+  at 3.69%. 4% needs 0.60 um a link on average, so the estimate points to a
+  change of placement, pins or floorplan rather than another order
+  (`runs/top_scan_wire.rst`). A serpentine start in the partition's ECO
+  re-stitch would save 0.33 points and was not built.
+- No release run (`signoff run --release`) and no `make signoff` from a clean
+  checkout were made on the mended layouts; the stages ran one by one under
+  make.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
 
