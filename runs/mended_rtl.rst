@@ -345,6 +345,11 @@ reset          slow    2,688        0x00005     10             PASS
 pass_fast      fast    2,694        0x00001     10             PASS
 =============  ======  ===========  ==========  =============  ======
 
+With the bound lowered from 24 to 8 cycles in a copy of the bench, the
+``pass`` run on the same slow netlist failed as it should::
+
+    FAIL 4861.130 ns, core cycle 5155: mac_in_ready still low after the release delay
+
 ``make checks`` itself was not run again after the bench change.
 
 Not run or not checked
