@@ -158,8 +158,7 @@ Top
 (its detailed route shared the machine with the partition's sign-off), flow's
 report +15.57 ps setup, and the ECO stage in 2 h 05 min, flow's report
 +12.07 ps setup, TNS 0, no router markers. ``make bump-check`` on the
-base's floorplan matched the committed bump file. Layout:
-``cca_top_mended.png``.
+base's floorplan matched the committed bump file.
 
 The bump model now follows the requirements' 50 um pitch: one array, ``VDD``
 and ``VSS`` alternating along both axes, at the alignment with the fewest
@@ -269,6 +268,7 @@ The buffered register is now 61.9 ps after the mean of the 25 sample port
 registers at SS (282.7 ps against 220.8 ps), within the 156 ps allowed.
 The two open checks are items of ``signoff/pending``: the mutation score,
 as in release 1.1, and the drop above.
+Layout of this result: ``cca_top_mended.png``.
 
 Project checks and hand-off
 ---------------------------
