@@ -105,15 +105,15 @@ which the top's sign-off configuration includes. On the present outline that
 is 13 ``VDD`` and 12 ``VSS`` bumps, against 20 and 19 at the best alignment.
 If the chip's bumps lie elsewhere, the block's drop must be analysed again
 with the chip's bump positions. At this alignment the column of bumps
-nearest the notch has no whole pad above the south arm, and the top's drop
-is 2.12% on ``VDD`` and 2.08% on ``VSS``, over its 2.0% share, at the three
-top SRAMs beside the notch. An alignment that puts a bump over those SRAMs
-was estimated at 1.27% on a placed top.
+nearest the notch has no whole pad above the south arm, so the three top
+SRAMs beside the notch are the farthest loads from a bump. An alignment that
+puts a bump over those SRAMs was estimated at 1.27% on a placed top.
 
-The block's static drop is 2.0% at the top level and 0.4% inside a partition,
-at the power of all subchannels detecting back-to-back preambles, so 2.4% in
-all, which is 3% at 1.25 times that power. The drop outside the block is
-integration's.
+The block's static drop at the power of all subchannels detecting
+back-to-back preambles is 2.12% at the top level and 0.35% inside a
+partition, 2.47% in all, which is 3.08% at 1.25 times that power, over the
+3% allowed. Its shares are 2.0% for the top and 0.4% for a partition. The
+drop outside the block is integration's.
 
 Clocks
 ------
@@ -327,6 +327,10 @@ open are:
 
 - the top's mutation score, which is below the bar (a verification
   figure, with no effect on the layout or the views);
-- scan-only wire, which is above 4% of the whole design's routed wire.
+- scan-only wire, which is above 4% of the whole design's routed wire;
+- the static drop, 3.08% at 1.25 times the workload's power against 3%, at
+  the top's SRAMs beside the notch;
+- flat setup timing across the hierarchy, which misses by 7.2 ps at SS on
+  three ``mac_in_valid`` paths into the request register.
 
 See ``signoff/pending`` for the current list.
