@@ -272,11 +272,13 @@ $(KEYS)/top-eco.done: $(KEYS)/top-eco.key $(KEYS)/top-base.done $(call missing,$
 top-eco: $(KEYS)/top-eco.done
 
 # stage top-final
-# A round of its own on the ECO stage's result: a buffer halfway along the
-# wire to each register clock pin over the typical corner's slew limit, which
-# sign-off read on one sample input register. It keeps the ECO stage's edits
-# and route, and reroutes only the nets it changes.
-TOP_FINAL_INPUTS = flow/top/eco_clock.tcl flow/top/eco_route.tcl flow/top/eco_edits.tcl \
+# A round of its own on the ECO stage's result. It sizes the repeaters of the
+# MAC request's acceptance enable for slew, which the flat port reference
+# needs, and puts a buffer halfway along the wire to each register clock pin
+# over the typical corner's slew limit, which sign-off read on one sample
+# input register. It keeps the ECO stage's edits and route, and reroutes only
+# the nets it changes.
+TOP_FINAL_INPUTS = flow/top/eco_final.tcl flow/top/eco_route.tcl flow/top/eco_edits.tcl \
 	flow/top/sram_m6.tcl flow/top/final_rc.tcl flow/top/route_post.tcl flow/segment/eco_steps.tcl \
 	flow/common/sram_pads_eco.tcl
 TOP_FINAL_PRODUCTS = $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v \
@@ -289,17 +291,17 @@ $(KEYS)/top-final.key: FORCE | $(KEYS)/views.done
 $(KEYS)/top-final.done: $(KEYS)/top-final.key $(KEYS)/top-eco.done $(call missing,$(TOP_FINAL_PRODUCTS))
 	rm -f $@
 	rm -rf $(call variant_dirs,$(TOP_WORK),cca_top,final)
-	$(TOP_FLOW) FLOW_VARIANT=final run RUN_SCRIPT=$(CURDIR)/flow/top/eco_clock.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_clock ECO_BASE=$(TOP_ECO) || \
+	$(TOP_FLOW) FLOW_VARIANT=final run RUN_SCRIPT=$(CURDIR)/flow/top/eco_final.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_final ECO_BASE=$(TOP_ECO) || \
 	for attempt in 1 2 3; do \
 		test -f $(TOP_FINAL)/6_0_eco_unrouted.odb || exit 1; \
 		$(TOP_FLOW) FLOW_VARIANT=final run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
-			RUN_LOG_NAME_STEM=6_0_eco_clock_route$$attempt ECO_BASE=$(TOP_ECO) && break; \
+			RUN_LOG_NAME_STEM=6_0_eco_final_route$$attempt ECO_BASE=$(TOP_ECO) && break; \
 		test $$attempt -lt 3 || exit 1; \
 	done
 	test -f $(TOP_FINAL_DRC) && test ! -s $(TOP_FINAL_DRC)
 	$(TOP_FLOW) FLOW_VARIANT=final run RUN_SCRIPT=$(CURDIR)/flow/common/sram_pads_eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco_clock_pads
+		RUN_LOG_NAME_STEM=6_0_eco_final_pads
 	$(TOP_FLOW) FLOW_VARIANT=final do-6_report do-gds
 	touch $@
 # end top-final
