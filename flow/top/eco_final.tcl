@@ -18,14 +18,14 @@ remove_fillers
 global_route -start_incremental
 
 # acceptance enable tree
-# Every input register of the request takes its load enable from mac_in_valid
+# The request register's flops take their load enable from mac_in_valid
 # through the acceptance gate, which placement split over two repeaters of 32
 # and 35 loads. The weaker one (BUFx3) read 138 ps of slew at the slow corner.
-# The top alone meets those paths by 10 to 17 ps, but the port budget counts
-# from the mean clock arrival over every register of the design. Flat, that
-# mean takes in the partitions' registers and is 24 ps later. Each repeater
-# in the port's combinational cone over 50 ps of slew gets the smallest
-# buffer of its threshold voltage that brings it under.
+# The port budget counts from the mean clock arrival over every register of
+# the design. Flat, that mean takes in the partitions' registers and is 24 ps
+# later than the top alone sees, which left those paths 7 ps short. Each
+# repeater in the port's combinational cone over 50 ps of slew gets the
+# smallest buffer of its threshold voltage that brings it under.
 set repeater_slew_bound 50
 set repeater_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
 set cone {}
@@ -72,13 +72,9 @@ foreach inst $cone {
 }
 utl::info FLW 9075 "[llength $cone] cells in the cone of mac_in_valid, $resized repeaters resized."
 
-# The enables now arrive earlier, so hold at the enabled registers is read again.
-foreach path [find_timing_paths -path_delay min -corner fast -from [get_ports mac_in_valid] \
-    -group_path_count 100 -endpoint_path_count 1] {
-  if {[get_property $path slack] < 10} {
-    utl::info FLW 9076 "hold from mac_in_valid at [get_full_name [get_property $path endpoint]]: [format %.1f [get_property $path slack]] ps"
-  }
-}
+# The enables now arrive earlier, so hold from the port is read again.
+set path [lindex [find_timing_paths -path_delay min -corner fast -from [get_ports mac_in_valid]] 0]
+utl::info FLW 9076 "worst hold from mac_in_valid at [get_full_name [get_property $path endpoint]]: [format %.1f [get_property $path slack]] ps"
 
 # clock pin slew
 # Sign-off holds clock pins to 60 ps at the typical corner. A sample input
