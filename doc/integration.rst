@@ -329,8 +329,6 @@ open are:
   figure, with no effect on the layout or the views);
 - scan-only wire, which is above 4% of the whole design's routed wire;
 - the static drop, 3.08% at 1.25 times the workload's power against 3%, at
-  the top's SRAMs beside the notch;
-- flat setup timing across the hierarchy, which misses by 7.2 ps at SS on
-  three ``mac_in_valid`` paths into the request register.
+  the top's SRAMs beside the notch.
 
 See ``signoff/pending`` for the current list.

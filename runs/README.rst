@@ -542,6 +542,15 @@ routed run replaces them.
      - 0
      - 68,186
      - ``mended_rtl.rst``
+   * - the same top, final stage ``make top-final`` of e8335d8 (67 min), four acceptance repeaters resized and the clock pin buffered; ``signoff run --record`` (62 min): SIGNOFF OPEN, 27 passed, ir and mutants open; ``make checks``: flat timing passes (setup +5.0 ps, hold +3.2 ps at FF)
+     - sign-off (routed)
+     - +16.0
+     - 0
+     - +4.5 (FF)
+     - \-
+     - 0
+     - 68,186
+     - ``acceptance_enable.rst``
 
 Areas include the SRAMs. The placement overflow is the placer's own figure,
 the routing overflow the global router's.

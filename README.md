@@ -9,27 +9,21 @@ clock: an L-shaped top, `cca_top`, holding four copies of one hardened
 partition, `cca_segment`, with 19 SRAM macros, full scan, March C- memory BIST
 and an IEEE 1149.1 TAP.
 
-![routed top](runs/cca_top_mended.png)
+![routed top](runs/cca_top_final.png)
 
-The design is not signed off at this commit. Three RTL faults were mended
-after release 1.1 (`148e45e`, `eac904c`): the partition's BIST controllers
-kept running after `bist_mode` fell and then showed false fail flags,
-`mac_in_ready` took a request at the first edge of a core reset, and the TAP
-updated its instruction and BIST enable on the rising edge of `tck`. The top's
-drop is now judged on one bump array on a 50 um pitch at its worst alignment,
-and its grid gained M7 straps for it (`6274d25`). Both levels were made again
-from the mended RTL by make, and every flow stage's key at this commit
-matches the build that gave the figures below (`runs/mended_rtl.rst`).
-The partition passes sign-off. The top, after a round that buffered one
-sample register's clock pin (`make top-final`), passes 27 checks, and two
-stand open in `signoff/pending`: the static drop, 2.12% against the top's
-2.0% share, and the mutation score, 25 of 30 against 26. The project's own
-checks on these layouts pass but for scan wire (5.19% against 4%) and flat
-timing, which misses setup by 7.2 ps on three MAC input paths; both are
-listed in `signoff/pending`.
+The design is not signed off at this commit. The partition passes sign-off.
+The top passes 27 checks of sign-off, and two stand open in
+`signoff/pending`: the static drop, 2.12% against the top's 2.0% share, and
+the mutation score, 25 of 30 against 26. The project's own checks pass but
+for scan wire, 5.19% of the whole design's routed wire against 4%, which is
+listed there too. Every flow stage's key at this commit matches the build
+that gave the figures below (`runs/mended_rtl.rst`,
+`runs/acceptance_enable.rst`).
 RTL, models and testbenches of both levels are complete and pass. The RTL
 was frozen at commit `3b9d8f6`; later changes are the MAC output registers
-of `55901f4` and the three mends above. The outline is derived in
+of `55901f4` and the mends of `148e45e` (the partition's BIST controllers
+held in reset outside BIST) and `eac904c` (`mac_in_ready` closed in a core
+reset, the TAP's updates on the falling edge of `tck`). The outline is derived in
 the specification (*Floorplan*, Outline). The documents are in `doc/`: the
 specification (`doc/specification.rst`), the interface (`doc/interface.rst`),
 one manual per unit, the design review table and the integration notes.
@@ -40,17 +34,17 @@ Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of this commit. The layout figures
 come from the builds that make ran on the mended RTL: the partition's base
 and ECO stages from `c36005f`, the top's base and ECO stages from the same
-commit on that partition's views, and the top's clock round from `b1045ae`
-(`runs/mended_rtl.rst`). Sign-off ran on those results with `--record`
+commit on that partition's views, and the top's final stage from `e8335d8`
+(`runs/mended_rtl.rst`, `runs/acceptance_enable.rst`). Sign-off ran on those results with `--record`
 (`runs/signoff.csv`), and `make checks` ran the project's own checks on them.
 Figures marked *est.* rest on the SRAMs' typical-only views or on the flow's
 own analysis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack >= 0 | partition +5.0 ps, top +16.0 ps (sign-off, est.) | `runs/mended_rtl.rst` |
-| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF, +14.3 ps at SS; top +4.5 ps at FF, +19.9 ps at TT, +32.7 ps at SS | `runs/mended_rtl.rst` |
-| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup missed by 7.2 ps at SS on three MAC input paths, which sign-off of the top alone passes at +16.8 ps; every other path met; hold +3.2 ps at FF in every mode; partition clock pins 18.1 to 53.1 ps | `make checks` |
+| core clock, setup at SS | 943 ps, slack >= 0 | partition +5.0 ps, top +16.0 ps (sign-off, est.) | `runs/mended_rtl.rst`, `runs/acceptance_enable.rst` |
+| hold at SS and FF | slack >= 0 | partition +3.2 ps at FF, +14.3 ps at SS; top +4.5 ps at FF, +19.9 ps at TT, +32.7 ps at SS | `runs/mended_rtl.rst`, `runs/acceptance_enable.rst` |
+| flat timing, both levels | slack >= 0, partition clock pins 10 to 60 ps | setup +5.0 ps at SS in func, capture and bist, +434.3 ps in shift; hold +3.2 ps at FF in every mode; partition clock pins 18.1 to 53.1 ps | `make checks`, `runs/acceptance_enable.rst` |
 | throughput | 3 cycles a sample | 3.00 | `tb_segment test=throughput` |
 | latency, port to port | <= 48 cycles | 42 | `tb_segment test=latency` |
 | BIST, all 19 macros | <= 40,000 cycles | 2,704 on the RTL; 2,694 through the TAP on the final netlists of both levels at the slow and fast corners, the link reopening 10 cycles after the disable | `tb_top test=bist`, `make checks` |
@@ -58,14 +52,14 @@ own analysis.
 | top's own size | about 17,000 cells (limit 34,000) | 46,023 synthesized, partitions aside | specification, Outline; `runs/signoff.csv` |
 | SLVT share | <= 28% of cells | top 19.0%, partition 10.6% (routed) | `make checks` |
 | starting utilization | 52% | partition 52.4% (frozen RTL), top's region 52.0% (this build's floorplan); routed, partition 54.8% and top's region 55.8% | specification, Outline; `make checks` |
-| slew | <= 320 ps | partition met (worst 318.8 ps at SS); top met (worst 311.6 ps at SS) | `runs/mended_rtl.rst` |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.12% VDD, 2.08% VSS, missed (sign-off, est., one 50 um bump array at its worst alignment, 13 VDD and 12 VSS bumps) | `runs/mended_rtl.rst` |
+| slew | <= 320 ps | partition met (worst 318.8 ps at SS); top met (worst 311.6 ps at SS) | `runs/mended_rtl.rst`, `runs/acceptance_enable.rst` |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.35% VDD, 0.22% VSS; top 2.12% VDD, 2.08% VSS, missed (sign-off, est., one 50 um bump array at its worst alignment, 13 VDD and 12 VSS bumps) | `runs/mended_rtl.rst`, `runs/acceptance_enable.rst` |
 | power | | partition 47.0 mW at the workload; whole design 219.4 mW (est., typical-only SRAM views) | `runs/signoff.csv` |
 | coverage | 90% lines and branches | partition 99.34% / 98.82%, top 95.45% / 91.72% | sign-off coverage, in CI |
 | mutants | 26 of 30 caught | partition 27 of 30; top 25 of 30, missed | sign-off mutants, in CI; `doc/test.rst` |
 | scan | 32 chains, within 2% | 32 chains of 978 to 979 flops (0.10%), shift simulation passes on every chain of both levels' final netlists | `make checks` |
 | scan-only wire | <= 4% of the whole design's routed wire | whole 5.19%, missed (partition 3.93%, top 7.98% of its own wire) | `make checks` |
-| DRC, LVS | clean | both levels pass (the top's DRC with the own M4 height rule as well) | `runs/mended_rtl.rst` |
+| DRC, LVS | clean | both levels pass (the top's DRC with the own M4 height rule as well) | `runs/mended_rtl.rst`, `runs/acceptance_enable.rst` |
 
 ## Building
 
@@ -81,7 +75,7 @@ project's sign-off and is not part of this repository.
 | `make views` | the partition's LEF and Liberty, one corner a session |
 | `make top-place`, `make top-gds` | the top's flow on the partition's views |
 | `make segment-eco`, `make top-eco` | the ECO stage of each level on its routed database |
-| `make top-final` | the top's clock round on its ECO stage's result, which the hand-off, the checks and sign-off take |
+| `make top-final` | the top's final stage on its ECO stage's result (the MAC request's acceptance repeaters sized for slew, long clock pin wires buffered), which the hand-off, the checks and sign-off take |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with chain order, SPEF, SDC by mode and pin order of both levels, with a manifest, in `build/handoff` |
 | `make signoff` | every flow stage whose inputs changed in content, then `signoff` of the partition beside the top's flow, the project's own checks and the hand-off, and of the top after them |
 | `make bump-check` | the top's bump file generated again from the top's floorplan and compared with the committed one, which the top's sign-off includes; the top's sign-off targets run it first |
@@ -90,7 +84,7 @@ project's sign-off and is not part of this repository.
 | `scripts/sim_bench.sh segment` or `top` | the testbench runs, as sign-off builds them |
 
 Each flow stage (the partition's base, ECO and views, the top's base, ECO and
-clock round) ends in a stamp in `build/keys` that depends on a key file
+final stage) ends in a stamp in `build/keys` that depends on a key file
 listing the
 SHA-256 of everything the stage reads, its own Makefile section and the tools
 (`scripts/stage_key.py`). A checkout of the same files therefore reuses a
@@ -118,9 +112,11 @@ and `model/gen_top_cases.py`.
   share, shift simulation, four-state reset on its netlist)
   (`runs/mended_rtl.rst`).
 - The top of the mended RTL on that partition's views, made by make (base and
-  ECO stages at `c36005f`, clock round at `b1045ae`): a whole recorded
+  ECO stages at `c36005f`, final stage at `e8335d8`): a whole recorded
   sign-off run passes 27 checks, every one but the drop and the mutation
-  score (`runs/mended_rtl.rst`).
+  score (`runs/acceptance_enable.rst`).
+- Flat timing of the whole design in every mode at SS and FF
+  (`runs/acceptance_enable.rst`).
 - The SRAM pin pads at both levels, legal under the kit's M4 rules with and
   without the SRAMs' metal, and a project deck that holds every M4 shape of
   the whole layout to the height rule, which sign-off runs with the kit's
@@ -135,7 +131,7 @@ and `model/gen_top_cases.py`.
 - The four-state reset check on the RTL and on the final netlists of both
   levels, all four of the top's sequences included, on the mended layouts.
 - Integration notes (`doc/integration.rst`), and `make handoff`, which wrote
-  all 27 views of both levels with their manifest from the mended results in
+  all 27 views of both levels with their manifest from the final results in
   7 minutes.
 
 ## Open
@@ -150,15 +146,11 @@ main ones:
   the three top SRAMs against the notch lie about 50 to 60 um from the
   nearest bumps. M8, M9 and M7 are at the deck's width limits. Moving the
   SRAMs towards the bumps, or denser M5 and M6 over the elbow, needs the
-  top's base made again (`runs/mended_rtl.rst`).
-- The top's mutants score 25 of 30 over all modules (bar 26). Better tests
-  raised the score from 23 to 25, and each survivor left is explained in
-  `doc/test.rst`.
-- Flat timing of the whole design misses setup by 7.2 ps on three MAC input
-  paths from `mac_in_valid`, which sign-off of the top alone passes at
-  +16.8 ps. Flat, the port's reference register is taken from the mean over
-  the partitions' registers too, 24 ps later. Every other path across the
-  hierarchy meets.
+  top's base made again (`runs/mended_rtl.rst`). With the partition's 0.35%
+  the whole design drops 3.08% at 1.25 times the workload's power, against
+  3%.
+- The top's mutants score 25 of 30 over all modules (bar 26). Each survivor
+  is explained in `doc/test.rst`.
 - Scan wire is 5.19% of the whole design's routed wire against 4%, counting
   the branches that functional nets carry to the next flop's scan input
   with the scan-only nets. A probe of every link of release 1.1's layouts
@@ -170,7 +162,7 @@ main ones:
   (`runs/top_scan_wire.rst`). A serpentine start in the partition's ECO
   re-stitch would save 0.33 points and was not built.
 - No release run (`signoff run --release`) and no `make signoff` from a clean
-  checkout were made on the mended layouts; the stages ran one by one under
+  checkout were made on these layouts; the stages ran one by one under
   make.
 - The partition and the top are about twice their first estimates, stated as
   the corrected sizes in the specification (within the limits).
