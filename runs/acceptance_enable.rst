@@ -115,6 +115,12 @@ The worst flat setup path now lies inside the partitions (the HB4
 multiplier, +5.0 ps, as in the partition's own sign-off), and the worst flat
 hold is the partition's own +3.2 ps at FF.
 
+The stage ran once more at ``854da0b``, after its comment and a log line of its
+hold report changed (``FLW-9076`` now gives the worst hold from the port,
++26.3 ps at FF). Its netlist, DEF and SDC came out byte-identical and its
+SPEF identical but for the date line, so sign-off, the checks and the
+hand-off above were not run again on it.
+
 Not run or not checked
 ----------------------
 

@@ -34,8 +34,9 @@ Each figure names the run that made it; the runs are recorded in `runs/`.
 The benches' figures come from the RTL of this commit. The layout figures
 come from the builds that make ran on the mended RTL: the partition's base
 and ECO stages from `c36005f`, the top's base and ECO stages from the same
-commit on that partition's views, and the top's final stage from `e8335d8`
-(`runs/mended_rtl.rst`, `runs/acceptance_enable.rst`). Sign-off ran on those results with `--record`
+commit on that partition's views, and the top's final stage from `e8335d8`, made again at `854da0b`
+with an identical netlist, DEF, SDC and SPEF (`runs/mended_rtl.rst`,
+`runs/acceptance_enable.rst`). Sign-off ran on those results with `--record`
 (`runs/signoff.csv`), and `make checks` ran the project's own checks on them.
 Figures marked *est.* rest on the SRAMs' typical-only views or on the flow's
 own analysis.
@@ -112,7 +113,7 @@ and `model/gen_top_cases.py`.
   share, shift simulation, four-state reset on its netlist)
   (`runs/mended_rtl.rst`).
 - The top of the mended RTL on that partition's views, made by make (base and
-  ECO stages at `c36005f`, final stage at `e8335d8`): a whole recorded
+  ECO stages at `c36005f`, final stage at `e8335d8` and `854da0b`): a whole recorded
   sign-off run passes 27 checks, every one but the drop and the mutation
   score (`runs/acceptance_enable.rst`).
 - Flat timing of the whole design in every mode at SS and FF
